@@ -179,7 +179,8 @@ Sub-block number
 
 Each output header carries a sub-block number. Only a start changes it. A
 start with new_block set makes it 0. A start without new_block advances it by
-one, and it wraps to 0 when it reaches the count given with the start. A flush
+one, and when the advanced number equals or exceeds the count given with that
+start, the number becomes 0 instead. A flush
 never changes it, so the symbols of a retry after repair rows carry the same
 number as the first drain. Reset sets the number to 0, L to 64 and the count to
 256, and leaves every stage empty. The sender should set new_block in its first
