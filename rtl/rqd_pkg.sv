@@ -46,7 +46,7 @@ package rqd_pkg;
     KIND_START = 3'd4
   } kind_t;
 
-  // one chain beat; bit positions are listed in the interface document
+  // one chain beat, 82 bits at STAGES = 4
   typedef struct packed {
     logic valid;
     kind_t kind;

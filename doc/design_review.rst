@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started.
+Each row is a failing case that was shown on the plan, with the fix now in the
+"Specification" document and the bench run (``+test=NAME``) or flow run that
+is to check it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 10 30 16 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Result
+   * - R1
+     - S is chosen by cell count. At S = 5 the first beat needs 16·5 + 27 =
+       107 cycles from the row port to the output, over the limit of 95, and
+       the drain credit loop grows. At S = 3 the array has 48 columns and
+       the 64-column block does not fit.
+     - misses a stated target
+     - S stays at 4. A first synthesis far from the planned cell count
+       corrects the planned size in the specification, not S.
+     - ``+test=workload`` (``latency_cycles`` and ``block_cycles`` against
+       the goals)
+     - not run yet
+   * - R2
+     - Blocks back to back with ``out_ready`` high. The start token clears
+       the rank tracker about 2 cycles before the block status beat is
+       built, so the beat reports rank 0. With ``out_ready`` low over the
+       end of the drain, the status beat has no place in the output buffer
+       and is lost.
+     - function
+     - The rank and counts are copied into a status entry when the last
+       slot of the flush passes the rank tracker. The output buffer has
+       places for status beats.
+     - ``+test=start_behind``, ``+test=ready_low_tail``
+     - not run yet
+   * - R3
+     - A header that carries the status cannot leave before the drain row's
+       last coefficient beat has passed stage 63, so the first output beat
+       comes 96 cycles after the flush.
+     - misses the 95-cycle limit
+     - The header carries the column and sub-block number only and leaves
+       with the first beat. The status goes in a trailer beat after the
+       data.
+     - ``+test=workload`` (``latency_cycles``)
+     - not run yet
+   * - R4
+     - Stage 0 preselects its pivot operand from ``chain_in``, so the index
+       bits feed a decode and a 16:1 select. Behind a return driven from the
+       south strip (about 400 um of M7) the path takes about 680 of the
+       889 ps.
+     - margin
+     - Each return gets a second register in the north strip, so every
+       ``chain_in`` is driven from a flop a channel away. Latency becomes 91
+       cycles. The index and kind bits of ``chain_in`` are budgeted as logic
+       inputs (300 ps) in the tile constraints.
+     - ``rqd_tile`` sign-off timing with the port budgets, flat timing of the
+       return and tile-to-tile paths at SS
+     - not run yet
+   * - R5
+     - At L = 48 a slot takes 14 cycles and the credit loop about 101, so 7
+       symbol credits stall the drain. The second return register lengthens
+       the loop, and 7 credits then stall it at L = 64 as well. The stated
+       drain rate for short rows was wrong.
+     - margin
+     - 8 symbol credits. For short rows the drain rate is stated as set by
+       the loop, about one symbol every 13 cycles.
+     - ``+test=workload`` (``block_cycles``), ``+test=l48``
+     - not run yet
+   * - R6
+     - The row sender leaves reset a cycle after the decoder and misses the
+       first credit, so it runs on 15 credits, or on none if it is 16 cycles
+       late. A reset in the middle of a symbol makes a consumer that frames
+       by ``out_last`` join two symbols.
+     - function
+     - Credits return only from 8 cycles after the decoder leaves reset, and
+       the sender must leave reset within that window. ``out_first`` is
+       added, so a cut symbol shows as an ``out_first`` with no ``out_last``
+       before it.
+     - ``+test=reset_mid``, ``+test=reset_min``
+     - not run yet
+   * - R7
+     - ``pbus_in`` goes straight to tile (r, 0). The top has no rows for the
+       1,152 port buffers that sign-off needs, and with a minimum delay of 0
+       the input misses hold at FF by about 20 ps against a tile budget that
+       assumed a launch from a neighbouring tile.
+     - sign-off fails (electrical, hold)
+     - West and east strips about 5 um wide hold the bus port buffers. Every
+       tile input is budgeted for hold against data that changes at the
+       tile's own mean clock arrival.
+     - ``rqd_top`` sign-off timing (electrical, hold at FF), flat timing of
+       the feedthrough paths
+     - not run yet
+   * - R8
+     - With 5 um margins and a 30 um south strip, tile (3, 0) lands at
+       (5, 35) um, which is 8 nm off the top's M4 and M5 tracks and off its
+       row grid. Every channel crossing would need a jog.
+     - breaks the pin alignment requirement
+     - Tile origins are placed on the top's row grid and M4 and M5 track
+       grid from the die origin (steps of 0.432 um in x and 2.16 um in y).
+       The strips take the remainder.
+     - pin alignment script on the placed top, in CI
+     - not run yet
+   * - R9
+     - The tile's flop count left out the preselect, factor and inverse
+       registers (about 320), so the tile has about 4,980 flops and 9 chains
+       hold 553 each, over the planned 540.
+     - margin
+     - About 5,000 flops and 10 chains a tile, so 171 scan ports on each
+       side of the top.
+     - scan shift simulation through every chain, floorplan and scan check
+       in CI (chain lengths)
+     - not run yet
+   * - R10
+     - Short blocks (L = 4) with ``out_ready`` low and two flushes in
+       flight. The second block status beat finds the single status place
+       taken and is lost.
+     - function
+     - The output buffer holds 8 status beats, and the credit of a flush's
+       last symbol is held until its status beat has left. Each waiting
+       status beat then holds one of the 8 symbol credits, so no more than 8
+       can wait.
+     - ``+test=short_stall``
+     - not run yet
+   * - R11
+     - The plan gives no rule for how the sub-block number in the header
+       advances, so a retry after repair rows, a new source block and the
+       wrap at the count are undefined.
+     - function
+     - Every sub-block needs its own start. Only a start advances the
+       number, which wraps at the count. A flush never changes it. A start
+       with new_block sets it to 0.
+     - ``+test=config`` (subblocks, no_start)
+     - not run yet
+   * - R12
+     - A configuration packet with both start and flush set can be read as
+       either order.
+     - function
+     - The decoder drains with the old L first and then starts with the
+       packet's L and count.
+     - ``+test=config`` (both_bits)
+     - not run yet
