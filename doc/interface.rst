@@ -122,8 +122,9 @@ including a configuration packet, uses one credit.
 
 After reset the decoder returns the 16 credits of its empty buffer, one a
 cycle, in 16 consecutive cycles. The first of them is high in the cycle that
-ends with the 11th rising edge of ``clk`` after ``rst_n`` rises (give or take
-one edge for the synchroniser). The sender of rows is reset by the same
+ends with the 11th rising edge of ``clk`` after ``rst_n`` rises, when
+``rst_n`` rises clear of a clock edge (one edge later when the synchroniser
+resolves late). The sender of rows is reset by the same
 ``rst_n`` and must leave reset within 8 cycles of the decoder, so that no credit
 reaches it while it is still in reset. With 16 credits the round trip of a
 credit is covered, so a sender at full rate never waits on credits while the
@@ -281,7 +282,13 @@ slots. The chain itself never stops, and rows and configuration packets behind
 the drain wait in the input buffer, whose credits then stop too.
 
 While ``out_ready`` is high, a drain issues one slot every ceil(L/8)+8 cycles
-as long as the credit loop allows it. The loop from the start of a slot to
+as long as the credit loop allows it. Column 0's header is valid 2 cycles after
+its drain row reaches the end of the chain. The data beats of a frame follow
+the drain row's coefficient beats, so a frame spans ceil(L/8)+9 cycles from
+header to trailer, one more than a slot, and every later header waits one
+cycle for the trailer before it. At the port the gap between the first two
+headers of a drain is therefore ceil(L/8)+9 cycles, and every later gap is
+ceil(L/8)+8 cycles. The loop from the start of a slot to
 the return of its credit is about 100 cycles, so with 8 credits the drain
 rate for short rows is set by the loop, at about one symbol every 13 cycles.
 At L = 48 and above the row length sets the rate.
@@ -324,12 +331,9 @@ Reset
 decoder by a two-flop synchroniser, which is followed by one more register in
 the top and one in each tile. The minimum reset length is 8 cycles of
 ``clk``. From the second rising edge after ``rst_n`` falls until the credits
-return:
-
-* ``row_credit`` and ``out_valid`` are low,
-* row beats are dropped, and
-* every pivot stage, credit count, buffer and counter is cleared, and the
-  sub-block number, L and count return to their reset values.
+return, ``row_credit`` and ``out_valid`` are low and row beats are dropped. By
+the third edge every pivot stage, credit count, buffer and counter is cleared,
+and the sub-block number, L and count are back at their reset values.
 
 A reset in the middle of a row drops the rest of that row, and the sender,
 which is reset too, starts again with a new start packet. A reset in the

@@ -31,10 +31,7 @@ package rqd_pkg;
   localparam int SYMBOL_CREDITS = 8;
   localparam int CREDIT_DELAY = 8;
 
-  // row_type
-  localparam logic [1:0] ROW_ENCODING = 2'd0;
-  localparam logic [1:0] ROW_LDPC = 2'd1;
-  localparam logic [1:0] ROW_HDPC = 2'd2;
+  // row_type of a configuration packet; types 0 to 2 are rows
   localparam logic [1:0] ROW_CONFIG = 2'd3;
 
   // beat kinds on the chain

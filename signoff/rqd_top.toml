@@ -1,0 +1,2 @@
+include = "signoff/rqd_top.limits.toml"
+design = "designs/rqd_top.json"
