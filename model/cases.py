@@ -340,6 +340,39 @@ def subblocks():
     case.start(8, count=256, new_block=0, number=1, block=last, count_field=0)
     case.send(last.full_rank_rows(rng, 10))
     case.flush()
+
+    # empty sub-blocks up to number 199, so that the header's top bits are used
+    for number in range(2, 200):
+        case.start(8, count=256, new_block=0, number=number, count_field=0)
+
+    high = Block(rng, 8)
+    case.start(8, count=256, new_block=0, number=200, block=high, count_field=0)
+    case.send(high.full_rank_rows(rng, 9))
+    case.flush()
+    return case
+
+
+def inverse_sweep():
+    """Four 64-column blocks whose rows arrive already in echelon form.
+
+    Row k of a block is zero before column k, so stage k captures it with the
+    coefficient that we choose. Over the four blocks every nonzero value is
+    normalized at least once, each column with four values spread over the table.
+    """
+    case = Case("inverse_sweep", 1113)
+    rng = case.rng
+    for block_number in range(4):
+        block = Block(rng, COLUMNS)
+        rows = []
+        for column in range(COLUMNS):
+            coefficients = np.zeros(COLUMNS, dtype=np.uint8)
+            coefficients[column] = 1 + (column + COLUMNS * block_number + 97) % 255
+            for later in rng.sample(range(column + 1, COLUMNS), min(4, COLUMNS - column - 1)):
+                coefficients[later] = rng.randrange(1, 256)
+            rows.append(Row(ROW_ENCODING, coefficients, block.combine(coefficients)))
+        case.start(COLUMNS, count=4, new_block=int(block_number == 0), number=block_number, block=block)
+        case.send(rows)
+        case.flush()
     return case
 
 
@@ -356,4 +389,5 @@ def small():
 ALL = [
     full_l64, workload, deficient, redundant, l48, l13,
     start_behind, short_stall, both_bits, subblocks, no_start, small,
+    inverse_sweep,
 ]

@@ -13,6 +13,8 @@ module output_consumer (
 
   // settings: out_ready is high in this share of cycles, 100 for always
   int ready_percent = 100;
+  // also drop out_ready for the cycle after the last data beat of each frame
+  bit stall_trailers = 1'b0;
   string case_name = "";
 
   // expected beats, each {out_first, out_last, out_data}
@@ -197,7 +199,10 @@ module output_consumer (
         expected.delete();
     end
 
-    out_ready <= $urandom_range(0, 99) < ready_percent;
+    if (stall_trailers && in_frame && data_beats == SYMBOL_BEATS && out_ready)
+      out_ready <= 1'b0;
+    else
+      out_ready <= $urandom_range(0, 99) < ready_percent;
   end
 
 endmodule

@@ -106,13 +106,14 @@ module row_sender (
       since_rise++;
       garbage_valid <= 1'b0;
 
-      // first credits: 16 in consecutive cycles, the first at the 11th edge give or take one
+      // first credits: 16 in consecutive cycles, the first at the 11th edge, or the
+      // 12th when the synchroniser resolves late
       if (first_credit_edge < 0) begin
         if (row_credit === 1'b1) begin
           first_credit_edge = since_rise;
           credit_run = 1;
-          if (since_rise < 10 || since_rise > 12)
-            fail($sformatf("first credit at edge %0d after reset, expected 10 to 12", since_rise));
+          if (since_rise < 11 || since_rise > 12)
+            fail($sformatf("first credit at edge %0d after reset, expected 11 or 12", since_rise));
         end else if (since_rise == 13) begin
           fail("no credit by the 13th edge after reset");
           first_credit_edge = 0;

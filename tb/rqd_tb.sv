@@ -530,14 +530,20 @@ module rqd_tb;
         consumer.ready_percent = $urandom_range(30, 70);
         run_case("redundant");
         apply_reset(8, random_phase());
+        consumer.ready_percent = 100;
+        consumer.stall_trailers = 1'b1;
         run_case("l13");
+        consumer.stall_trailers = 1'b0;
       end
       "sender_idle": begin
         sender.gap_percent = 30;
         run_case("full_l64");
       end
-      "deficient":
+      "deficient": begin
         run_case("deficient");
+        apply_reset(8, random_phase());
+        run_case("inverse_sweep");
+      end
       "l48":
         run_l48();
       "reset_mid":
