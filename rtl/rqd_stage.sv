@@ -1,9 +1,9 @@
-// One pivot stage of the elimination chain, owning column STAGES * tile_index + STAGE.
+// One pivot stage, owning column STAGES * tile_index + STAGE.
 // An empty stage captures the first row with a nonzero coefficient in its column and
 // stores it normalized, one beat behind the chain. A full stage cancels its column from
-// every row and drain row that passes, and fills its drain slot with the stored row.
-// The pivot beat for the next cycle is read one cycle early into operand_q, so the
-// cancel path starts at the beat register and the multiply sees no storage read.
+// every row and drain row that passes, and fills its own drain slot with the stored row.
+// The pivot beat and the coefficient-beat match are taken one cycle early, from the
+// register ahead, so the cancel path starts at the beat register and sees no storage read.
 module rqd_stage
   import rqd_pkg::*;
 #(
@@ -29,24 +29,34 @@ module rqd_stage
   assign coef_index = INDEX_W'(column[COLUMN_W-1:3]);
   assign coef_byte = column[2:0];
 
-  // pivot storage read port
+  // pivot read and match, one cycle early
   logic [63:0] pivot [ROW_BEATS];
   logic [63:0] operand_q;
-  logic hit_q;
+  logic [7:0] hit_byte_q;
+  logic hit;
 
   always_ff @(posedge clk) begin
     operand_q <= pivot[next_index];
   end
 
+  // The match is kept one-hot over the byte of the own column, so the byte
+  // select is a single AND-OR from per-stage flops. A select decoded from the
+  // shared strap flop would fan out to every stage and sit on the cancel path.
   always_ff @(posedge clk) begin
     if (rst) begin
-      hit_q <= 1'b0;
+      hit_byte_q <= '0;
     end else begin
-      hit_q <= next_valid && next_coef && next_index == coef_index;
+      for (int j = 0; j < 8; j++) begin
+        hit_byte_q[j] <= next_valid && next_coef && next_index == coef_index && coef_byte == 3'(j);
+      end
     end
   end
 
+  assign hit = |hit_byte_q;
+
   // coefficient of the own column
+  // The inverse and the nonzero test take their own select from the strap, so
+  // that the inverse table does not load the multiplier's scalar.
   logic [7:0][7:0] in_bytes;
   logic [7:0] coefficient;
   logic [7:0] coefficient_inverse;
@@ -82,11 +92,11 @@ module rqd_stage
   assign start_beat = beat_in.valid && beat_in.kind == KIND_START;
   assign own_slot = beat_in.valid && beat_in.kind == KIND_SLOT && beat_in.column == column;
 
-  assign cancel_start = hit_q && (row_beat || drain_beat) && pivot_valid;
-  assign capture_start = hit_q && row_beat && !pivot_valid && nonzero;
+  assign cancel_start = hit && (row_beat || drain_beat) && pivot_valid;
+  assign capture_start = hit && row_beat && !pivot_valid && nonzero;
   assign cancelling = cancel_start || (cancel_q && beat_in.valid);
   assign capturing = capture_start || (capture_q && beat_in.valid);
-  assign unresolved = hit_q && drain_beat && !pivot_valid && nonzero;
+  assign unresolved = hit && drain_beat && !pivot_valid && nonzero;
   assign fill = own_slot && pivot_valid;
   assign missing = own_slot && !pivot_valid;
 
@@ -123,21 +133,27 @@ module rqd_stage
   // row, and the next coefficient beat comes after the last pivot write.
   logic [7:0] factor_q;
   logic [7:0] inverse_q;
+  logic [7:0] scale;
 
   always_ff @(posedge clk) begin
-    if (hit_q) begin
-      factor_q <= coefficient;
+    if (hit) begin
+      factor_q <= scale;
       inverse_q <= coefficient_inverse;
     end
   end
 
   // cancel datapath
-  logic [7:0] scale;
   logic [7:0][7:0] operand_bytes;
   logic [7:0][7:0] product;
   logic [63:0] fill_data;
 
-  assign scale = hit_q ? coefficient : factor_q;
+  always_comb begin
+    scale = factor_q & {8{!hit}};
+    for (int j = 0; j < 8; j++) begin
+      scale = scale | (in_bytes[j] & {8{hit_byte_q[j]}});
+    end
+  end
+
   assign operand_bytes = operand_q;
 
   for (genvar j = 0; j < 8; j++) begin : g_cancel

@@ -1,6 +1,4 @@
-// Pivot-stage tile: an input register and STAGES pivot stages on the row chain,
-// and one register of the passing bus. Every tile is the same netlist and learns
-// its columns from the tile_index strap.
+// Pivot-stage tile: chain input register, STAGES pivot stages and the passing bus register
 module rqd_tile
   import rqd_pkg::*;
 (
