@@ -9,8 +9,18 @@
     "rtl/rqd_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.889, "target_ns": 0.889}],
-  "reset": {"port": "rst", "active": "high", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
   "bench": {
     "top": "rqd_tb",
     "files": [
@@ -28,7 +38,9 @@
       "tb/rqd_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "timescale": "1ns/1ps",
     "instance": "dut.g_row[0].g_col[0].u_tile",
     "seconds": 15,
@@ -51,7 +63,15 @@
   "model": "model/rqd_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/rqd_tile/config.mk",
+    "sdc": [
+      "constraints/rqd_tile.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,71 @@
+# Physical flow rules, included by the top Makefile
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+
+# Runs repeat exactly only at a fixed thread count.
+FLOW_THREADS := 8
+
+# The platform sets DONT_USE_CELLS itself, so the list is passed on make's
+# command line. DFFHQx4 has no scan twin, and SDF* stays barred because the
+# scan flops are placed by scan_swap.tcl. Synthesis also bars SLVT, which only
+# timing repair may use.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
+# tile
+TILE_WORK := $(CURDIR)/build/rqd_tile
+TILE_RESULTS := $(TILE_WORK)/results/asap7/rqd_tile/base
+TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/rqd_tile/config.mk \
+  WORK_HOME=$(TILE_WORK) \
+  NUM_CORES=$(FLOW_THREADS)
+
+TILE_RTL := $(addprefix rtl/, rqd_pkg.sv rqd_gf_multiply.sv rqd_gf_inverse.sv \
+  rqd_clock_gate.sv rqd_stage.sv rqd_tile.sv)
+
+.PHONY: tile-synth tile-floorplan tile-gp tile-check tile-place tile-targets tile-image tile-ci
+
+tile-synth: $(TILE_RESULTS)/1_synth.odb
+tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
+tile-gp: $(TILE_WORK)/check_placed.pass
+tile-place: $(TILE_RESULTS)/3_place.odb
+
+# Each stage reruns when its inputs or its own scripts change, and starts from
+# the database that the stage before it saved.
+$(TILE_RESULTS)/1_synth.odb: $(TILE_RTL) constraints/rqd_tile.sdc flow/rqd_tile/config.mk
+	$(TILE_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
+
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb flow/rqd_tile/floorplan.tcl \
+    flow/common/scan_swap.tcl flow/rqd_tile/pdn.tcl flow/rqd_tile/pins.tcl
+	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-floorplan
+
+$(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_RESULTS)/2_floorplan.odb
+	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Placement goes on only once the globally placed tile passes its check.
+$(TILE_WORK)/check_placed.pass: $(TILE_RESULTS)/3_3_place_gp.odb flow/common/check_placed.tcl
+	$(MAKE) --no-print-directory tile-check
+	touch $@
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_WORK)/check_placed.pass flow/common/stage_summary.tcl
+	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(TILE_WORK)/check_targets.pass: $(TILE_RESULTS)/3_place.odb flow/rqd_tile/check_targets.tcl
+	$(MAKE) --no-print-directory tile-targets
+	touch $@
+
+# checks, run on what the flow holds now
+tile-check:
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
+
+tile-targets:
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rqd_tile/check_targets.tcl RUN_LOG_NAME_STEM=check_targets
+
+tile-image: $(TILE_RESULTS)/3_place.odb
+	$(TILE_ORFS) 3_place.odb.def
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/common/layout_image.py \
+	  --def $(TILE_RESULTS)/3_place.odb.def --out build/rqd_tile/rqd_tile_placed.png
+
+# CI: the tile through placement, with both checks
+tile-ci: $(TILE_WORK)/check_targets.pass

@@ -1,0 +1,87 @@
+Runs
+====
+
+One row for every flow run that reached a stage, at 8 threads for the tile
+and 4 for the top. WNS and TNS are setup at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV and 27 ps of setup uncertainty; before the clock tree the
+clock is ideal and parasitics are estimated from placement. Hold is the worst
+hold slack at the fast corner. Area counts cells and taps. DRC is the router's
+count, and a dash means the run stopped before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - GP overflow
+     - DRC
+     - Area (um2)
+     - Utilization
+     - Record
+   * - tile-1
+     - rqd_tile
+     - before 146558e
+     - detailed placement
+     - -8.5
+     - -315
+     - -0.6
+     - 0.098
+     - \-
+     - 4,481
+     - 57.2%
+     - tile-placement.rst
+   * - tile-2
+     - rqd_tile
+     - before 146558e
+     - detailed placement
+     - +2.0
+     - 0
+     - -0.6
+     - 0.099
+     - \-
+     - 4,561
+     - 57.0%
+     - tile-placement.rst
+   * - tile-3
+     - rqd_tile
+     - 146558e
+     - detailed placement
+     - +22.8
+     - 0
+     - -0.5
+     - 0.098
+     - \-
+     - 4,415
+     - 57.4%
+     - tile-placement.rst
+   * - tile-4
+     - rqd_tile
+     - 146558e
+     - detailed placement
+     - -84.3
+     - -4,122
+     - -0.6
+     - 0.099
+     - \-
+     - 4,416
+     - 57.4%
+     - tile-placement.rst
+   * - tile-5
+     - rqd_tile
+     - 146558e
+     - detailed placement
+     - +111.2
+     - 0
+     - -0.5
+     - 0.099
+     - \-
+     - 4,408
+     - 57.3%
+     - tile-placement.rst
+
+Bench and mutant runs are recorded in bench.rst.
