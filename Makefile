@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all model model-check bench bench-top bench-tile mutants ci
+.PHONY: all model model-check bench bench-top bench-tile ci
 
 all: bench
 
@@ -24,4 +24,27 @@ bench-top:
 bench-tile:
 	$(SIGNOFF) run signoff/rqd_tile.toml --only lock,design,bench --out build/signoff/bench-tile
 
--include flow/flow.mk
+include flow/flow.mk
+-include flow/rqd_top.mk
+
+# CI: the checks that every landing must pass. The bench and mutant runs go
+# side by side with the tile flow, so they stay near 20 minutes on 15 cores.
+.PHONY: ci-model ci-bench-top ci-bench-tile ci-tile ci-tile-early
+
+ci:
+	$(MAKE) -j 4 ci-model ci-bench-top ci-bench-tile ci-tile-early
+
+ci-model:
+	$(MAKE) model-check
+
+ci-bench-top:
+	$(SIGNOFF) run signoff/rqd_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-top
+
+ci-bench-tile:
+	$(SIGNOFF) run signoff/rqd_tile.toml --only lock,design,bench -j 2 --out build/signoff/ci-tile
+
+ci-tile:
+	$(MAKE) tile-ci
+
+ci-tile-early: ci-tile
+	$(SIGNOFF) run signoff/rqd_tile.toml --early $(TILE_RESULTS)/3_place.odb -j 2 --out build/signoff/ci-tile-early
