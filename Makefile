@@ -25,7 +25,7 @@ bench-tile:
 	$(SIGNOFF) run signoff/rqd_tile.toml --only lock,design,bench --out build/signoff/bench-tile
 
 include flow/flow.mk
--include flow/rqd_top.mk
+include flow/rqd_top.mk
 
 # CI: the checks that every landing must pass. The bench and mutant runs go
 # side by side with the tile flow, so they stay near 20 minutes on 15 cores.

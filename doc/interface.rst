@@ -82,11 +82,11 @@ Ports
      - scan shift enable, low in function mode
    * - ``scan_in``
      - in
-     - 171
+     - 173
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 171
+     - 173
      - scan chain outputs
 
 All inputs are sampled on the rising edge of ``clk``, and every output except
@@ -346,6 +346,6 @@ Scan
 
 In function mode ``scan_en`` is low and ``scan_in`` is ignored. ``scan_in[10t+i]``
 and ``scan_out[10t+i]`` are chain i of the tile with index t, and bits 160 to
-170 are the top's own 11 chains. Every flop is on a chain except the two
+172 are the top's own 13 chains. Every flop is on a chain except the two
 flops of the reset synchroniser. Chains are stitched after synthesis, so in the
 RTL ``scan_out`` is tied low.

@@ -23,7 +23,7 @@ package rqd_pkg;
 
   // scan
   localparam int TILE_CHAINS = 10;
-  localparam int TOP_CHAINS = 11;
+  localparam int TOP_CHAINS = 13;
   localparam int SCAN_PORTS = TILES * TILE_CHAINS + TOP_CHAINS;
 
   // credits

@@ -1,0 +1,107 @@
+# Top level physical flow and the tile's views for it, included by the top Makefile
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+
+# Runs repeat exactly only at a fixed thread count.
+TOP_THREADS := 4
+
+# tile views
+# Written from the tile's placed database until the tile is routed. The
+# timing through the tile is then an estimate without its clock tree.
+VIEWS_DIR := $(CURDIR)/build/views
+TILE_VIEW_DB ?= $(CURDIR)/build/rqd_tile/results/asap7/rqd_tile/base/3_place.odb
+TECH_LEF_FILE := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+VIEW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/rqd_tile/config.mk \
+  WORK_HOME=$(VIEWS_DIR)/work \
+  NUM_CORES=$(TOP_THREADS) \
+  VIEW_DB=$(TILE_VIEW_DB) \
+  VIEW_DIR=$(VIEWS_DIR)
+VIEW_CORNERS := fast typical slow
+TILE_VIEWS := $(VIEWS_DIR)/rqd_tile.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rqd_tile_$(corner).lib)
+
+# The tile's database is a target of the tile flow. It is compared here by
+# date only, so that building the top never starts the tile flow.
+VIEW_FORCE := $(shell [ -f $(TILE_VIEW_DB) ] && { [ ! -f $(VIEWS_DIR)/rqd_tile.lef ] || \
+  [ $(TILE_VIEW_DB) -nt $(VIEWS_DIR)/rqd_tile.lef ]; } && echo view-force)
+
+.PHONY: tile-views view-force
+tile-views: $(TILE_VIEWS)
+
+$(VIEWS_DIR)/rqd_tile.lef: flow/views/abstract.tcl flow/views/abstract_obs.py $(VIEW_FORCE)
+	@test -f $(TILE_VIEW_DB) || { echo "no tile database $(TILE_VIEW_DB)"; exit 1; }
+	$(VIEW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views/abstract.tcl RUN_LOG_NAME_STEM=abstract
+	$(PYTHON_EXE) flow/views/abstract_obs.py --tech $(TECH_LEF_FILE) \
+	  $(VIEWS_DIR)/rqd_tile.raw.lef $@
+
+# one session for each corner
+$(VIEWS_DIR)/rqd_tile_%.lib: flow/views/timing.tcl constraints/rqd_tile.sdc $(VIEW_FORCE)
+	@test -f $(TILE_VIEW_DB) || { echo "no tile database $(TILE_VIEW_DB)"; exit 1; }
+	$(VIEW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views/timing.tcl RUN_LOG_NAME_STEM=timing_$* \
+	  VIEW_CORNER=$*
+
+# top
+TOP_WORK := $(CURDIR)/build/rqd_top
+TOP_RESULTS := $(TOP_WORK)/results/asap7/rqd_top/base
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/rqd_top/config.mk \
+  WORK_HOME=$(TOP_WORK) \
+  NUM_CORES=$(TOP_THREADS)
+
+TOP_RTL := $(addprefix rtl/, rqd_pkg.sv rqd_clock_gate.sv rqd_reset_sync.sv \
+  rqd_row_input.sv rqd_chain_head.sv rqd_beat_register.sv rqd_rank_tracker.sv \
+  rqd_formatter.sv rqd_output_buffer.sv rqd_top.sv)
+TOP_SCRIPTS := $(addprefix flow/rqd_top/, geometry.tcl die.tcl tiles.tcl pins.tcl regions.tcl \
+  pdn.tcl bumps.tcl)
+
+.PHONY: top-synth top-floorplan top-gp top-place top-check top-pins top-timing top-image top-ci
+
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-gp: $(TOP_RESULTS)/3_3_place_gp.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+
+# Each stage reruns when its inputs or its own scripts change, and starts from
+# the database that the stage before it saved.
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) constraints/rqd_top.sdc flow/rqd_top/config.mk $(TILE_VIEWS)
+	$(TOP_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_SCRIPTS) flow/common/scan_swap.tcl
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-floorplan
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb flow/rqd_top/pre_legalize.tcl \
+    flow/rqd_top/summary.tcl
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# checks on the placed top
+top-check:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
+
+# Tiles and ports are fixed in the floorplan, so the globally placed database
+# already shows the final alignment.
+top-pins: $(TOP_RESULTS)/3_3_place_gp.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rqd_top/pin_alignment.tcl RUN_LOG_NAME_STEM=pin_alignment \
+	  RQD_CHECK_ODB=$<
+
+# CI: the top through global placement and its checks
+top-ci: top-gp top-pins
+
+# layout picture of the placed top
+top-image: $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) 3_place.odb.def
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/rqd_top/layout_image.py \
+	  --def $(TOP_RESULTS)/3_place.odb.def --tile-lef $(VIEWS_DIR)/rqd_tile.lef \
+	  --out $(TOP_WORK)/rqd_top_placed.png
+
+# function-mode timing of the placed top, one session for each corner
+top-timing: $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rqd_top/timing.tcl RUN_LOG_NAME_STEM=timing_slow \
+	  RQD_CORNER=slow SIGNOFF_MODE=func
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rqd_top/timing.tcl RUN_LOG_NAME_STEM=timing_fast \
+	  RQD_CORNER=fast SIGNOFF_MODE=func

@@ -1,0 +1,75 @@
+# rqd_top on ASAP7
+
+RQD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+export RQD_ROOT
+
+export PLATFORM = asap7
+export DESIGN_NAME = rqd_top
+export DESIGN_NICKNAME = rqd_top
+
+# sources
+# The tile is the hard macro of its views. Synthesis takes its ports from the
+# tile's Liberty, which the flow reads as a black box.
+export VERILOG_FILES = $(addprefix $(RQD_ROOT)/rtl/, \
+  rqd_pkg.sv \
+  rqd_clock_gate.sv \
+  rqd_reset_sync.sv \
+  rqd_row_input.sv \
+  rqd_chain_head.sv \
+  rqd_beat_register.sv \
+  rqd_rank_tracker.sv \
+  rqd_formatter.sv \
+  rqd_output_buffer.sv \
+  rqd_top.sv)
+export SDC_FILE = $(RQD_ROOT)/constraints/rqd_top.sdc
+export RQD_SDC = $(SDC_FILE)
+
+# tile views
+# Written from the tile's placed database until the tile is routed, so the
+# top's timing through and around the tiles is an estimate until then.
+RQD_VIEWS ?= $(RQD_ROOT)/build/views
+export ADDITIONAL_LEFS = $(RQD_VIEWS)/rqd_tile.lef
+export ADDITIONAL_LIBS = $(RQD_VIEWS)/rqd_tile_slow.lib
+
+# synthesis
+# Cells keep their module's name, which the fences of the floorplan select by.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export CORNER = WC
+export ADDER_MAP_FILE =
+
+# LVT for every cell from synthesis, SLVT for timing repair only.
+export ASAP7_USE_VT = LVT SLVT
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RQD_VIEWS)/rqd_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RQD_VIEWS)/rqd_tile_fast.lib
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(RQD_ROOT)/flow/rqd_top/die.tcl
+export POST_FLOORPLAN_TCL = $(RQD_ROOT)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(RQD_ROOT)/flow/rqd_top/tiles.tcl
+export POST_MACRO_PLACE_TCL = $(RQD_ROOT)/flow/rqd_top/pins.tcl
+export PRE_TAPCELL_TCL = $(RQD_ROOT)/flow/rqd_top/regions.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(RQD_ROOT)/flow/rqd_top/pdn.tcl
+export POST_PDN_TCL = $(RQD_ROOT)/flow/rqd_top/bumps.tcl
+
+# routing layers
+# M8 and M9 carry supply only.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export PRE_DETAIL_PLACE_TCL = $(RQD_ROOT)/flow/rqd_top/pre_legalize.tcl
+export POST_DETAIL_PLACE_TCL = $(RQD_ROOT)/flow/rqd_top/summary.tcl
+
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 0

@@ -1,0 +1,89 @@
+# Tile Liberty at one corner
+# Each corner is written in a session of its own. With several corners loaded,
+# every view gets the slow corner's clock-to-output, which hides hold at the top.
+
+set corner $::env(VIEW_CORNER)
+set view_db $::env(VIEW_DB)
+set view_dir $::env(VIEW_DIR)
+
+switch $corner {
+  fast { set libs $::env(BC_NLDM_LIB_FILES) }
+  typical { set libs $::env(TC_NLDM_LIB_FILES) }
+  slow { set libs $::env(WC_NLDM_LIB_FILES) }
+  default { error "unknown corner $corner" }
+}
+source $::env(PLATFORM_TCL)
+foreach lib $libs {
+  read_liberty $lib
+}
+read_db $view_db
+
+# The tile's own constraints, in the flow mode (scan_en free), so that the
+# model keeps the shift arcs too. The SDC gives no driving cell to clk: one
+# there would be counted into every arc of the model.
+read_sdc $::env(RQD_ROOT)/constraints/rqd_tile.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The top applies its own 5% derate to the model's arcs, so the arcs are
+# written without the tile's.
+foreach type {-cell_delay -net_delay} {
+  set_timing_derate -early 1.0 $type
+  set_timing_derate -late 1.0 $type
+}
+
+# parasitics and clock by stage
+if {![regexp {^([0-9])_} [file tail $view_db] -> stage]} {
+  error "no flow stage in the name of $view_db"
+}
+set spef [file rootname $view_db].spef
+if {$stage >= 6 && [file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+if {$stage >= 4} {
+  set_propagated_clock [all_clocks]
+}
+
+# write_timing_model counts any source latency into the model.
+set_clock_latency -source 0 [all_clocks]
+
+set lib_file $view_dir/rqd_tile_$corner.lib
+write_timing_model -library_name rqd_tile_$corner -cell_name rqd_tile $lib_file
+
+# Before the tile's clock tree is built, the model's min and max clock tree
+# paths hold the delay of the unbuffered clock net (300 to 900 ps), and the
+# top's timer takes that off every clock-to-output arc. Those two timing
+# groups are dropped until the tile has a tree.
+if {$stage < 4} {
+  set handle [open $lib_file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set kept {}
+  set dropped 0
+  for {set i 0} {$i < [llength $lines]} {incr i} {
+    set line [lindex $lines $i]
+    if {[string trim $line] eq "timing() \{"
+        && [regexp {_clock_tree_path;} [lindex $lines [expr {$i + 2}]]]} {
+      set depth 0
+      for {} {$i < [llength $lines]} {incr i} {
+        set text [lindex $lines $i]
+        incr depth [expr {[regexp -all {\{} $text] - [regexp -all {\}} $text]}]
+        if {$depth == 0} {
+          break
+        }
+      }
+      incr dropped
+      continue
+    }
+    lappend kept $line
+  }
+  if {$dropped != 2} {
+    error "expected 2 clock tree paths in $lib_file, found $dropped"
+  }
+  set handle [open $lib_file w]
+  puts -nonewline $handle [join $kept "\n"]
+  close $handle
+}
+
+puts "Tile views: $corner Liberty from [file tail $view_db], stage $stage"
