@@ -15,6 +15,12 @@ model:
 model-check:
 	$(PYTHON) model/rqd_model.py --check
 
+# four-state reset simulation, and the same check on a broken copy
+.PHONY: reset-x
+reset-x:
+	checks/reset_x.sh
+	checks/reset_x_bad.sh
+
 # testbench on the RTL, both levels
 bench: bench-tile bench-top
 
@@ -36,6 +42,7 @@ ci:
 
 ci-model:
 	$(MAKE) model-check
+	$(MAKE) reset-x
 
 ci-bench-top:
 	$(SIGNOFF) run signoff/rqd_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-top
