@@ -4,11 +4,15 @@ Design review
 The plan was reviewed against the requirements before design work started.
 Each row is a failing case that was shown on the plan, with the fix now in the
 "Specification" document and the bench run (``+test=NAME``) or flow run that
-is to check it.
+checks it. The result column gives what has run so far. Bench runs are on
+commit 9e078ef, and flow runs carry the names of the "Runs" table. A result
+that rests on a placed design is an estimate, because no level has been
+routed, and the top's timing uses tile views written from the placed tile.
+R13 was found at the top's first synthesis.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 10 30 16 10
+   :widths: 4 26 10 26 14 20
 
    * - ID
      - Failing case
@@ -26,7 +30,9 @@ is to check it.
        corrects the planned size in the specification, not S.
      - ``+test=workload`` (``latency_cycles`` and ``block_cycles`` against
        the goals)
-     - not run yet
+     - Passes, ``latency_cycles`` 91 and ``block_cycles`` 2,269. The
+       tile's first synthesis gave 30,585 cells, and the planned size was
+       corrected to about 30,000 with S kept at 4.
    * - R2
      - Blocks back to back with ``out_ready`` high. The start token clears
        the rank tracker about 2 cycles before the block status beat is
@@ -38,7 +44,7 @@ is to check it.
        slot of the flush passes the rank tracker. The output buffer has
        places for status beats.
      - ``+test=start_behind``, ``+test=ready_low_tail``
-     - not run yet
+     - Both pass.
    * - R3
      - A header that carries the status cannot leave before the drain row's
        last coefficient beat has passed stage 63, so the first output beat
@@ -48,7 +54,7 @@ is to check it.
        with the first beat. The status goes in a trailer beat after the
        data.
      - ``+test=workload`` (``latency_cycles``)
-     - not run yet
+     - Passes, ``latency_cycles`` 91.
    * - R4
      - Stage 0 preselects its pivot operand from ``chain_in``, so the index
        bits feed a decode and a 16:1 select. Behind a return driven from the
@@ -61,7 +67,9 @@ is to check it.
        inputs (300 ps) in the tile constraints.
      - ``rqd_tile`` sign-off timing with the port budgets, flat timing of the
        return and tile-to-tile paths at SS
-     - not run yet
+     - Placement estimate only. Tile-5 meets the port budgets at SS with
+       +111.2 ps, and in top-3 the north return register to tile (0, c+1)
+       has +316 ps or more. Sign-off timing and flat timing not run yet.
    * - R5
      - At L = 48 a slot takes 14 cycles and the credit loop about 101, so 7
        symbol credits stall the drain. The second return register lengthens
@@ -71,7 +79,8 @@ is to check it.
      - 8 symbol credits. For short rows the drain rate is stated as set by
        the loop, about one symbol every 13 cycles.
      - ``+test=workload`` (``block_cycles``), ``+test=l48``
-     - not run yet
+     - Both pass, ``block_cycles`` 2,269. At L = 48 the first two headers
+       come 15 cycles apart and the later ones 14.
    * - R6
      - The row sender leaves reset a cycle after the decoder and misses the
        first credit, so it runs on 15 credits, or on none if it is 16 cycles
@@ -83,7 +92,7 @@ is to check it.
        added, so a cut symbol shows as an ``out_first`` with no ``out_last``
        before it.
      - ``+test=reset_mid``, ``+test=reset_min``
-     - not run yet
+     - Both pass, ``reset_min`` with two seeds.
    * - R7
      - ``pbus_in`` goes straight to tile (r, 0). The top has no rows for the
        1,152 port buffers that sign-off needs, and with a minimum delay of 0
@@ -95,7 +104,10 @@ is to check it.
        tile's own mean clock arrival.
      - ``rqd_top`` sign-off timing (electrical, hold at FF), flat timing of
        the feedthrough paths
-     - not run yet
+     - Placement estimate only. In top-3, ``pbus_in`` to tile (r, 0) has
+       +301.4 ps of setup at SS and +12.0 ps of hold at FF, and tile (r, 3)
+       to ``pbus_out`` +152.8 and +79.8 ps. Top sign-off and flat timing not
+       run yet.
    * - R8
      - With 5 um margins and a 30 um south strip, tile (3, 0) lands at
        (5, 35) um, which is 8 nm off the top's M4 and M5 tracks and off its
@@ -105,17 +117,20 @@ is to check it.
        grid from the die origin (steps of 0.432 um in x and 2.16 um in y).
        The strips take the remainder.
      - pin alignment script on the placed top, in CI
-     - not run yet
+     - Passes on the placed top (top-3): 3,864 pairs, 0 misaligned. Tile
+       origins are on a pitch of 105.840 x 92.880 um. Not in CI yet, because
+       the CI entry does not run the top flow.
    * - R9
      - The tile's flop count left out the preselect, factor and inverse
        registers (about 320), so the tile has about 4,980 flops and 9 chains
        hold 553 each, over the planned 540.
      - margin
      - About 5,000 flops and 10 chains a tile, so 171 scan ports on each
-       side of the top.
+       side of the top (173 since R13).
      - scan shift simulation through every chain, floorplan and scan check
        in CI (chain lengths)
-     - not run yet
+     - Tile-6 stitched 10 chains of 527 or 528 flops, and the floorplan and
+       scan check passes on them. Scan shift simulation not run yet.
    * - R10
      - Short blocks (L = 4) with ``out_ready`` low and two flushes in
        flight. The second block status beat finds the single status place
@@ -126,7 +141,7 @@ is to check it.
        status beat then holds one of the 8 symbol credits, so no more than 8
        can wait.
      - ``+test=short_stall``
-     - not run yet
+     - Passes.
    * - R11
      - The plan gives no rule for how the sub-block number in the header
        advances, so a retry after repair rows, a new source block and the
@@ -136,7 +151,7 @@ is to check it.
        number, which wraps at the count. A flush never changes it. A start
        with new_block sets it to 0.
      - ``+test=config`` (subblocks, no_start)
-     - not run yet
+     - Passes.
    * - R12
      - A configuration packet with both start and flush set can be read as
        either order.
@@ -144,4 +159,15 @@ is to check it.
      - The decoder drains with the old L first and then starts with the
        packet's L and count.
      - ``+test=config`` (both_bits)
-     - not run yet
+     - Passes.
+   * - R13
+     - The plan put the top at about 6,000 flops in 11 chains. The first
+       synthesis gives 6,679 flops, which is 607 a chain with 11, over the
+       limit of 600.
+     - breaks the scan chain limit
+     - 13 chains in the top, about 514 flops each, so the top has 173 scan
+       ports on each side (bits 160 to 172 are its own chains).
+     - scan shift simulation and the floorplan and scan check, on the
+       stitched top
+     - Not run yet. Top-4 places the top with 13 chains and is in
+       progress.

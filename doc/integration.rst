@@ -2,14 +2,17 @@ Chip integration
 ================
 
 The decoder partition, ``rqd_top``, is handed to chip integration as one hard
-block of about 400 x 395 um with no macros. Inside it, 16 instances of the
+block of 423.792 x 414.720 um with no macros. Inside it, 16 instances of the
 tile ``rqd_tile`` sit in a 4 x 4 array with the control in strips around it.
 The chip sees only the top's ports, its supply pins on M9 and its timing
 views. Behaviour at the ports is given in the "Interface" document, and the
 design in the "Specification" document.
 
-None of the views below has been built yet. The figures in this document are
-the plan's estimates until the first routed run gives them.
+None of the hand-off views below has been built yet. The outline, the strips
+and the port places come from the top's placement (top-3, see the "Runs"
+table). That placement used a LEF abstract and Liberty views of the tile
+written from the placed, unrouted tile, so any timing figure from it is an
+estimate. Figures without a run are the plan's.
 
 Views
 -----
@@ -53,9 +56,14 @@ Supply and layers
 The block uses M1 to M7 for signals, and M8 and M9 carry only its supply
 straps, so the chip routes no signal over it. VDD and VSS are fed on M9 at the
 chip's bump sites, which the block's IR budget takes as a 50 um grid for each
-net. The static drop limit of 3% per rail applies to the block from its M9 pins
-down (1.0% in the tiles and 2.0% in the top). Any drop above M9 is the
-chip's.
+net, with VDD at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um
+from the die origin. That is 64 sites of each on this die. Each site lies on a
+1.6 um M9 strap of its own net, and the straps of each net are 50 um apart and
+run to the die edge. The chip's bump plan must match these sites, or the
+block's IR analysis has to be repeated with the real ones. The static drop
+limit of 3% per rail applies to the block from its M9 pins down (1.0% in the
+tiles and 2.0% in the top). Any drop above M9 is the chip's. No IR drop
+analysis has been run yet.
 
 Tile array
 ----------
@@ -74,15 +82,21 @@ described here because it fixes where the ports are.
      - 4c + r, tied off in the channels
    * - Chain order
      - down column 0, then down columns 1, 2 and 3, in index order
+   * - Tile outline
+     - 95.904 x 84.240 um
    * - Tile origins
-     - multiples of 0.432 um in x and 2.16 um in y from the die origin
+     - tile (r, c) at (5.184 + 105.840c, 30.240 + 92.880(3 - r)) um, on
+       multiples of 0.432 um in x and 2.16 um in y
    * - Channels
-     - at most 10 um, holding only repeaters, clock buffers and tie cells
-   * - North strip
-     - row input, configuration, drain sequencer, reset synchronizer
-   * - South strip
-     - rank tracker, output formatter and output buffer
-   * - West and east strips
+     - 9.936 um between columns and 8.640 um between rows, holding only
+       repeaters, clock buffers and tie cells
+   * - North strip, 21.600 um
+     - row input, configuration, drain sequencer, reset synchronizer, second
+       register of each return
+   * - South strip, 30.240 um
+     - first register of each return, rank tracker, output formatter and
+       output buffer
+   * - West and east strips, 5.184 um each
      - port buffers and hold delay of the passing bus
 
 Ports
@@ -145,17 +159,23 @@ Ports
      - E, bits 144r+143:144r beside tile row r
      - 445
      - 0
-   * - ``scan_en``, ``scan_in``
+   * - ``scan_en``
      - in
-     - 1, 171
-     - N
-     - 2,000 (shift)
+     - 1
+     - N, middle
+     - held constant
+     -
+   * - ``scan_in``
+     - in
+     - 173
+     - N, over the channel east of the chain's tile column
+     - 2,500 (shift), 445 (func)
      - 0
    * - ``scan_out``
      - out
-     - 171
-     - S
-     - 2,000 (shift)
+     - 173
+     - S, over the channel east of the chain's tile column
+     - 2,500 (shift), 445 (func)
      - 0
 
 A budget is the part of the 889 ps cycle (5 ns in shift mode) that lies
@@ -165,6 +185,17 @@ block 507 ps and one of 445 ps leaves it 417 ps. A minimum of 0 means that the
 block's outputs may change right at its own clock arrival and that its inputs
 may do the same. The block holds its own inputs for hold, and the neighbours
 must do the same for theirs.
+
+The row and output ports are on M5, and the passing bus is on M4, each
+``pbus`` bit at the y of the tile pin that it feeds or leaves, so the bus
+crosses the west and east strips straight. The scan ports of the tile chains
+sit above and below the channel east of their column (the east strip for
+column 3), and those of the top's own chains at the middle of the north and
+south edges.
+
+In top-3 the ``pbus_in`` paths have +301.4 ps of setup at SS and +12.0 ps of
+hold at FF, and the ``pbus_out`` paths +152.8 and +79.8 ps. These are
+placement estimates with an ideal clock.
 
 Clock
 -----
@@ -202,10 +233,10 @@ chip may assert and release it without regard to ``clk``.
    * - Clock during reset
      - running
 
-The first ``row_credit`` comes about 11 cycles after ``rst_n`` rises (see
-the "Interface" document, section "Credits"). A sender that leaves reset later
-than 8 cycles after the block can miss credits and then runs with fewer than
-16. The output consumer needs no reset rule of its own. It drops a frame whose
+The first ``row_credit`` is high in the cycle that ends with the 11th rising
+edge of ``clk`` after ``rst_n`` rises (see the "Interface" document, section
+"Credits"). A sender that leaves reset later than 8 cycles after the block
+can miss credits and then runs with fewer than 16. The output consumer needs no reset rule of its own. It drops a frame whose
 ``out_first`` is followed by another ``out_first`` before ``out_last``, which
 is how a frame cut by reset shows.
 
@@ -245,14 +276,21 @@ chains, so while ``scan_en`` is high ``pbus_out`` shows chain data and
 Scan
 ----
 
-The block has 171 chains, one ``scan_in`` and one ``scan_out`` bit each, with
-at most 540 flops a chain in the plan and 600 as the limit. Chain i of tile t
-is bit 10t + i, and bits 160 to 170 are the top's own chains. The chains run
-at 200 MHz with ``scan_en`` high, and ``scan_en`` must be low in function
-mode. The chains invert (the scan flops have only a QN output), so the test
-patterns must allow for it.
+The block has 173 chains, one ``scan_in`` and one ``scan_out`` bit each, with
+600 flops a chain as the limit. Chain i of tile t is bit 10t + i, and bits
+160 to 172 are the top's own 13 chains. A tile chain holds 527 or 528 flops
+(tile-6), and a top chain about 514. The chains run at 200 MHz with
+``scan_en`` high, and ``scan_en`` must be low in function mode. The chains
+invert (the scan flops have only a QN output), so the test patterns must
+allow for it.
 
-The top's flop count is not known until the first synthesis, and the
-"Specification" document (section "Scan") shows that the top may need more
-than 11 chains. The chip's scan plan should allow for up to 173 ports on each
-side until that count is in.
+``scan_en`` has no port budget, because sign-off holds it constant in each
+mode. The flow builds its tree to settle within one function period of the
+edge that launches it, so the tester must leave at least 889 ps between a
+change of ``scan_en`` and the next clock edge. In top-3 the top's tree still
+misses that by 52.2 ps, and clock tree and routing have not been run on the
+top yet.
+
+The plan had 11 chains in the top. Its first synthesis gave 6,679 flops,
+which would be 607 a chain, so the top was given 13 chains and the port count
+grew from 171 to 173. No scan shift simulation has been run yet.

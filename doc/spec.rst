@@ -25,8 +25,14 @@ packets, output frames, reset behaviour and cycle figures) is given in the
 "Interface" document and is not repeated here. This document describes how the
 design produces that behaviour and how it is built.
 
-Every figure below is the plan's estimate unless it names a run. No
-synthesis, flow or bench run exists yet.
+A figure that comes from a run names it. The flow runs are tile-1 to tile-6
+for the tile and top-3 and top-4 for the top, as listed in the "Runs" table,
+and bench runs are named by their ``+test`` and were run on commit 9e078ef.
+Tile-6 (scan stitching, clock tree and routing of tile-5's placement) and
+top-4 (the top placement with 13 scan chains) are still in progress. The top's
+timing in top-3 uses tile views written from the placed, unrouted tile, so
+every top-level slack below is an estimate. Figures without a run are the
+plan's.
 
 Sizes
 -----
@@ -58,16 +64,20 @@ place from its ``tile_index`` strap. Everything else follows from S.
      - 82 bits
    * - Tile flops
      - see below
-     - about 5,000
+     - 5,271 (synthesis, since commit 146558e)
    * - Tile cells
      -
-     - about 28,000 (sign-off ceiling 56,000)
+     - about 30,000 (first synthesis 30,585)
    * - Top cells, own logic
      -
-     - about 11,000 (sign-off ceiling 22,000)
+     - about 21,000 (first synthesis 20,763)
+   * - Top flops, own logic
+     - see below
+     - 6,679 (first synthesis)
    * - Block, as placed
      - 16 tiles and the top
-     - about 460,000 cells, no macros
+     - about 460,000 cells planned, no macros. Placed, about 487,000 without
+       taps (16 x 29,027 in tile-5 and 22,812 in top-3).
 
 Tile flops
 ~~~~~~~~~~
@@ -92,21 +102,36 @@ S = 4 as follows.
      - 144
    * - Pivot valid flags, reset register and other control
      - about 30
-   * - Total
+   * - Total, planned
      - about 5,000
+   * - Synthesis
+     - 5,271
+
+The first synthesis (ORFS Yosys, hierarchical, LVT only, ``-noabc``) gave
+5,267 flops and 68 clock gates (ICGx1). Taking the coefficient-beat match one
+cycle early into one flop for each byte of the stage's column (commit 146558e)
+brought the count to 5,271.
 
 Top flops
 ~~~~~~~~~
 
-The plan puts the top at about 6,000 flops. Counting the planned registers
+The plan put the top at about 6,000 flops. Counting the planned registers
 one by one gives more. The input buffer holds 16 beats of 67 bits (1,072
 flops). The output buffer holds 8 symbols of 512 data bits with their column,
 sub-block number and status, plus 8 block status beats of 56 bits (about
 4,700 flops). The chain head, the two registers of each of the three returns
 and the formatter's input register add 8 x 82 = 656, and the row input
 register, the rank tracker and the control about 300. That is about 6,700
-flops. This matters for scan (see `Scan`_), and the first synthesis gives the
-real count.
+flops. The first synthesis gives 6,679, which is what the itemized count
+predicts, and 11 chains can no longer hold them (see `Scan`_).
+
+The top's own logic is also larger than planned. Its first synthesis in the
+flow (ORFS Yosys, run top-3) gives 20,763 cells against the plan's 11,000,
+and a stand-alone Yosys run with ABC during RTL work gave 14,412 for the same
+RTL. Most of it is the output buffer, which
+holds 64 data beats of 64 bits for the 8 symbol frames, plus its frame and
+status queues. The planned size of the top is therefore corrected to about
+21,000 cells.
 
 Why four stages a tile
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -119,8 +144,9 @@ The customer accepts S from 3 to 5. Only 4 meets every target.
   port to the output (see `Latency`_), over the limit of 95. The drain credit
   loop grows by 16 cycles as well.
 
-If the first synthesis puts the tile far from 28,000 cells, the planned size
-is corrected in this document. S stays at 4.
+The plan estimated the tile at 28,000 cells. The first synthesis gave 30,585,
+so the planned size in this document is corrected to about 30,000 cells and
+S stays at 4. A cell count is never a reason to change S.
 
 Rows and the chain
 ------------------
@@ -203,8 +229,8 @@ ceil(L/8) + 8 beats of zero data, tagged like a row.
 Stage operation
 ~~~~~~~~~~~~~~~
 
-Stage s of the tile with index t owns column k = S·t + s (4t + s here). It acts on
-coefficient beat floor(k/8) and reads byte k mod 8 of it. For example,
+Stage s of the tile with index t owns column k = S·t + s (4t + s here). It
+acts on coefficient beat floor(k/8) and reads byte k mod 8 of it. For example,
 column 37 belongs to stage 1 of tile 9, which is tile (1, 2) in the array,
 and its coefficient is byte 5 (bits 47:40) of coefficient beat 4.
 
@@ -253,7 +279,11 @@ critical path in all 64 stages (see `Timing`_). Two things keep it short:
 * The pivot operand is selected one cycle early, from the index of the beat
   in the stage before, into a 64-bit register. Stage 0 selects from the index
   bits of ``chain_in``.
-* The byte select depends only on ``tile_index`` and s, which are static.
+* The match of the coefficient beat is also taken one cycle early, into one
+  flop for each byte of the stage's column, so the byte select ahead of the
+  multiplier is a single AND-OR from flops inside the stage. In tile-1 the
+  select was still decoded from the shared ``tile_index`` flop, and that path
+  missed by 8.5 ps (see the "Tile placement" record).
 
 Normalization runs one beat behind capture. The inverse of the coefficient
 comes from a table into a register, and the captured beats are multiplied by
@@ -275,8 +305,9 @@ ahead of them.
 A start packet becomes a start token. The token clears every stage as it
 passes and, at the end of the chain, the rank tracker. The decoder takes the
 new L and count when it issues the token, and advances the sub-block
-number by the rule of the "Interface" document (section "Sub-block number"). A start waits until every
-slot of an earlier flush has entered the chain.
+number by the rule of the "Interface" document (section "Sub-block
+number"). A start waits until every slot of an earlier flush has entered the
+chain.
 
 A flush packet makes the drain sequencer insert one drain slot for each
 column, 0 to L-1, directly behind the rows that came before the packet. The
@@ -285,9 +316,9 @@ elimination. When stage k fills slot k with its pivot row, the row passes
 stages k+1 to 63, and each full stage cancels its own column from it. If
 every column that the row still touches has a pivot, what leaves the chain is
 zero in every column except k, so its sub-symbol is the intermediate symbol
-of column k. Otherwise an empty stage marks it unresolved on the way. A drain leaves the pivots in place, so after
-a drain that found an empty column the sender can add repair rows and flush
-again.
+of column k. Otherwise an empty stage marks it unresolved on the way. A
+drain leaves the pivots in place, so after a drain that found an empty column
+the sender can add repair rows and flush again.
 
 A packet with both start and flush set is a flush with the old L followed by
 a start with the packet's L and count. The sequencer issues the slots and
@@ -304,11 +335,12 @@ the credit until the block status beat behind it has left. Each waiting
 status beat therefore pins one of the 8 credits, so 8 status entries in the
 output buffer can never overflow, even with flushes of one column each.
 
-The loop from issuing a slot to getting its credit back is the chain and
-formatter latency (89 cycles from the chain head), plus the row's beats up to
-its trailer (ceil(L/8) + 8), plus a cycle or two for the credit's return.
-That is about 100 cycles for short rows and about 107 at L = 64. A slot takes
-ceil(L/8) + 8 cycles, so 8 credits keep the drain at full rate when
+The loop from issuing a slot to getting its credit back is the latency of 91
+cycles plus the row's beats up to its trailer, 91 + ceil(L/8) + 8 cycles in
+all, so 100 cycles at L = 4 and 107 at L = 64. The 100 cycles and the rate
+of about 12.5 cycles a symbol at L = 4 were measured in a directed simulation
+while the RTL was written, not in a committed bench run. A slot
+takes ceil(L/8) + 8 cycles, so 8 credits keep the drain at full rate when
 8·(ceil(L/8) + 8) is at least the loop.
 
 .. list-table::
@@ -317,9 +349,9 @@ ceil(L/8) + 8 cycles, so 8 credits keep the drain at full rate when
    * - L
      - Slot (cycles)
      - 8 slots (cycles)
-     - Loop, estimate (cycles)
+     - Loop (cycles)
      - Drain rate set by
-   * - 8
+   * - 4
      - 9
      - 72
      - 100
@@ -399,14 +431,16 @@ Latency
      - 91
 
 In general the latency is 11 + 16·(S + 1) = 16·S + 27 cycles. The limit is
-95, which leaves 4 cycles.
+95, which leaves 4 cycles. The bench measures it as ``latency_cycles``, from
+the flush packet to column 0's header, and ``+test=workload`` gives 91.
 
 Throughput
 ~~~~~~~~~~
 
 A row is taken every ceil(L/8) + 8 cycles, 16 at L = 64. The 72-row block at
 L = 64 needs about 2,280 cycles with ``out_ready`` high, against a goal of
-2,300.
+2,300. In ``+test=workload`` the bench measures ``row_cycles`` 16 and
+``block_cycles`` 2,269, ten cycles under the count below.
 
 .. list-table::
    :header-rows: 1
@@ -425,8 +459,10 @@ L = 64 needs about 2,280 cycles with ``out_ready`` high, against a goal of
      - 91
    * - Rest of the last symbol and the block status beat
      - 10
-   * - Total, estimate
+   * - Total, planned
      - 2,279
+   * - Measured (``+test=workload``)
+     - 2,269
 
 Row credits
 ~~~~~~~~~~~
@@ -500,7 +536,8 @@ minimum reset length is 8 cycles of ``clk``, which covers those three edges
 with margin and matches the window in which the row sender, reset by the same
 ``rst_n``, must leave reset. After release the top waits 8 cycles before it
 returns the 16 credits, one a cycle, so no credit reaches a sender still in
-reset.
+reset. The bench checks that the first credit comes at the 11th edge and not
+earlier, which catches a synchronizer flop that lost its reset.
 
 While in reset no port takes a transfer. Row beats are dropped, no credit is
 returned and ``out_valid`` is low. A symbol cut by reset is seen by the
@@ -600,30 +637,45 @@ Floorplan
 
    * - Item
      - Plan
+     - Built (tile-5, top-3)
    * - Tile outline
-     - about 88 x 77 um (W x H) for 28,000 cells at 58%, the plan's estimate
-       until the first synthesis gives the cell area
+     - about 88 x 77 um
+     - 95.904 x 84.240 um, 58.3% start utilization
    * - Channels
      - at most 10 um, between all tile rows and columns
+     - 9.936 um between columns, 8.640 um between rows
    * - Tile pitch
      - x a multiple of 0.432 um, y a multiple of 2.16 um
+     - 105.840 x 92.880 um
    * - North strip
-     - about 20 um tall: row input, configuration decoder, drain sequencer,
-       reset synchronizer, second register of each return
+     - about 20 um tall
+     - 21.600 um
    * - South strip
-     - about 30 um tall: first register of each return, rank tracker, output
-       formatter, output buffer
+     - about 30 um tall
+     - 30.240 um
    * - West and east strips
-     - about 5 um wide: buffers and hold delay of ``pbus_in`` and ``pbus_out``
+     - about 5 um wide
+     - 5.184 um each
    * - Die
      - about 400 x 395 um, near-square
+     - 423.792 x 414.720 um
 
-The outline of 88 x 77 um (6,776 um²) at 58% holds about 3,900 um² of
-cells, an average of 0.14 um² for 28,000 cells. The first synthesis gives the
-real cell area, and the outline is resized from it at the same utilization.
-The outline keeps the tile slightly wider than tall, which suits the
-82 chain pins on the north and south edges and the 144 bus pins on the west
-and east edges.
+The north strip holds the row input, the configuration decoder, the drain
+sequencer, the reset synchronizer and the second register of each return. The
+south strip holds the first register of each return, the rank tracker, the
+output formatter and the output buffer. The west and east strips hold the
+buffers and hold delay of ``pbus_in`` and ``pbus_out``.
+
+The tile outline is sized from the synthesized cell area with every flop
+counted as a scan flop, 4,456.5 um² for the RTL of commit 146558e, at a target
+of 58% and a height-to-width ratio of 0.875. That gives a core of
+93.744 x 82.080 um inside a margin of 1.08 um, and the outline rounds up to
+95.904 x 84.240 um (222 x 0.432 um by 39 x 2.16 um). With the tap cells the
+target check measures 58.3% at the floorplan (tile-5). The plan's 88 x 77 um
+was sized for 28,000 cells. The outline stays slightly wider than tall, which
+suits the 82 chain pins on the north and south edges and the 144 bus pins on
+the west and east edges. After placement tile-5 holds 29,027 cells and 1,067
+taps in 4,408 um² (57.3%).
 
 Pitch grid
 ~~~~~~~~~~
@@ -636,10 +688,8 @@ tile's rows keep their orientation) and 45 M4 tracks of 0.048 um. Tile
 origins are multiples of these steps counted from the die origin, and the
 strips take whatever is left over.
 
-We also round the tile outline to the same grid, so that the channel widths
-are fixed. With the estimate above, the tile becomes 88.128 x 77.76 um
-(204 and 36 steps). The pitch is the largest grid multiple that keeps the
-channel at most 10 um.
+The tile outline is on the same grid, so the channel widths are fixed. The
+pitch is the largest grid multiple that keeps the channel at most 10 um.
 
 .. list-table::
    :header-rows: 1
@@ -649,18 +699,37 @@ channel at most 10 um.
      - Pitch (um)
      - Channel (um)
    * - x
-     - 88.128
-     - 98.064 (227 x 0.432)
+     - 95.904
+     - 105.840 (245 x 0.432)
      - 9.936
    * - y
-     - 77.760
-     - 86.400 (40 x 2.16)
+     - 84.240
+     - 92.880 (43 x 2.16)
      - 8.640
 
-The core is then 5 + 3 x 98.06 + 88.13 + 5 = about 392 um wide and
-30 + 3 x 86.4 + 77.76 + 20 = about 387 um tall. The die of about
-400 x 395 um leaves a few um around it for the grid rounding and the edge
-rows.
+The array starts at the first grid step past the planned strip, which is
+(5.184, 30.240) um, and ends at 5.184 + 3 x 105.840 + 95.904 = 418.608 um in
+x and 30.240 + 3 x 92.880 + 84.240 = 393.120 um in y. The east strip of 5 um
+and the north strip of 20 um are rounded up to the grid as well, which gives
+a die of 423.792 x 414.720 um. That is about 11% more area than the plan's
+400 x 395 um, all of it from the larger tile. The rows stop 0.432 um short of
+the die edge in x and 1.08 um in y, to keep the rails clear of the port pins.
+
+Fences
+~~~~~~
+
+Every control module of the top is placed in a fence, so that only port
+buffers, repeaters, clock buffers and tie cells are left for the channels and
+the west and east strips. The north and south strips each get one fence. Each
+return register gets its own fence 20 um wide, centred over the channel
+between the two columns that it joins, so that the return runs straight up
+that channel and its repeaters find rows there instead of over a tile. In
+top-3 the channels hold 1,135 cells, all buffers (1,087) and tie cells (48).
+The fences are lightly filled (north 9.9%, south 26.7%, returns 6.5% to 9.2%).
+
+Soft blockages over the channels are not used, because global placement
+counts their whole area inside every fence and then fails on a target density
+below zero.
 
 Tile array
 ~~~~~~~~~~
@@ -677,6 +746,12 @@ north on M7 over the channel between columns c and c+1, with repeaters in
 that channel, and is registered again in the north strip above column c+1.
 Every ``chain_in`` is therefore driven by a flop less than a channel away.
 
+The pin alignment script checks every pair of facing pins on the placed top.
+In top-3 it found 3,864 pairs (984 chain, 1,728 bus and 1,152 between a
+``pbus`` port and its tile pin), none of them misaligned and none
+unconnected. On a copy with tile (1, 1) moved 0.048 um in x and tile (2, 0)
+0.048 um in y it reports 452 misaligned pairs and fails, as it should.
+
 .. list-table::
    :header-rows: 1
 
@@ -689,13 +764,18 @@ Every ``chain_in`` is therefore driven by a flop less than a channel away.
    * - ``out_*``
      - S, below tile (3, 3)
    * - ``pbus_in``
-     - W, bits 144r+143:144r beside tile row r
+     - W, M4, each bit at the y of its ``bus_in`` pin on tile (r, 0)
    * - ``pbus_out``
-     - E, bits 144r+143:144r beside tile row r
-   * - ``scan_en``, ``scan_in``
-     - N
-   * - ``scan_out``
-     - S
+     - E, M4, each bit at the y of its ``bus_out`` pin on tile (r, 3)
+   * - ``scan_en``
+     - N, middle
+   * - ``scan_in``, ``scan_out``
+     - N and S, over the channel east of the chain's tile column (the east
+       strip for column 3), and the top's own chains at the middle
+
+A tile's scan ports are not placed above the tile itself. The top may route
+only on M7 over a tile, and a port buffer halfway down a column would find no
+row, so the nets run down the channel beside the column instead.
 
 Layers
 ~~~~~~
@@ -717,6 +797,9 @@ tile's insertion delay. The stock tree builder does not do this, so the top's
 clock script sets it. Adjacent tiles are held within 20 ps of each other at
 FF, and the whole block within 100 ps.
 
+The tile's clock tree is being built in tile-6. The top's clock tree has not
+been built yet, so its skew figures do not exist.
+
 Power grid
 ----------
 
@@ -730,23 +813,33 @@ Power grid
      - rails
      - rails in the strips and channels
    * - M5
-     - vertical straps
-     - vertical straps in the strips and channels
+     - vertical straps, 0.12 um, one of each supply every 5.4 um
+     -
    * - M6
-     - horizontal straps, the tile's supply pins
-     - horizontal straps in the strips and channels
+     - horizontal straps, 0.288 um, one of each supply every 5.4 um, the
+       tile's supply pins
+     -
    * - M7
      -
-     - vertical straps over everything, dropping onto the tiles' M6
-   * - M8, M9
+     - vertical straps over everything, 0.544 um, alternating every 5.4 um,
+       dropping onto the tiles' M6
+   * - M8
      -
-     - straps
+     - horizontal straps, 1.6 um, alternating every 12.5 um
+   * - M9
+     -
+     - vertical straps, 1.6 um, one of each supply every 50 um, under the
+       bump sites
 
-Each supply is fed on M9 at the chip's bump sites, taken as a 50 um grid for
-each of VDD and VSS. The static IR drop limit of 3% per rail is shared
+The top's rails connect straight to M7, so the top builds no M5 or M6 straps
+of its own. Each supply is fed on M9 at the chip's bump sites, taken as a
+50 um grid for each of VDD and VSS, with VDD at (25 + 50i, 25 + 50j) um and
+VSS at (50 + 50i, 50 + 50j) um. On the die of top-3 that is 64 sites of
+each. The static IR drop limit of 3% per rail is shared
 between the levels because their drops add: 1.0% in the tile, fed where the
 top's M7 straps cross its M6 straps, and 2.0% in the top. At the typical
-corner's 0.7 V that is 7 mV and 14 mV.
+corner's 0.7 V that is 7 mV and 14 mV. No IR drop analysis has been run at
+either level.
 
 Timing
 ------
@@ -759,10 +852,19 @@ at that level's own mean clock arrival.
 Stage path
 ~~~~~~~~~~
 
-The stage path (see `Stage operation`_) is the plan's estimate of about
-620 ps at SS, against about 818 ps available after setup time. The goal at
-placement is setup at SS within 5% of the period (44 ps) with scan flops,
-clock gates, OCV and uncertainty included, so that repair has little to do.
+The stage path (see `Stage operation`_) was estimated at about 620 ps at SS,
+against about 818 ps available after setup time. The goal at placement is
+setup at SS within 5% of the period (44 ps) with scan flops, clock gates, OCV
+and uncertainty included, so that repair has little to do.
+
+The placed tile meets it. In tile-1 the byte select was decoded from the
+shared ``tile_index`` flop, and the cancel path arrived at 734.5 ps with
+-8.5 ps of slack. With the one-hot match of commit 146558e every function
+path had +82 ps or more. In tile-5 the placed WNS at SS is +111.2 ps, on the
+output ``chain_out[64]`` (130.8 of the 242 ps allowed), and the worst
+register path is +117.3 ps, from ``tile_index_q[0]`` to the inverse register
+of stage 3. These are placement figures with ideal clocks and estimated
+parasitics.
 
 Tile budgets
 ~~~~~~~~~~~~
@@ -790,10 +892,14 @@ Tile budgets
      - 495
      - 0
      - 367
-   * - ``rst``, ``scan_en``
+   * - ``rst``
      - 500
      - 0
      - 362
+   * - ``scan_en``
+     - 0, in the flow only
+     - 0
+     -
    * - ``tile_index``
      - 300
      - 0
@@ -823,10 +929,18 @@ inner tiles the same budgets are loose, since the neighbour launches within
 367 ps. The same hold budget of 0 serves ``pbus_in``, whose minimum delay is 0
 as well.
 
-``rst`` comes from the reset register in the north strip and ``scan_en`` from
-its port, and both fan out to all 16 tiles across up to 400 um of buffered
-wire, so they get the longest input budget. ``tile_index`` is static but is
-timed like a logic input.
+``rst`` comes from the reset register in the north strip and fans out to all
+16 tiles across up to 400 um of buffered wire, so it gets the longest input
+budget. ``tile_index`` is static but is timed like a logic input.
+
+``scan_en`` is not timed by sign-off at all, because both signed-off modes
+hold it constant by case analysis (0 in func, 1 in shift). The flow leaves it
+free so that the SE pins get hold repair, and there it is timed with a
+maximum input delay of 0. With the plan's 500 ps the buffer tree that repair
+builds to the 5,339 SE and clock gate pins became the worst path of every
+tile run, and moved by up to 100 ps between runs (tile-4 reached -84.3 ps).
+The top times its own ``scan_en`` the same way. The "Tile placement" record
+gives the runs.
 
 The scan ports of the tile take half the period on each side, with a minimum
 of 0. That is 2,500 ps in shift mode, and 445 ps in func mode, where only the
@@ -858,25 +972,73 @@ Top budgets
      - 445
      - 0
      - 417, with the tile's 367
-   * - scan ports (shift mode)
-     - 2,000
+   * - ``scan_in``, ``scan_out`` (func)
+     - 445
      - 0
-     -
+     - 417
+   * - ``scan_in``, ``scan_out`` (shift)
+     - 2,500
+     - 0
+     - 2,473
 
 The passing bus has one flop in each tile and none in the top, so
 ``pbus_in`` to the bus flop of tile (r, 0), and the bus flop of tile (r, 3)
 to ``pbus_out``, each have 417 ps. On the way out the split uses all of it
 (367 ps in the tile and 50 ps in the east strip), and any difference between
 the clock of tile (r, 3) and the top's mean arrival comes out of the strip's
-share. The flat run times these feedthrough paths.
+share. The flat run times these feedthrough paths, and it has not been run
+yet.
+
+The scan ports take half the period on each side, as in the tile. In func
+mode this is tight for the far tiles, because a ``scan_out`` net of tile row 0
+runs about 400 um down the channel to the south edge. In top-3 that path,
+from tile (0, 3) to ``scan_out[120]``, is the worst function path of the top
+at +6.5 ps.
+
+.. list-table:: Top function mode after placement (top-3, estimates)
+   :header-rows: 1
+
+   * - Path
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - Whole top, worst
+     - +6.5
+     - +0.2
+   * - ``pbus_in`` to tile (r, 0)
+     - +301.4
+     - +12.0
+   * - Tile (r, 3) to ``pbus_out``
+     - +152.8
+     - +79.8
+   * - Tile to tile, chain
+     - +342.5
+     - +52.2
+   * - Tile to tile, bus
+     - +576.1
+     - +94.5
+   * - Tile (3, c) to the south return register
+     - +643 to +646
+     - +43.6 to +44.0
+   * - South to north return register
+     - +418 to +428
+     - +201.8 to +202.7
+   * - North return register to tile (0, c+1)
+     - +316 to +331
+     - +40.5 to +42.4
+
+The clock is ideal in these figures and the tile views come from the placed
+tile, without its clock tree, so they are estimates until both levels are
+routed.
 
 Returns
 ~~~~~~~
 
-A return is about 400 um of M7 between its two registers, about 250 ps at SS
-with repeaters (the plan's estimate). Its registers are at opposite ends of
-the die, but even with the full 100 ps of block skew the path keeps roughly
-400 ps of slack.
+A return is about 400 um of M7 between its two registers, which the plan put
+at about 250 ps at SS with repeaters. Its registers are at opposite ends of
+the die, but even with the full 100 ps of block skew the path should keep
+roughly 400 ps of slack. In top-3 the slack from the south to the north
+register is +418 to +428 ps at SS with an ideal clock, which matches, and the
+clock skew between the two ends is still to be added by the clock tree run.
 
 Cells
 ~~~~~
@@ -888,9 +1050,10 @@ Scan
 ----
 
 Every flop except the two of the reset synchronizer is a scan flop (ASAP7
-``SDFH``, which has only a QN output, so the chains invert). Chains are stitched by location after synthesis, each inside
-one tile or the top. The limit is 600 flops a chain, and we plan for at most
-540 to keep margin.
+``SDFH``, which has only a QN output, so the chains invert). The flops are
+swapped for scan flops at the floorplan, and the chains are stitched by
+location after placement, each inside one tile or the top. The limit is 600
+flops a chain, and we plan for at most 540 to keep margin.
 
 .. list-table::
    :header-rows: 1
@@ -900,24 +1063,26 @@ one tile or the top. The limit is 600 flops a chain, and we plan for at most
      - Chains
      - Flops a chain
    * - Tile
-     - about 5,000
+     - 5,271
      - 10
-     - about 500
+     - 527 or 528 (tile-6)
    * - Top
-     - about 6,000 (plan) to 6,700 (itemized)
-     - 11
-     - about 545 to 610
+     - 6,679
+     - 13
+     - about 514
 
-The top maps each of the 160 tile chains and its own 11 to one ``scan_in``
-and one ``scan_out`` bit, 171 of each, as the "Interface" document (section
+The top maps each of the 160 tile chains and its own 13 to one ``scan_in``
+and one ``scan_out`` bit, 173 of each, as the "Interface" document (section
 "Scan") gives. Clock gates (ICGx1) take ``scan_en`` on their test enable. With
 one clock no lockup latches are needed.
 
-The top's chains are the weak point. At the plan's 6,000 flops they are just
-over 540, and at the itemized 6,700 they are over the limit of 600. If the
-first synthesis gives more than 5,940 flops (11 x 540), the top needs more
-chains (13 at 6,700), and the scan port count in ``rqd_pkg`` and the
-"Interface" document grows with them (173 at 13 chains).
+The plan had 11 chains in the top, for about 6,000 flops. The first synthesis
+gives 6,679, which is 607 a chain with 11, over the limit of 600. The top
+therefore has 13 chains (``TOP_CHAINS`` in ``rqd_pkg``), and the scan ports
+grow from 171 to 173 on each side. Top-3 was placed with 11 chains, and top-4
+repeats it with 13. In the tile, tile-6 stitched 528 flops into chain 0 and
+527 into each of the others, with 1.3 to 1.4 um of chain wire a flop. No scan
+shift simulation has been run at either level.
 
 Verification
 ------------
@@ -969,6 +1134,18 @@ most 16, ``latency_cycles`` at most 95 and ``block_cycles`` at most 2,300.
 Sign-off repeats every run at gate level from random start states, which is
 where reset from a random state is exercised.
 
+On commit 9e078ef all 12 runs (``reset_min`` runs with two seeds) pass on the
+RTL at both levels, with ``row_cycles`` 16, ``latency_cycles`` 91 and
+``block_cycles`` 2,269. The coverage and mutant runs were made on the RTL
+before the one-hot match of commit 146558e and have not been repeated since.
+The first, on commit 7d4742c, gave 100% of lines and branches and passed both
+mutant bars with five survivors. Each survivor got a sharper test, and the
+second run, on commit d6c490a, caught 29 of 30 mutants and all 20 in control
+logic. The one survivor is equivalent: in tile 8, stage 0 compares the beat
+index with 4, and index bit 1 stuck at 0 never changes that result. The
+"Bench and mutant runs" record lists the survivors and their tests. No
+gate-level run has been made yet.
+
 Sign-off
 ~~~~~~~~
 
@@ -986,5 +1163,14 @@ project's own scripts check:
 * pin alignment of facing tile pins (zero misaligned),
 * utilization (58% in the tile), the SLVT share and the hold-buffer area.
 
-The design review's findings and the runs planned for them are listed in the
+So far the pin alignment script passes on the placed top (top-3), and the
+floorplan and scan check passes on the tile (tile-5, with the chains of
+tile-6). The four-state reset simulation passes on the RTL of commit
+edc14e5. Neither placed level uses SLVT yet. The early sign-off run
+(``signoff run --early``) passes its constraint and tap checks on tile-5's
+placed database. The scan shift simulation, flat timing, flat skew and the
+hold-buffer area have not been run, and neither level has been routed or
+signed off.
+
+The design review's findings and the runs that cover them are listed in the
 "Design review" document.

@@ -33,6 +33,23 @@ driver = "BUFx4_ASAP7_75t_L"
 name = ["row_credit", "out_valid", "out_data*", "out_first", "out_last", "pbus_out*"]
 load_ff = 4
 
+# shift mode keeps the function budgets on the data ports
+[[timing.port]]
+name = ["row_*", "out_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["pbus_in"]
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["pbus_out"]
+modes = ["shift"]
+output_ns = [0.0, 0.445]
+
 [[timing.port]]
 name = ["scan_en"]
 input_ns = [0.0, 0.0]
