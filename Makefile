@@ -35,10 +35,10 @@ include flow/rqd_top.mk
 
 # CI: the checks that every landing must pass. The bench and mutant runs go
 # side by side with the tile flow, so they stay near 20 minutes on 15 cores.
-.PHONY: ci-model ci-bench-top ci-bench-tile ci-tile ci-tile-early
+.PHONY: ci-model ci-bench-top ci-bench-tile ci-tile ci-tile-early ci-top
 
 ci:
-	$(MAKE) -j 4 ci-model ci-bench-top ci-bench-tile ci-tile-early
+	$(MAKE) -j 5 ci-model ci-bench-top ci-bench-tile ci-tile-early ci-top
 
 ci-model:
 	$(MAKE) model-check
@@ -55,3 +55,9 @@ ci-tile:
 
 ci-tile-early: ci-tile
 	$(SIGNOFF) run signoff/rqd_tile.toml --early $(TILE_RESULTS)/3_place.odb -j 2 --out build/signoff/ci-tile-early
+
+# the top through global placement on the placed tile's views, pin alignment,
+# and the early sign-off of its synthesized netlist
+ci-top: ci-tile
+	$(MAKE) top-ci
+	$(SIGNOFF) run signoff/rqd_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j 2 --out build/signoff/ci-top-early
