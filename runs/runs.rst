@@ -5,7 +5,9 @@ One row for every flow run that reached a stage, at 8 threads for the tile
 and 4 for the top. WNS and TNS are setup at the slow corner (SS, 0.63 V,
 100 C) with 5% OCV and 27 ps of setup uncertainty; before the clock tree the
 clock is ideal and parasitics are estimated from placement. Hold is the worst
-hold slack at the fast corner. Area counts cells and taps. DRC is the router's
+hold slack at the fast corner. For the top, WNS and TNS are in function mode
+with the tile's Liberty written from the placed tile (an estimate), and area
+is the top's own cells without the tiles. Area counts cells and taps. DRC is the router's
 count, and a dash means the run stopped before routing.
 
 .. list-table::
@@ -83,5 +85,53 @@ count, and a dash means the run stopped before routing.
      - 4,408
      - 57.3%
      - tile-placement.rst
+   * - top-1
+     - rqd_top
+     - 146558e
+     - detailed placement
+     - not measured
+     - \-
+     - -480.2
+     - 0.0999
+     - \-
+     - 3,870
+     - \-
+     - top-placement.rst
+   * - top-2
+     - rqd_top
+     - 146558e
+     - detailed placement
+     - +6.5
+     - 0
+     - +0.2
+     - 0.0994
+     - \-
+     - 3,869
+     - 26.7% (south strip)
+     - top-placement.rst
+   * - top-3
+     - rqd_top
+     - 146558e
+     - detailed placement
+     - +6.5
+     - 0
+     - +0.2
+     - 0.0994
+     - \-
+     - 3,869
+     - 26.7% (south strip)
+     - top-placement.rst
+   * - top-4
+     - rqd_top
+     - 9e078ef
+     - detailed placement
+     - -28.0
+     - -28.0
+     - -0.2
+     - 0.0994
+     - \-
+     - 3,874
+     - 26.7% (south strip)
+     - top-placement.rst
 
 Bench and mutant runs are recorded in bench.rst.
