@@ -17,13 +17,30 @@
     "rtl/rqd_top.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.889, "target_ns": 0.889}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "rqd_tb",
-    "files": ["tb/row_sender.sv", "tb/output_consumer.sv", "tb/bus_checker.sv", "tb/rqd_tb.sv"],
+    "files": [
+      "tb/row_sender.sv",
+      "tb/output_consumer.sv",
+      "tb/bus_checker.sv",
+      "tb/rqd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "timescale": "1ns/1ps",
     "seconds": 15,
     "plusargs": [
@@ -43,9 +60,19 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/rqd_model.py",
-  "macros": [],
+  "macros": [
+    "rqd_tile"
+  ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/rqd_top/config.mk",
+    "sdc": [
+      "constraints/rqd_top.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

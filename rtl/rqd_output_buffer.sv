@@ -98,6 +98,19 @@ module rqd_output_buffer
     assign data_storage[i] = entry;
   end
 
+  // The read side selects its word with a one-hot copy of the read pointer.
+  // Decoding the binary pointer put a 4,096-load select tree ahead of the
+  // output register, which missed the period at the slow corner.
+  logic [DATA_DEPTH-1:0] data_read_select;
+  logic [63:0] data_word;
+
+  always_comb begin
+    data_word = '0;
+    for (int i = 0; i < DATA_DEPTH; i++) begin
+      data_word = data_word | (data_storage[i] & {64{data_read_select[i]}});
+    end
+  end
+
   // status queue
   logic [63:0] status_storage [FRAMES];
 
@@ -146,7 +159,7 @@ module rqd_output_buffer
       end
       PHASE_DATA: begin
         available = (data_write_pointer != data_read_pointer);
-        next_data = data_storage[data_read_pointer[DATA_W-1:0]];
+        next_data = data_word;
       end
       PHASE_TRAILER: begin
         available = (trailer_pointer != frame_pointer);
@@ -179,6 +192,7 @@ module rqd_output_buffer
       frame_pointer <= '0;
       data_write_pointer <= '0;
       data_read_pointer <= '0;
+      data_read_select <= DATA_DEPTH'(1);
       status_write_pointer <= '0;
       status_read_pointer <= '0;
       phase <= PHASE_HEADER;
@@ -204,6 +218,7 @@ module rqd_output_buffer
           end
           PHASE_DATA: begin
             data_read_pointer <= data_read_pointer + 1'b1;
+            data_read_select <= {data_read_select[DATA_DEPTH-2:0], data_read_select[DATA_DEPTH-1]};
             data_count <= data_count + 1'b1;
             if (data_count == '1) begin
               phase <= PHASE_TRAILER;
