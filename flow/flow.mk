@@ -24,12 +24,20 @@ TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TILE_RTL := $(addprefix rtl/, rqd_pkg.sv rqd_gf_multiply.sv rqd_gf_inverse.sv \
   rqd_clock_gate.sv rqd_stage.sv rqd_tile.sv)
 
-.PHONY: tile-synth tile-floorplan tile-gp tile-check tile-place tile-targets tile-image tile-ci
+.PHONY: tile-synth tile-floorplan tile-gp tile-check tile-place tile-scan tile-cts tile-grt \
+  tile-route tile-final tile-gds tile-eco tile-summary tile-targets tile-targets-final tile-image tile-ci
 
 tile-synth: $(TILE_RESULTS)/1_synth.odb
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 tile-gp: $(TILE_WORK)/check_placed.pass
-tile-place: $(TILE_RESULTS)/3_place.odb
+tile-place: $(TILE_RESULTS)/3_5_place_dp.odb
+tile-scan: $(TILE_RESULTS)/3_place.odb
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+tile-grt: $(TILE_RESULTS)/5_1_grt.odb
+tile-route: $(TILE_RESULTS)/5_route.odb
+tile-final: $(TILE_RESULTS)/6_final.odb
+tile-gds: $(TILE_RESULTS)/6_final.gds
+tile-eco: $(TILE_RESULTS)/7_eco.odb
 
 # Each stage reruns when its inputs or its own scripts change, and starts from
 # the database that the stage before it saved.
@@ -48,12 +56,49 @@ $(TILE_WORK)/check_placed.pass: $(TILE_RESULTS)/3_3_place_gp.odb flow/common/che
 	$(MAKE) --no-print-directory tile-check
 	touch $@
 
-$(TILE_RESULTS)/3_place.odb: $(TILE_WORK)/check_placed.pass flow/common/stage_summary.tcl
-	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+$(TILE_RESULTS)/3_5_place_dp.odb: $(TILE_WORK)/check_placed.pass
+	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_4_place_resized do-3_5_place_dp
+
+# The chains are stitched on the detailed placement, and the flow's clock tree
+# step reads the stitched database under its usual name.
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_5_place_dp.odb flow/common/scan_stitch.tcl \
+    flow/rqd_tile/back_end.mk
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/scan_stitch.tcl RUN_LOG_NAME_STEM=3_6_scan_stitch \
+	  RQD_STITCH_IN=$(TILE_RESULTS)/3_5_place_dp.odb RQD_STITCH_OUT=$(TILE_RESULTS)/3_6_scan_stitch.odb
+	cp $(TILE_RESULTS)/3_6_scan_stitch.odb $@
+	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_place.sdc
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb flow/common/pre_cts.tcl flow/common/post_cts.tcl
+	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-4_1_cts do-4_cts
+
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb
+	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_1_grt
+
+# Detailed routing starts only by hand, once global routing has no overflow
+# and timing there is close to met.
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
+	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
+	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.odb
+	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-gds
+
+# ECO on the routed database. It changes names only, so the GDS of the final
+# stage still holds its cells, wires and vias.
+$(TILE_RESULTS)/7_eco.odb: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds flow/rqd_tile/eco.tcl
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rqd_tile/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  RQD_ECO_IN=$(TILE_RESULTS)/6_final.odb RQD_ECO_OUT=$@
 
 $(TILE_WORK)/check_targets.pass: $(TILE_RESULTS)/3_place.odb flow/rqd_tile/check_targets.tcl
 	$(MAKE) --no-print-directory tile-targets
 	touch $@
+
+# figures of a saved stage for the run record, e.g. make tile-summary STAGE=5_1_grt
+tile-summary:
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/stage_summary.tcl RUN_LOG_NAME_STEM=summary_$(STAGE) \
+	  RQD_SUMMARY_STAGE=$(STAGE)
 
 # checks, run on what the flow holds now
 tile-check:
@@ -62,10 +107,13 @@ tile-check:
 tile-targets:
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rqd_tile/check_targets.tcl RUN_LOG_NAME_STEM=check_targets
 
-tile-image: $(TILE_RESULTS)/3_place.odb
-	$(TILE_ORFS) 3_place.odb.def
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/common/layout_image.py \
-	  --def $(TILE_RESULTS)/3_place.odb.def --out build/rqd_tile/rqd_tile_placed.png
+tile-targets-final: $(TILE_RESULTS)/6_final.odb
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rqd_tile/check_targets.tcl RUN_LOG_NAME_STEM=check_targets_final \
+	  RQD_TARGETS_ODB=$(TILE_RESULTS)/6_final.odb
 
-# CI: the tile through placement, with both checks
+tile-image: $(TILE_RESULTS)/6_final.odb
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/common/layout_image.py \
+	  --def $(TILE_RESULTS)/6_final.def --out build/rqd_tile/rqd_tile_routed.png
+
+# CI: the tile through placement and scan stitching, with both checks
 tile-ci: $(TILE_WORK)/check_targets.pass

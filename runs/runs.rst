@@ -85,6 +85,18 @@ count, and a dash means the run stopped before routing.
      - 4,408
      - 57.3%
      - tile-placement.rst
+   * - tile-6
+     - rqd_tile
+     - 146558e
+     - routed, GDS, ECO 7_eco
+     - +64.0
+     - 0
+     - +1.9
+     - 0 (global route)
+     - 0
+     - 4,941
+     - 64.2%
+     - tile-route.rst
    * - top-1
      - rqd_top
      - 146558e
@@ -128,6 +140,19 @@ count, and a dash means the run stopped before routing.
      - -28.0
      - -28.0
      - -0.2
+     - 0.0994
+     - \-
+     - 3,874
+     - 26.7% (south strip)
+     - top-placement.rst
+
+   * - top-5
+     - rqd_top
+     - 9015061
+     - detailed placement
+     - +6.8
+     - 0
+     - +0.4
      - 0.0994
      - \-
      - 3,874

@@ -45,8 +45,10 @@ SS in function mode fell to -28.0 ps on the output buffer's read path::
   u_output_buffer/out_data[2]/D  slack -27.98
 
 The read pointer drives the select of 64 words of 64 bits, and repair builds
-a chain of buffers for it. The fix is in the RTL: a one-hot read pointer
-(64 flops) brings each select to a fanout of 64. It has not been made yet.
+a chain of buffers for it. The fix is in the RTL (commit 9015061): a one-hot
+read pointer (64 flops) brings each select to a fanout of 64. In top-5, on
+that RTL, function-mode setup at SS is +6.8 ps and hold at FF +0.4 ps, and pin
+alignment again finds 0 of 3,864 pairs misaligned.
 Hold at FF in function mode is -0.2 ps before the clock tree, left to repair
 after it. The flow-only ``scan_en`` path misses by 32.3 ps in top-4, as in
 the tile before its budget change.

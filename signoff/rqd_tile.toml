@@ -1,6 +1,20 @@
 include = "signoff/rqd_tile.limits.toml"
 design = "designs/rqd_tile.json"
 
+# The supply is fed where the top's M7 straps cross the tile's M6 straps, which
+# are the tile's supply pins, so the default feed over the block pins on their
+# highest layer stands for the top and no [power] sources are given.
+[files]
+synth = "build/rqd_tile/results/asap7/rqd_tile/base/1_2_yosys.v"
+odb = "build/rqd_tile/results/asap7/rqd_tile/base/7_eco.odb"
+gds = "build/rqd_tile/results/asap7/rqd_tile/base/6_final.gds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and the chains stitched after placement, so scan_in and scan_out are tied off in the RTL and the synthesized netlist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rqd_tile.sdc"]

@@ -7,6 +7,7 @@ set utilization_tolerance 1.0
 set top_layer M6
 set bottom_layer M2
 set chain_cap 540
+set chain_wire_cap 3.0
 set tile_chains 10
 
 set placed_file $::env(RESULTS_DIR)/3_place.odb
@@ -197,8 +198,7 @@ foreach net [$block getNets] {
 }
 
 # scan
-# Every flop is a scan flop with SE on scan_en. Until the chains are stitched
-# each SI sits on its own flop's QN; after that the chains are traced from
+# Every flop is a scan flop with SE on scan_en. The chains are traced from
 # scan_in to scan_out through buffers and inverters.
 proc source_of {net} {
   while {$net ne "NULL"} {
@@ -257,28 +257,59 @@ foreach inst [$block getInsts] {
   }
 }
 
+# chains
+# Every chain runs from scan_in[i] to scan_out[i] and holds at most the cap.
+# Chain wire is the Manhattan length from flop to flop, which stays near 1.3 um
+# a flop when the order follows the placement and is several times that when
+# it does not.
+foreach port {scan_in scan_out} {
+  set bits [llength [get_ports ${port}*]]
+  if {$bits != $tile_chains} {
+    lappend failures "$bits $port ports, planned $tile_chains"
+  }
+}
+proc centre {block name} {
+  set box [[$block findInst $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 if {$own == $flops} {
-  puts "Scan: $flops scan flops, chains not stitched yet (SI on own QN)"
+  lappend failures "chains not stitched ($flops scan flops with SI on their own QN)"
 } else {
   set chained 0
+  set lengths {}
   for {set chain 0} {$chain < $tile_chains} {incr chain} {
     set length 0
+    set wire 0
     set at "scan_in\[$chain\]"
     while {[dict exists $next $at]} {
+      set from $at
       set at [dict get $next $at]
       incr length
+      if {$length > 1} {
+        lassign [centre $block $from] x0 y0
+        lassign [centre $block $at] x1 y1
+        set wire [expr {$wire + abs($x1 - $x0) + abs($y1 - $y0)}]
+      }
       if {$length > $flops} {
         lappend failures "chain $chain loops"
         break
       }
     }
+    if {$length == 0} {
+      lappend failures "scan_in\[$chain\] reaches no scan flop"
+      continue
+    }
     set end [source_of [[$block findBTerm "scan_out\[$chain\]"] getNet]]
     if {$end ne [list inst $at]} {
       lappend failures "scan_out\[$chain\] is not driven by the last flop of chain $chain"
     }
-    puts "Scan: chain $chain has $length flops"
+    set per_flop [expr {double($wire) / $dbu / $length}]
+    puts [format "Scan: chain %d has %d flops, %.2f um of chain wire a flop" $chain $length $per_flop]
     if {$length > $chain_cap} {
       lappend failures "chain $chain has $length flops, cap $chain_cap"
+    }
+    if {$per_flop > $chain_wire_cap} {
+      lappend failures [format "chain %d has %.2f um of wire a flop, cap %.1f" $chain $per_flop $chain_wire_cap]
     }
     incr chained $length
   }

@@ -63,5 +63,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.66
 export POST_DETAIL_PLACE_TCL = $(RQD_ROOT)/flow/common/stage_summary.tcl
 
-# Hold inside a block reads 4 to 6 ps worse in flat timing than alone.
-export HOLD_SLACK_MARGIN = 10
+# Settings from scan stitching on change nothing in the stages before it, and
+# sit in a file of their own so that a change to them restarts the flow there.
+include $(RQD_ROOT)/flow/rqd_tile/back_end.mk

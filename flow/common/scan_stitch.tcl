@@ -1,0 +1,153 @@
+# Scan chains stitched by location on the placed database
+# Run by 'make run' of the flow. Reads RQD_STITCH_IN, writes RQD_STITCH_OUT.
+
+set chains $::env(RQD_SCAN_CHAINS)
+set in_file $::env(RQD_STITCH_IN)
+set out_file $::env(RQD_STITCH_OUT)
+
+read_db $in_file
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# scan flops and their centres
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lappend flops [list $inst $x $y]
+}
+set count [llength $flops]
+if {$count == 0} {
+  error "no scan flops in $in_file"
+}
+set ports 0
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_in\[*} [$bterm getName]]} {
+    incr ports
+  }
+}
+if {$ports != $chains} {
+  error "the tile has $ports scan_in ports, not $chains"
+}
+
+# Chain i takes the i-th slice of the flops by x, so that its ends sit below
+# scan_in[i] and above scan_out[i]. Inside a slice the chain runs north to
+# south in bands of eight rows (2.16 um), each band in serpentine order. For a
+# slice about 9.6 um wide with 0.67 flops per um2, a band of about sqrt(3 /
+# 0.67) = 2.1 um gives the shortest chain wire.
+set band [expr {round(2.16 * $dbu)}]
+set top [$core yMax]
+set by_x [lsort -integer -index 1 $flops]
+set base [expr {$count / $chains}]
+set extra [expr {$count % $chains}]
+set start 0
+set orders {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set size [expr {$base + ($chain < $extra ? 1 : 0)}]
+  set slice [lrange $by_x $start [expr {$start + $size - 1}]]
+  incr start $size
+
+  set keyed {}
+  foreach flop $slice {
+    lassign $flop inst x y
+    set row_band [expr {($top - $y) / $band}]
+    set along [expr {$row_band % 2 ? -$x : $x}]
+    lappend keyed [list $row_band $along $inst $x $y]
+  }
+  lappend orders [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+}
+
+proc new_net {block name} {
+  set net [odb::dbNet_create $block $name]
+  if {$net eq "NULL"} {
+    error "net $name exists already"
+  }
+  return $net
+}
+
+proc port_buffer {block master name x y} {
+  set inst [odb::dbInst_create $block $master $name]
+  if {$inst eq "NULL"} {
+    error "instance $name exists already"
+  }
+  $inst setOrient R0
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+
+# stitch
+# Each scan port gets a buffer of its own beside its pin, like every other
+# port of the tile, and the tie cell that held scan_out low is removed.
+set wire 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set order [lindex $orders $chain]
+
+  set in_term [$block findBTerm "scan_in\[$chain\]"]
+  set out_term [$block findBTerm "scan_out\[$chain\]"]
+  if {$in_term eq "NULL" || $out_term eq "NULL"} {
+    error "scan_in or scan_out\[$chain\] is missing"
+  }
+  set in_net [$in_term getNet]
+  set out_net [$out_term getNet]
+  set in_box [[lindex [$in_term getBPins] 0] getBBox]
+  set out_box [[lindex [$out_term getBPins] 0] getBBox]
+
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tie [$iterm getInst]
+      if {![string match TIELO* [[$tie getMaster] getName]]} {
+        error "scan_out\[$chain\] is driven by [$tie getName], not a tie cell"
+      }
+      odb::dbInst_destroy $tie
+    }
+  }
+
+  set head [new_net $block "scan_in_buffered\[$chain\]"]
+  set buffer [port_buffer $block $buffer_master "scan_in_buffer\[$chain\]" \
+    [$in_box xMin] [expr {[$core yMax] - $row_height}]]
+  [$buffer findITerm A] connect $in_net
+  [$buffer findITerm Y] connect $head
+
+  set previous $head
+  set last_x [$in_box xMin]
+  set last_y [$core yMax]
+  foreach entry $order {
+    lassign $entry row_band along inst x y
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    set wire [expr {$wire + abs($x - $last_x) + abs($y - $last_y)}]
+    set last_x $x
+    set last_y $y
+  }
+
+  set buffer [port_buffer $block $buffer_master "scan_out_buffer\[$chain\]" \
+    [$out_box xMin] [$core yMin]]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+
+  puts [format "Scan stitch: chain %d, %d flops, from (%.2f, %.2f) to (%.2f, %.2f) um" $chain [llength $order] \
+    [expr {double([lindex $order 0 3]) / $dbu}] [expr {double([lindex $order 0 4]) / $dbu}] \
+    [expr {double($last_x) / $dbu}] [expr {double($last_y) / $dbu}]]
+}
+puts [format "Scan stitch: %d flops in %d chains, %.0f um of chain wire (Manhattan)" \
+  $count $chains [expr {double($wire) / $dbu}]]
+
+# legalize the port buffers
+global_connect
+detailed_placement
+check_placement
+
+write_db $out_file
