@@ -30,6 +30,20 @@ bench-top:
 bench-tile:
 	$(SIGNOFF) run signoff/rqd_tile.toml --only lock,design,bench --out build/signoff/bench-tile
 
+# Content stamps. A flow stage depends on the stamp of its source files, and a
+# stamp is rewritten only when their content changes, so a new checkout with
+# new file dates reruns nothing that its content has not changed.
+STAMP_DIR := $(CURDIR)/build/stamps
+stamp = $(STAMP_DIR)/$(1).sha1
+
+$(STAMP_DIR)/%.sha1: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@sha1sum $(STAMP_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 include flow/flow.mk
 include flow/rqd_top.mk
 

@@ -39,20 +39,24 @@ tile-final: $(TILE_RESULTS)/6_final.odb
 tile-gds: $(TILE_RESULTS)/6_final.gds
 tile-eco: $(TILE_RESULTS)/7_eco.odb
 
-# Each stage reruns when its inputs or its own scripts change, and starts from
-# the database that the stage before it saved.
-$(TILE_RESULTS)/1_synth.odb: $(TILE_RTL) constraints/rqd_tile.sdc flow/rqd_tile/config.mk
+# Each stage reruns when the content of its inputs or its own scripts changes
+# (make's content stamps), and starts from the database that the stage before
+# it saved.
+STAMP_INPUTS_tile_synth = $(TILE_RTL) constraints/rqd_tile.sdc flow/rqd_tile/config.mk
+$(TILE_RESULTS)/1_synth.odb: $(call stamp,tile_synth)
 	$(TILE_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
 
-$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb flow/rqd_tile/floorplan.tcl \
-    flow/common/scan_swap.tcl flow/rqd_tile/pdn.tcl flow/rqd_tile/pins.tcl
+STAMP_INPUTS_tile_floorplan = flow/rqd_tile/floorplan.tcl flow/common/scan_swap.tcl flow/rqd_tile/pdn.tcl \
+  flow/rqd_tile/pins.tcl
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(call stamp,tile_floorplan)
 	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-floorplan
 
 $(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_RESULTS)/2_floorplan.odb
 	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Placement goes on only once the globally placed tile passes its check.
-$(TILE_WORK)/check_placed.pass: $(TILE_RESULTS)/3_3_place_gp.odb flow/common/check_placed.tcl
+STAMP_INPUTS_tile_check = flow/common/check_placed.tcl
+$(TILE_WORK)/check_placed.pass: $(TILE_RESULTS)/3_3_place_gp.odb $(call stamp,tile_check)
 	$(MAKE) --no-print-directory tile-check
 	touch $@
 
@@ -61,14 +65,15 @@ $(TILE_RESULTS)/3_5_place_dp.odb: $(TILE_WORK)/check_placed.pass
 
 # The chains are stitched on the detailed placement, and the flow's clock tree
 # step reads the stitched database under its usual name.
-$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_5_place_dp.odb flow/common/scan_stitch.tcl \
-    flow/rqd_tile/back_end.mk
+STAMP_INPUTS_tile_scan = flow/common/scan_stitch.tcl flow/rqd_tile/back_end.mk
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_5_place_dp.odb $(call stamp,tile_scan)
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/scan_stitch.tcl RUN_LOG_NAME_STEM=3_6_scan_stitch \
 	  RQD_STITCH_IN=$(TILE_RESULTS)/3_5_place_dp.odb RQD_STITCH_OUT=$(TILE_RESULTS)/3_6_scan_stitch.odb
 	cp $(TILE_RESULTS)/3_6_scan_stitch.odb $@
 	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_place.sdc
 
-$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb flow/common/pre_cts.tcl flow/common/post_cts.tcl
+STAMP_INPUTS_tile_cts = flow/common/pre_cts.tcl flow/common/post_cts.tcl
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(call stamp,tile_cts)
 	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-4_1_cts do-4_cts
 
 $(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb
@@ -87,11 +92,13 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.odb
 
 # ECO on the routed database. It changes names only, so the GDS of the final
 # stage still holds its cells, wires and vias.
-$(TILE_RESULTS)/7_eco.odb: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds flow/rqd_tile/eco.tcl
+STAMP_INPUTS_tile_eco = flow/rqd_tile/eco.tcl
+$(TILE_RESULTS)/7_eco.odb: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds $(call stamp,tile_eco)
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rqd_tile/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	  RQD_ECO_IN=$(TILE_RESULTS)/6_final.odb RQD_ECO_OUT=$@
 
-$(TILE_WORK)/check_targets.pass: $(TILE_RESULTS)/3_place.odb flow/rqd_tile/check_targets.tcl
+STAMP_INPUTS_tile_targets = flow/rqd_tile/check_targets.tcl
+$(TILE_WORK)/check_targets.pass: $(TILE_RESULTS)/3_place.odb $(call stamp,tile_targets)
 	$(MAKE) --no-print-directory tile-targets
 	touch $@
 

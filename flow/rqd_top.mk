@@ -30,14 +30,16 @@ VIEW_FORCE := $(shell [ -f $(TILE_VIEW_DB) ] && { [ ! -f $(VIEWS_DIR)/rqd_tile.l
 .PHONY: tile-views view-force
 tile-views: $(TILE_VIEWS)
 
-$(VIEWS_DIR)/rqd_tile.lef: flow/views/abstract.tcl flow/views/abstract_obs.py $(VIEW_FORCE)
+STAMP_INPUTS_views_abstract = flow/views/abstract.tcl flow/views/abstract_obs.py
+$(VIEWS_DIR)/rqd_tile.lef: $(call stamp,views_abstract) $(VIEW_FORCE)
 	@test -f $(TILE_VIEW_DB) || { echo "no tile database $(TILE_VIEW_DB)"; exit 1; }
 	$(VIEW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views/abstract.tcl RUN_LOG_NAME_STEM=abstract
 	$(PYTHON_EXE) flow/views/abstract_obs.py --tech $(TECH_LEF_FILE) \
 	  $(VIEWS_DIR)/rqd_tile.raw.lef $@
 
 # one session for each corner
-$(VIEWS_DIR)/rqd_tile_%.lib: flow/views/timing.tcl constraints/rqd_tile.sdc $(VIEW_FORCE)
+STAMP_INPUTS_views_timing = flow/views/timing.tcl constraints/rqd_tile.sdc
+$(VIEWS_DIR)/rqd_tile_%.lib: $(call stamp,views_timing) $(VIEW_FORCE)
 	@test -f $(TILE_VIEW_DB) || { echo "no tile database $(TILE_VIEW_DB)"; exit 1; }
 	$(VIEW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views/timing.tcl RUN_LOG_NAME_STEM=timing_$* \
 	  VIEW_CORNER=$*
@@ -65,18 +67,20 @@ top-place: $(TOP_RESULTS)/3_place.odb
 
 # Each stage reruns when its inputs or its own scripts change, and starts from
 # the database that the stage before it saved.
-$(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) constraints/rqd_top.sdc flow/rqd_top/config.mk $(TILE_VIEWS)
+STAMP_INPUTS_top_synth = $(TOP_RTL) constraints/rqd_top.sdc flow/rqd_top/config.mk
+$(TOP_RESULTS)/1_synth.odb: $(call stamp,top_synth) $(TILE_VIEWS)
 	$(TOP_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_SCRIPTS) flow/common/scan_swap.tcl
+STAMP_INPUTS_top_floorplan = $(TOP_SCRIPTS) flow/common/scan_swap.tcl
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(call stamp,top_floorplan)
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-floorplan
 
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb flow/rqd_top/pre_legalize.tcl \
-    flow/rqd_top/summary.tcl
+STAMP_INPUTS_top_place = flow/rqd_top/pre_legalize.tcl flow/rqd_top/summary.tcl
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(call stamp,top_place)
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # checks on the placed top
