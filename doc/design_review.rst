@@ -130,7 +130,9 @@ R13 was found at the top's first synthesis.
      - scan shift simulation through every chain, floorplan and scan check
        in CI (chain lengths)
      - Tile-6 stitched 10 chains of 527 or 528 flops, and the floorplan and
-       scan check passes on them. Scan shift simulation not run yet.
+       scan check passes on them. The scan shift simulation of the tile's
+       final netlist passes (5,271 flops on 10 chains). The top's chains
+       are not stitched yet.
    * - R10
      - Short blocks (L = 4) with ``out_ready`` low and two flushes in
        flight. The second block status beat finds the single status place

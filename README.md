@@ -8,54 +8,74 @@ port. The partition is 16 copies of one logic-only tile, `rqd_tile` (four
 pivot stages and a 144-bit slice of the neighbour's passing bus), in a 4 x 4
 array, and the top control, `rqd_top`.
 
-![placed tile](runs/rqd_tile_placed.png)
+![placed top](runs/rqd_top_placed.png)
 
-The picture is the placed tile of run tile-5. The four bands, top to bottom,
-are pivot stages 0 to 3.
+The picture is the placed top of run top-5: the 16 tiles (grey), the north
+strip with the row input and drain sequencer (blue), the south strip with the
+output buffer (red) and the return registers over the channels.
+
+**The design is not signed off.** The tile is routed and its sign-off run
+fails only on checks listed in signoff/pending. The top is placed, not
+routed.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Clock at SS (0.63 V, 100 C), setup | 889 ps | tile placed +111.2 ps WNS, ideal clock | tile-5 |
-| Hold at SS and FF | 0 ps slack | tile placed -0.5 ps at FF before the clock tree | tile-5 |
+| Tile setup at SS (0.63 V, 100 C), routed | 0 ps slack at 889 ps | +64.0 ps | tile-6, sign-off run |
+| Tile hold at SS and FF, routed | 0 ps slack | +16.6 ps SS, +1.9 ps FF | tile-6, sign-off run |
+| Top setup at SS, placed, function mode | 0 ps slack | +6.8 ps (estimate on placed-tile views) | top-5 |
 | Row rate | 16 cycles | 16 | bench workload |
 | 64-column, 72-row block | 2,300 cycles | 2,269 | bench workload |
 | Flush to column 0's header | 95 cycles | 91 | bench workload |
-| Tile size (planned 28,000 cells) | 56,000 cells | 30,585 cells after synthesis, 29,027 placed | tile-5 |
-| Top size (planned 11,000 cells) | 22,000 cells | 14,412 cells (Yosys count of the top's own logic) | RTL count |
+| Tile size (planned about 30,000 cells) | 1.5 x 56,000 | 30,011 cells in synthesis | tile-6 sign-off run |
+| Top size (planned about 21,000 cells) | 1.5 x 22,000 | 20,763 cells in synthesis | top-3 |
 | Tile starting utilization | 58% | 58.3% | tile-5 |
-| SLVT share | at most 32% | 0% (placed tile) | tile-5 |
-| Hold buffers | under 8% of cell area | not measured yet | |
-| Skew across tiles and top | 100 ps | not measured yet | |
-| Static IR drop | 1% tile, 2% top | not measured yet | |
-| Scan chains | at most 600 flops | not stitched yet | |
+| SLVT share | at most 32% at each level | tile 0.5%, top 0% | tile-6, top-5 |
+| Hold buffers | under 8% of cell area | tile 6.15% | tile-6 |
+| Tile clock skew | within 100 ps across the block | 17.3 ps in the tile | tile-6 sign-off run |
+| Static IR drop | 1% tile, 2% top | tile 0.36%; top not measured | tile-6 ECO sign-off run |
+| Scan chains | at most 600 flops each | tile 10 chains of 527 and 528; top 13 chains of about 514, not stitched | tile-6 |
+| Facing pins on one track | 0 misaligned | 0 of 3,864 pairs | top-5 |
+| Flat timing and flat skew | met | not run (the top is not routed) | |
 
-All figures come from commit 9f4ff1f and the runs listed in runs/runs.rst.
+The tile figures come from the RTL of commit 146558e (runs tile-5 and
+tile-6, committed with af97f0a), the top's from commit 9015061 (run top-5),
+and the bench figures from 9015061. Each run is in runs/runs.rst, with a
+record for each run that decided something.
 
 ## State
 
-Closed: the specification, interface and review table; the reference model
-and its cases; the full-size RTL of both levels; the testbench, whose 12
-runs pass at both levels; mutants (the bars are met, one equivalent mutant
-survives); the tile placed at 889 ps within the goal.
+Closed: the specification, interface and review table (R1 to R13); the
+reference model and its cases; the full-size RTL of both levels; the
+testbench, whose 12 runs pass at both levels, with 100% line and branch
+coverage and the mutant bars met (one equivalent mutant survives); the tile
+routed with no router violation, and its sign-off run passing timing in both
+modes at every corner, DRC, LVS, equivalence, gate simulation, crossings,
+placement and grid, and, on the ECO database, parasitics, power and IR drop; the top placed with every return and bus path met;
+pin alignment; the four-state reset simulation; the scan shift simulation of
+the tile's final netlist.
 
-Open: the top's placement; scan stitching, clock trees, routing, GDS and
-views at both levels; the full sign-off run; the project's own checks on the
-routed design (scan shift simulation, four-state reset simulation, flat
-timing, flat skew, pin alignment). The design is not signed off.
+Open: the tile's record check (signoff/pending); the tile's hold slack at FF
+(+1.9 ps) is below the 6 ps kept for flat timing; the top's clock tree,
+routing, views from the routed tile, stitching of its 13 chains and its
+sign-off run, which has not been run; flat timing and flat skew of the
+assembled block (not run, listed in signoff/pending); coverage in CI and the
+RTL freeze.
 
 ## Using it
 
-The project needs these tools on the path: `signoff` (the sign-off command),
-OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog,
-KLayout and Python 3 with NumPy.
+The project needs these tools on the path: `signoff` (the sign-off command,
+which judges every level), OpenROAD-flow-scripts with OpenROAD and Yosys,
+Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 
 | Command | What it does |
 |---|---|
 | `make model` | regenerates tests/cases from the reference model |
 | `make bench` | the testbench on the RTL at both levels |
-| `make tile-place` | the tile from RTL to detailed placement |
+| `make reset-x` | the four-state reset simulation, and the same check on a broken copy |
+| `make tile-gds` | the tile from RTL to GDS |
+| `make top-place` | the top through placement on the tile's views |
 | `make ci` | what CI runs; this is the project's test command |
 
 CI runs `.ci/run`, which installs what it uses and calls `make ci`.
@@ -65,10 +85,11 @@ CI runs `.ci/run`, which installs what it uses and calls `make ci`.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog of both levels |
-| tb/ | the self-checking testbench |
+| tb/ | the self-checking testbench, the reset and scan simulations |
 | model/ | the reference model in Python, which writes tests/cases |
 | constraints/ | SDC of both levels, modes func and shift |
 | flow/ | ORFS configuration, Tcl hooks and checks for each level |
+| checks/ | the project's own checks (reset, scan shift) |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table, run records and layout pictures |
