@@ -13,10 +13,13 @@ FLOW_THREADS := 8
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 
+# The flow's own make runs its goals one after another (-j 1): under the
+# jobserver of a parallel make it would start synthesis steps side by side.
+
 # tile
 TILE_WORK := $(CURDIR)/build/rqd_tile
 TILE_RESULTS := $(TILE_WORK)/results/asap7/rqd_tile/base
-TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+TILE_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/rqd_tile/config.mk \
   WORK_HOME=$(TILE_WORK) \
   NUM_CORES=$(FLOW_THREADS)

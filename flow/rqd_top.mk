@@ -12,7 +12,7 @@ TOP_THREADS := 4
 VIEWS_DIR := $(CURDIR)/build/views
 TILE_VIEW_DB ?= $(CURDIR)/build/rqd_tile/results/asap7/rqd_tile/base/3_place.odb
 TECH_LEF_FILE := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-VIEW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+VIEW_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/rqd_tile/config.mk \
   WORK_HOME=$(VIEWS_DIR)/work \
   NUM_CORES=$(TOP_THREADS) \
@@ -47,7 +47,7 @@ $(VIEWS_DIR)/rqd_tile_%.lib: $(call stamp,views_timing) $(VIEW_FORCE)
 # top
 TOP_WORK := $(CURDIR)/build/rqd_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/rqd_top/base
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+TOP_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/rqd_top/config.mk \
   WORK_HOME=$(TOP_WORK) \
   NUM_CORES=$(TOP_THREADS)
