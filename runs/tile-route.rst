@@ -120,3 +120,15 @@ matches it. On 7_eco.odb, parasitics, slack, electrical, corners, clocks, lvs,
 power and ir pass (run rqd_tile-eco): power 8.58 mW on the workload, static
 drop 0.36% (2.5 mV) against the tile's 1.0%, clock skew 17.3 ps. The fourth check, record, fails until a full run is made with
 --record.
+
+A second full run on 7_eco.odb with ``--record`` (run rqd_tile-record)
+passed 26 checks, among them slack in both modes at SS, TT and FF, drc,
+lvs, equiv, rtl, gatesim, coverage, mutants, power and ir. Its only failure
+was the pending row for record, which had nothing left under it and has been
+removed; runs/signoff.csv holds its figures::
+
+  SIGNOFF FAIL rqd_tile (not signed off): 26 passed; failed: record
+  fail pending/*: nothing fails under the pending row rqd_tile:record: remove the row
+
+No run after that removal has been made, so the tile has no SIGNOFF PASS
+yet.

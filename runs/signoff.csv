@@ -1,0 +1,16 @@
+name,figure,value
+rqd_tile,bench_block_cycles,2269
+rqd_tile,bench_latency_cycles,91
+rqd_tile,bench_row_cycles,16
+rqd_tile,cell_area_um2,4910.3
+rqd_tile,core_area_um2,7694.51
+rqd_tile,die_area_um2,8078.95
+rqd_tile,excepted_endpoints,0
+rqd_tile,exceptions,2
+rqd_tile,hold_slack_ns,0.00185
+rqd_tile,period_ns,0.889
+rqd_tile,power_mw,8.5786
+rqd_tile,setup_slack_ns,0.064012
+rqd_tile,synth_cells,30011
+rqd_tile,timed_endpoints,21692
+rqd_tile,wire_length_um,132170

@@ -14,9 +14,10 @@ The picture is the placed top of run top-5: the 16 tiles (grey), the north
 strip with the row input and drain sequencer (blue), the south strip with the
 output buffer (red) and the return registers over the channels.
 
-**The design is not signed off.** The tile is routed and its sign-off run
-fails only on checks listed in signoff/pending. The top is placed, not
-routed.
+**The design is not signed off.** The tile is routed, and its last full
+sign-off run passed all 26 checks that apply, failing only on a pending row
+that had nothing left under it (now removed); no run has given SIGNOFF PASS
+yet. The top is placed, not routed.
 
 ## Targets and results
 
@@ -56,7 +57,7 @@ placement and grid, and, on the ECO database, parasitics, power and IR drop; the
 pin alignment; the four-state reset simulation; the scan shift simulation of
 the tile's final netlist.
 
-Open: the tile's record check (signoff/pending); the tile's hold slack at FF
+Open: a clean full sign-off run of the tile to show SIGNOFF PASS; the tile's hold slack at FF
 (+1.9 ps) is below the 6 ps kept for flat timing; the top's clock tree,
 routing, views from the routed tile, stitching of its 13 chains and its
 sign-off run, which has not been run; flat timing and flat skew of the
