@@ -28,7 +28,7 @@ TILE_RTL := $(addprefix rtl/, rqd_pkg.sv rqd_gf_multiply.sv rqd_gf_inverse.sv \
   rqd_clock_gate.sv rqd_stage.sv rqd_tile.sv)
 
 .PHONY: tile-synth tile-floorplan tile-gp tile-check tile-place tile-scan tile-cts tile-grt \
-  tile-route tile-final tile-gds tile-eco tile-summary tile-targets tile-targets-final tile-image tile-ci
+  tile-route tile-final tile-gds tile-summary tile-targets tile-targets-final tile-image tile-ci
 
 tile-synth: $(TILE_RESULTS)/1_synth.odb
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
@@ -40,7 +40,7 @@ tile-grt: $(TILE_RESULTS)/5_1_grt.odb
 tile-route: $(TILE_RESULTS)/5_route.odb
 tile-final: $(TILE_RESULTS)/6_final.odb
 tile-gds: $(TILE_RESULTS)/6_final.gds
-tile-eco: $(TILE_RESULTS)/7_eco.odb
+
 
 # Each stage reruns when the content of its inputs or its own scripts changes
 # (make's content stamps), and starts from the database that the stage before
@@ -92,13 +92,6 @@ $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
 
 $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.odb
 	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-gds
-
-# ECO on the routed database. It changes names only, so the GDS of the final
-# stage still holds its cells, wires and vias.
-STAMP_INPUTS_tile_eco = flow/rqd_tile/eco.tcl
-$(TILE_RESULTS)/7_eco.odb: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds $(call stamp,tile_eco)
-	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rqd_tile/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-	  RQD_ECO_IN=$(TILE_RESULTS)/6_final.odb RQD_ECO_OUT=$@
 
 STAMP_INPUTS_tile_targets = flow/rqd_tile/check_targets.tcl
 $(TILE_WORK)/check_targets.pass: $(TILE_RESULTS)/3_place.odb $(call stamp,tile_targets)

@@ -97,6 +97,18 @@ count, and a dash means the run stopped before routing.
      - 4,941
      - 64.2%
      - tile-route.rst
+   * - tile-7
+     - rqd_tile
+     - 146558e
+     - routed, GDS (hold ECO tried and dropped)
+     - +64.0
+     - 0
+     - +1.8
+     - 0 (global route)
+     - 0
+     - 4,910
+     - 64.2%
+     - tile-eco.rst
    * - top-1
      - rqd_top
      - 146558e

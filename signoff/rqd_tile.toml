@@ -6,7 +6,7 @@ design = "designs/rqd_tile.json"
 # highest layer stands for the top and no [power] sources are given.
 [files]
 synth = "build/rqd_tile/results/asap7/rqd_tile/base/1_2_yosys.v"
-odb = "build/rqd_tile/results/asap7/rqd_tile/base/7_eco.odb"
+odb = "build/rqd_tile/results/asap7/rqd_tile/base/6_final.odb"
 gds = "build/rqd_tile/results/asap7/rqd_tile/base/6_final.gds"
 
 [[inserted]]

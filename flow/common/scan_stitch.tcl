@@ -2,6 +2,8 @@
 # Run by 'make run' of the flow. Reads RQD_STITCH_IN, writes RQD_STITCH_OUT.
 
 set chains $::env(RQD_SCAN_CHAINS)
+set first_port [expr {[info exists ::env(RQD_SCAN_FIRST)] ? $::env(RQD_SCAN_FIRST) : 0}]
+set split [expr {[info exists ::env(RQD_SCAN_SPLIT)] ? $::env(RQD_SCAN_SPLIT) : 0}]
 set in_file $::env(RQD_STITCH_IN)
 set out_file $::env(RQD_STITCH_OUT)
 
@@ -12,7 +14,11 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 # scan flops and their centres
-set flops {}
+# With a split, the flops of the north and south halves of the core form
+# separate groups, so that no chain crosses the middle.
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set groups [dict create]
+set count 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
@@ -20,9 +26,10 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  lappend flops [list $inst $x $y]
+  set group [expr {$split && $y < $middle ? "south" : "north"}]
+  dict lappend groups $group [list $inst $x $y]
+  incr count
 }
-set count [llength $flops]
 if {$count == 0} {
   error "no scan flops in $in_file"
 }
@@ -32,35 +39,52 @@ foreach bterm [$block getBTerms] {
     incr ports
   }
 }
-if {$ports != $chains} {
-  error "the tile has $ports scan_in ports, not $chains"
+if {$ports < $first_port + $chains} {
+  error "$ports scan_in ports, too few for $chains chains from bit $first_port"
 }
 
-# Chain i takes the i-th slice of the flops by x, so that its ends sit below
-# scan_in[i] and above scan_out[i]. Inside a slice the chain runs north to
+# chains of each group, in proportion to its flops
+set names [lmap group {north south} {expr {[dict exists $groups $group] ? $group : [continue]}}]
+set shares [dict create]
+set given 0
+foreach group $names {
+  set size [llength [dict get $groups $group]]
+  dict set shares $group [expr {max(1, round(double($chains) * $size / $count))}]
+  incr given [dict get $shares $group]
+}
+set last_group [lindex $names end]
+dict incr shares $last_group [expr {$chains - $given}]
+
+# Chain i of a group takes the i-th slice of its flops by x, so that its ends
+# sit below scan_in and above scan_out. Inside a slice the chain runs north to
 # south in bands of eight rows (2.16 um), each band in serpentine order. For a
 # slice about 9.6 um wide with 0.67 flops per um2, a band of about sqrt(3 /
 # 0.67) = 2.1 um gives the shortest chain wire.
 set band [expr {round(2.16 * $dbu)}]
 set top [$core yMax]
-set by_x [lsort -integer -index 1 $flops]
-set base [expr {$count / $chains}]
-set extra [expr {$count % $chains}]
-set start 0
 set orders {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set size [expr {$base + ($chain < $extra ? 1 : 0)}]
-  set slice [lrange $by_x $start [expr {$start + $size - 1}]]
-  incr start $size
+foreach group $names {
+  set flops [dict get $groups $group]
+  set group_chains [dict get $shares $group]
+  set group_count [llength $flops]
+  set by_x [lsort -integer -index 1 $flops]
+  set base [expr {$group_count / $group_chains}]
+  set extra [expr {$group_count % $group_chains}]
+  set start 0
+  for {set chain 0} {$chain < $group_chains} {incr chain} {
+    set size [expr {$base + ($chain < $extra ? 1 : 0)}]
+    set slice [lrange $by_x $start [expr {$start + $size - 1}]]
+    incr start $size
 
-  set keyed {}
-  foreach flop $slice {
-    lassign $flop inst x y
-    set row_band [expr {($top - $y) / $band}]
-    set along [expr {$row_band % 2 ? -$x : $x}]
-    lappend keyed [list $row_band $along $inst $x $y]
+    set keyed {}
+    foreach flop $slice {
+      lassign $flop inst x y
+      set row_band [expr {($top - $y) / $band}]
+      set along [expr {$row_band % 2 ? -$x : $x}]
+      lappend keyed [list $row_band $along $inst $x $y]
+    }
+    lappend orders [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
   }
-  lappend orders [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
 }
 
 proc new_net {block name} {
@@ -92,11 +116,12 @@ set row_height [$row_height getHeight]
 set wire 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set order [lindex $orders $chain]
+  set bit [expr {$first_port + $chain}]
 
-  set in_term [$block findBTerm "scan_in\[$chain\]"]
-  set out_term [$block findBTerm "scan_out\[$chain\]"]
+  set in_term [$block findBTerm "scan_in\[$bit\]"]
+  set out_term [$block findBTerm "scan_out\[$bit\]"]
   if {$in_term eq "NULL" || $out_term eq "NULL"} {
-    error "scan_in or scan_out\[$chain\] is missing"
+    error "scan_in or scan_out\[$bit\] is missing"
   }
   set in_net [$in_term getNet]
   set out_net [$out_term getNet]
@@ -107,14 +132,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {[$iterm isOutputSignal]} {
       set tie [$iterm getInst]
       if {![string match TIELO* [[$tie getMaster] getName]]} {
-        error "scan_out\[$chain\] is driven by [$tie getName], not a tie cell"
+        error "scan_out\[$bit\] is driven by [$tie getName], not a tie cell"
       }
       odb::dbInst_destroy $tie
     }
   }
 
-  set head [new_net $block "scan_in_buffered\[$chain\]"]
-  set buffer [port_buffer $block $buffer_master "scan_in_buffer\[$chain\]" \
+  set head [new_net $block "scan_in_buffered_$bit"]
+  set buffer [port_buffer $block $buffer_master "scan_in_buffer_$bit" \
     [$in_box xMin] [expr {[$core yMax] - $row_height}]]
   [$buffer findITerm A] connect $in_net
   [$buffer findITerm Y] connect $head
@@ -133,12 +158,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set last_y $y
   }
 
-  set buffer [port_buffer $block $buffer_master "scan_out_buffer\[$chain\]" \
+  set buffer [port_buffer $block $buffer_master "scan_out_buffer_$bit" \
     [$out_box xMin] [$core yMin]]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $out_net
 
-  puts [format "Scan stitch: chain %d, %d flops, from (%.2f, %.2f) to (%.2f, %.2f) um" $chain [llength $order] \
+  puts [format "Scan stitch: chain %d, %d flops, from (%.2f, %.2f) to (%.2f, %.2f) um" $bit [llength $order] \
     [expr {double([lindex $order 0 3]) / $dbu}] [expr {double([lindex $order 0 4]) / $dbu}] \
     [expr {double($last_x) / $dbu}] [expr {double($last_y) / $dbu}]]
 }

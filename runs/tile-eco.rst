@@ -1,0 +1,52 @@
+Tile rerun and hold ECO attempt, run tile-7
+===========================================
+
+The scan stitch script became one script for both levels (the top's chains
+start at port bit 160 and keep to the north or south strip), and it now names
+the port buffers and their nets with underscores (``scan_in_buffer_3``), so
+the old renaming ECO is no longer needed. That change restarted the tile at
+scan stitching. Run tile-7 is that rebuild, at 8 threads, from the same
+placement as tile-5 and tile-6.
+
+The rebuild gave the same figures as tile-6, which shows the names do not
+steer the tools::
+
+  ECO before: slow setup 64.0 ps, hold 16.6 ps
+  ECO before: fast setup 177.2 ps, hold 1.8 ps
+  [INFO DRT-0199]   Number of violations = 9500.   (pass 0)
+  [INFO DRT-0199]   Number of violations = 0.      (last pass)
+
+Detailed routing took 68 minutes and global routing 7. Global routing ended
+with no overflow (23.3% of the resources in use).
+
+Hold ECO
+--------
+
+Hold at FF is +1.8 ps inside the tile, and flat timing of the partition is
+expected to read 4 to 6 ps worse, so a hold ECO on the routed tile was tried.
+It read the routed database before metal fill, extracted it, read the SDC in
+function mode (shift paths already meet hold), removed the fillers, started
+incremental global routing, ran ``repair_timing -hold -hold_margin 8``,
+legalized only the new buffers, and routed again.
+
+The first try used the flow mode (scan_en free) and a 12 ps margin. It found
+2,311 endpoints under the margin and added 2,269 buffers (+3.3% area), which
+would have taken the hold-buffer share past 8%, and incremental global
+routing then stopped on congestion::
+
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+The second try, in function mode with an 8 ps margin, added 1,060 buffers
+for 1,070 endpoints. Incremental global routing passed, but no existing wire
+was cut for the new buffers (the script found none on their nets), detailed
+routing started over on all 298,936 guides with 300,388 violations in its
+first pass, and it ended in a crash::
+
+  Error: checkConnectivity break, net scan_in[2]
+  Segmentation fault
+
+The ECO stage was dropped. The tile is signed off as routed by the flow,
+with +1.8 ps of hold at FF, and flat timing will show whether that margin is
+enough. A later attempt should raise the function-mode hold margin in the
+flow itself, before detailed routing, instead of patching the routed
+database.
