@@ -59,10 +59,10 @@ ci-model:
 	$(MAKE) reset-x
 
 ci-bench-top:
-	$(SIGNOFF) run signoff/rqd_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-top
+	$(SIGNOFF) run signoff/rqd_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-top
 
 ci-bench-tile:
-	$(SIGNOFF) run signoff/rqd_tile.toml --only lock,design,bench -j 2 --out build/signoff/ci-tile
+	$(SIGNOFF) run signoff/rqd_tile.toml --only lock,design,bench,coverage -j 2 --out build/signoff/ci-tile
 
 ci-tile:
 	$(MAKE) tile-ci
@@ -75,3 +75,25 @@ ci-tile-early: ci-tile
 ci-top: ci-tile
 	$(MAKE) top-ci
 	$(SIGNOFF) run signoff/rqd_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j 2 --out build/signoff/ci-top-early
+
+# Sign-off: both levels to GDS, the sign-off command on each, then the
+# project's own checks. A miss fails unless signoff/pending lists it.
+.PHONY: signoff own-checks handoff
+
+signoff:
+	$(MAKE) tile-gds
+	$(MAKE) top-gds
+	$(SIGNOFF) run signoff/rqd_tile.toml -j 4 --out build/signoff/rqd_tile
+	$(SIGNOFF) run signoff/rqd_top.toml -j 4 --out build/signoff/rqd_top
+	$(MAKE) -k own-checks
+
+own-checks: $(VIEWS_DIR)/rqd_tile.v $(VIEWS_DIR)/rqd_tile.spef
+	checks/own_check.sh reset_x checks/reset_x.sh
+	checks/own_check.sh tile_scan_shift checks/scan_shift.sh tile $(VIEWS_DIR)/rqd_tile.v build/checks/scan_tile
+	checks/own_check.sh top_scan_shift checks/scan_shift.sh top $(TOP_RESULTS)/6_final.v build/checks/scan_top
+	checks/own_check.sh tile_shares checks/cell_shares.sh rqd_tile $(TILE_RESULTS)/6_final.odb
+	checks/own_check.sh top_shares checks/cell_shares.sh rqd_top $(TOP_RESULTS)/6_final.odb
+	checks/own_check.sh tile_targets $(MAKE) --no-print-directory tile-targets-final
+	checks/own_check.sh pin_alignment $(MAKE) --no-print-directory top-pins-final
+	checks/own_check.sh flat_timing checks/flat_timing.sh $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+	  $(VIEWS_DIR)/rqd_tile.v $(VIEWS_DIR)/rqd_tile.spef build/checks/flat

@@ -787,18 +787,33 @@ hold only repeaters, clock buffers and tie cells.
 Clock tree
 ----------
 
-The top's clock tree is an H-tree. It runs from the ``clk`` port down the
-middle vertical channel and along the horizontal channels to the 16 tile
-clock pins and to the strips. Each tile builds its own tree from its ``clk``
-pin.
+The top's clock tree is an H-tree of BUFx12 cells. A tile's clock pin sits
+on its north edge above the middle of the tile, so the pins of one tile row
+lie on a line along the channel above the row (the north strip for row 0).
+The trunk runs from the ``clk`` port down the middle vertical channel to a
+root between rows 1 and 2. From there the tree splits to points between rows
+0 and 1 and between rows 2 and 3, then to each row's line, then along the
+line to the channels between columns 0 and 1 and between columns 2 and 3.
+Each of those eight buffers drives the two tile pins beside it. Every tile
+pin is therefore the same distance and the same number of buffers from the
+port. Each tile builds its own tree from its ``clk`` pin.
 
-The top balances its own registers against the tile clock pins plus the
-tile's insertion delay. The stock tree builder does not do this, so the top's
-clock script sets it. Adjacent tiles are held within 20 ps of each other at
-FF, and the whole block within 100 ps.
+The strips are clocked from four taps: one for the clock gates and one for
+the free-running registers in each of the north and south strips. The north
+taps hang from the trunk's first buffer at the port, and the south taps are
+fed from the trunk's second buffer down the middle channel. The tree builder
+then builds a tree below each tap and below each clock gate. It does not
+balance gated against free branches, which is why each strip has two taps.
 
-The tile's clock tree is being built in tile-6. The top's clock tree has not
-been built yet, so its skew figures do not exist.
+The clock script then balances the mean clock arrival at each tap's
+registers against the tile pins plus the tile's insertion delay (the
+``min_clock_tree_path`` of the tile's fast view). It does this at FF, the
+hold corner, by putting chains of BUFx4 cells ahead of the root when a strip
+is late or ahead of a tap when it is early. FF is used because a clock gate
+is about five times faster at FF than at SS while a buffer is not quite
+twice as fast, so groups balanced at SS come apart by about 100 ps at FF. At
+SS the groups then differ by up to about 60 ps. Adjacent tiles are held
+within 20 ps of each other at FF, and the whole block within 100 ps.
 
 Power grid
 ----------

@@ -7,10 +7,10 @@ PYTHON_EXE ?= python3
 TOP_THREADS := 4
 
 # tile views
-# Written from the tile's placed database until the tile is routed. The
-# timing through the tile is then an estimate without its clock tree.
+# Written from the tile's final database.
 VIEWS_DIR := $(CURDIR)/build/views
-TILE_VIEW_DB ?= $(CURDIR)/build/rqd_tile/results/asap7/rqd_tile/base/3_place.odb
+TILE_FINAL := $(CURDIR)/build/rqd_tile/results/asap7/rqd_tile/base
+TILE_VIEW_DB ?= $(TILE_FINAL)/6_final.odb
 TECH_LEF_FILE := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 VIEW_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/rqd_tile/config.mk \
@@ -37,6 +37,14 @@ $(VIEWS_DIR)/rqd_tile.lef: $(call stamp,views_abstract) $(VIEW_FORCE)
 	$(PYTHON_EXE) flow/views/abstract_obs.py --tech $(TECH_LEF_FILE) \
 	  $(VIEWS_DIR)/rqd_tile.raw.lef $@
 
+# layout and parasitics of the final tile, for the top's GDS and flat timing
+$(VIEWS_DIR)/rqd_tile.gds: $(TILE_FINAL)/6_final.gds
+	cp $< $@
+
+$(VIEWS_DIR)/rqd_tile.spef $(VIEWS_DIR)/rqd_tile.v: $(TILE_FINAL)/6_final.gds
+	cp $(TILE_FINAL)/6_final.spef $(VIEWS_DIR)/rqd_tile.spef
+	cp $(TILE_FINAL)/6_final.v $(VIEWS_DIR)/rqd_tile.v
+
 # one session for each corner
 STAMP_INPUTS_views_timing = flow/views/timing.tcl constraints/rqd_tile.sdc
 $(VIEWS_DIR)/rqd_tile_%.lib: $(call stamp,views_timing) $(VIEW_FORCE)
@@ -58,12 +66,18 @@ TOP_RTL := $(addprefix rtl/, rqd_pkg.sv rqd_clock_gate.sv rqd_reset_sync.sv \
 TOP_SCRIPTS := $(addprefix flow/rqd_top/, geometry.tcl die.tcl tiles.tcl pins.tcl regions.tcl \
   pdn.tcl bumps.tcl)
 
-.PHONY: top-synth top-floorplan top-gp top-place top-check top-pins top-timing top-image top-ci
+.PHONY: top-synth top-floorplan top-gp top-place top-scan top-cts top-grt top-route top-final top-gds top-check top-pins top-timing top-image top-ci
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-gp: $(TOP_RESULTS)/3_3_place_gp.odb
-top-place: $(TOP_RESULTS)/3_place.odb
+top-place: $(TOP_RESULTS)/3_5_place_dp.odb
+top-scan: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.odb
+top-gds: $(TOP_RESULTS)/6_final.gds
 
 # Each stage reruns when its inputs or its own scripts change, and starts from
 # the database that the stage before it saved.
@@ -79,9 +93,39 @@ $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
 
+$(TOP_RESULTS)/3_5_place_dp.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(call stamp,top_place)
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_4_place_resized do-3_5_place_dp
+
 STAMP_INPUTS_top_place = flow/rqd_top/pre_legalize.tcl flow/rqd_top/summary.tcl
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(call stamp,top_place)
-	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# The top's own chains are stitched like the tile's, on the detailed placement.
+STAMP_INPUTS_top_scan = flow/common/scan_stitch.tcl flow/rqd_top/back_end.mk
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_5_place_dp.odb $(call stamp,top_scan)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/scan_stitch.tcl RUN_LOG_NAME_STEM=3_6_scan_stitch \
+	  RQD_STITCH_IN=$(TOP_RESULTS)/3_5_place_dp.odb RQD_STITCH_OUT=$(TOP_RESULTS)/3_6_scan_stitch.odb
+	cp $(TOP_RESULTS)/3_6_scan_stitch.odb $@
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_place.sdc
+
+# The top's clock tree step is its own script, in place of the flow's.
+STAMP_INPUTS_top_cts = flow/rqd_top/clock_tree.tcl flow/common/pre_cts.tcl
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call stamp,top_cts)
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/rqd_top/clock_tree.tcl \
+	  RUN_LOG_NAME_STEM=4_1_cts
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-4_cts
+
+STAMP_INPUTS_top_grt = flow/rqd_top/post_grt.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,top_grt)
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+STAMP_INPUTS_top_final = flow/rqd_top/final_rc.tcl
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(call stamp,top_final)
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(VIEWS_DIR)/rqd_tile.gds
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-gds
 
 # checks on the placed top
 top-check:
@@ -93,8 +137,14 @@ top-pins: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rqd_top/pin_alignment.tcl RUN_LOG_NAME_STEM=pin_alignment \
 	  RQD_CHECK_ODB=$<
 
-# CI: the top through global placement and its checks
-top-ci: top-gp top-pins
+top-pins-final: $(TOP_RESULTS)/6_final.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rqd_top/pin_alignment.tcl RUN_LOG_NAME_STEM=pin_alignment_final \
+	  RQD_CHECK_ODB=$<
+
+# CI: the top through global placement and its checks, on views of the
+# placed tile, since CI builds the tile through placement only
+top-ci:
+	$(MAKE) --no-print-directory top-gp top-pins TILE_VIEW_DB=$(CURDIR)/build/rqd_tile/results/asap7/rqd_tile/base/3_place.odb
 
 # layout picture of the placed top
 top-image: $(TOP_RESULTS)/3_place.odb

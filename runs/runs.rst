@@ -6,8 +6,9 @@ and 4 for the top. WNS and TNS are setup at the slow corner (SS, 0.63 V,
 100 C) with 5% OCV and 27 ps of setup uncertainty; before the clock tree the
 clock is ideal and parasitics are estimated from placement. Hold is the worst
 hold slack at the fast corner. For the top, WNS and TNS are in function mode
-with the tile's Liberty written from the placed tile (an estimate), and area
-is the top's own cells without the tiles. Area counts cells and taps. DRC is the router's
+with the tile's Liberty written from the placed tile (runs top-1 to top-5) or
+from the routed tile (top-6), and are estimates, and area is the top's own
+cells without the tiles. Area counts cells and taps. DRC is the router's
 count, and a dash means the run stopped before routing.
 
 .. list-table::
@@ -170,5 +171,18 @@ count, and a dash means the run stopped before routing.
      - 3,874
      - 26.7% (south strip)
      - top-placement.rst
+
+   * - top-6
+     - rqd_top
+     - 9015061
+     - clock tree and repair; global routing stopped (DRT-0073)
+     - -76.3
+     - -2,544
+     - -67.6
+     - \-
+     - \-
+     - 4,189
+     - \-
+     - top-clock.rst
 
 Bench and mutant runs are recorded in bench.rst.

@@ -6,10 +6,16 @@ synth = "build/rqd_top/results/asap7/rqd_top/base/1_2_yosys.v"
 odb = "build/rqd_top/results/asap7/rqd_top/base/6_final.odb"
 gds = "build/rqd_top/results/asap7/rqd_top/base/6_final.gds"
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own 13 chains are stitched after placement, so their scan_in and scan_out bits are unused and tied off in the RTL and the synthesized netlist; the tile chains' bits pass straight to the tiles"
+
 [[macro]]
 name = "rqd_tile"
 lef = "build/views/rqd_tile.lef"
-gds = "build/rqd_tile/results/asap7/rqd_tile/base/6_final.gds"
+gds = "build/views/rqd_tile.gds"
 lib = { slow = "build/views/rqd_tile_slow.lib", typical = "build/views/rqd_tile_typical.lib", fast = "build/views/rqd_tile_fast.lib" }
 
 [[mode]]

@@ -24,12 +24,11 @@ export VERILOG_FILES = $(addprefix $(RQD_ROOT)/rtl/, \
 export SDC_FILE = $(RQD_ROOT)/constraints/rqd_top.sdc
 export RQD_SDC = $(SDC_FILE)
 
-# tile views
-# Written from the tile's placed database until the tile is routed, so the
-# top's timing through and around the tiles is an estimate until then.
+# tile views, written from the tile's final database
 RQD_VIEWS ?= $(RQD_ROOT)/build/views
 export ADDITIONAL_LEFS = $(RQD_VIEWS)/rqd_tile.lef
 export ADDITIONAL_LIBS = $(RQD_VIEWS)/rqd_tile_slow.lib
+export ADDITIONAL_GDS = $(RQD_VIEWS)/rqd_tile.gds
 
 # synthesis
 # Cells keep their module's name, which the fences of the floorplan select by.
@@ -71,5 +70,12 @@ export PLACE_DENSITY = 0.60
 export PRE_DETAIL_PLACE_TCL = $(RQD_ROOT)/flow/rqd_top/pre_legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(RQD_ROOT)/flow/rqd_top/summary.tcl
 
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to zero at the top. Nearly every scan hop between two
+# registers under different leaf buffers reads a few ps short at FF once the
+# 5% derate is applied to the clock, and a margin of 10 ps took more than
+# 7,000 buffers (the repair's limit) without closing.
+export HOLD_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 0
+
+# Settings from scan stitching on change nothing in the stages before it.
+include $(RQD_ROOT)/flow/rqd_top/back_end.mk

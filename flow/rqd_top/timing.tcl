@@ -19,6 +19,11 @@ foreach lib $libs {
   read_liberty $lib
 }
 read_db $odb_file
+set clock "ideal clock"
+if {[regexp {^([0-9])_} $stage -> number] && $number >= 4} {
+  set ::clock_tree_built 1
+  set clock "propagated clock"
+}
 read_sdc $::env(RQD_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
@@ -26,7 +31,7 @@ estimate_parasitics -placement
 set prefix $::env(REPORTS_DIR)/rqd_top_${stage}_func_$corner
 set report $prefix.rpt
 close [open $report w]
-set lines [list "stage $stage, mode func, corner $corner, parasitics estimated from placement, ideal clock"]
+set lines [list "stage $stage, mode func, corner $corner, parasitics estimated from placement, $clock"]
 
 # worst slack of one report, appended to the report file
 proc worst {label args} {

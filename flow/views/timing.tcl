@@ -19,9 +19,22 @@ foreach lib $libs {
 read_db $view_db
 
 # The tile's own constraints, in the flow mode (scan_en free), so that the
-# model keeps the shift arcs too. The SDC gives no driving cell to clk: one
-# there would be counted into every arc of the model.
-read_sdc $::env(RQD_ROOT)/constraints/rqd_tile.sdc
+# model keeps the shift arcs too. The model is written from a copy whose
+# driving cell leaves out clk, because write_timing_model counts a driving
+# cell on the clock into every arc (about 25 ps), which would hide hold at
+# the top.
+set handle [open $::env(RQD_ROOT)/constraints/rqd_tile.sdc]
+set sdc [read $handle]
+close $handle
+set count [regsub -all -line {^(set_driving_cell .*)\[all_inputs\]$} $sdc {\1[all_inputs -no_clocks]} sdc]
+if {$count != 1} {
+  error "expected one set_driving_cell on all inputs in the tile SDC, found $count"
+}
+set sdc_copy $view_dir/rqd_tile_${corner}_view.sdc
+set handle [open $sdc_copy w]
+puts -nonewline $handle $sdc
+close $handle
+read_sdc $sdc_copy
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The top applies its own 5% derate to the model's arcs, so the arcs are

@@ -1,0 +1,421 @@
+# Top clock tree: H-tree to the tile clock pins, built trees in the strips
+# Run by 'make run' of the flow in place of its clock tree step. Reads
+# 3_place.odb and writes 4_1_cts.odb and 4_cts.sdc.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+source $::env(RQD_ROOT)/flow/rqd_top/geometry.tcl
+set geometry [top_geometry]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [dict get $geometry dbu]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(RQD_ROOT)/flow/common/pre_cts.tcl
+
+set tree_master [$db findMaster BUFx12_ASAP7_75t_L]
+set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
+
+proc tree_buffer {name master x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  if {$inst eq "NULL"} {
+    error "instance $name exists already"
+  }
+  $inst setOrient R0
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if {$net eq "NULL"} {
+    error "net $name exists already"
+  }
+  $net setSigType CLOCK
+  return $net
+}
+
+# buffer driving a new net of its own name, from the net given
+proc tree_stage {name master x y from} {
+  set inst [tree_buffer $name $master $x $y]
+  [$inst findITerm A] connect $from
+  set net [clock_net $name]
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# sinks of the clock port
+set clock_net [[$block findBTerm clk] getNet]
+set tile_pins {}
+set strip_sinks {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lappend tile_pins $iterm
+  } elseif {[$iterm isInputSignal]} {
+    lappend strip_sinks $iterm
+  } else {
+    error "clk is driven by [$inst getName]"
+  }
+}
+puts "Clock: [llength $tile_pins] tile pins, [llength $strip_sinks] sinks in the strips"
+if {[llength $tile_pins] != [dict size [dict get $geometry tiles]]} {
+  error "expected one clock pin on each tile"
+}
+
+# H-tree geometry
+# Each tile row's clock pins lie on one line, the channel above the row (the
+# north strip for row 0), one pin above the middle of each tile. The tree is
+# built on those lines: the trunk runs down the middle vertical channel to a
+# root between rows 1 and 2, splits to points between rows 0 and 1 and rows 2
+# and 3, then to each row's line, then along the line to the channels between
+# columns 0 and 1 and columns 2 and 3, each of which drives two tile pins. Every
+# tile pin is then the same distance and the same number of buffers from the
+# port.
+set rows [dict get $geometry rows]
+set columns [dict get $geometry columns]
+set origins [dict get $geometry origins]
+set tile_width [dict get $geometry tile_width]
+set tile_height [dict get $geometry tile_height]
+set channel_x [dict get $geometry channel_x]
+set channel_y [dict get $geometry channel_y]
+if {$rows != 4 || $columns != 4} {
+  error "the H-tree is drawn for 4 x 4 tiles"
+}
+proc channel_east_of {column} {
+  upvar origins origins tile_width tile_width channel_x channel_x
+  return [expr {[lindex [dict get $origins 0,$column] 0] + $tile_width + $channel_x / 2}]
+}
+set middle_x [channel_east_of 1]
+set west_x [channel_east_of 0]
+set east_x [channel_east_of 2]
+set lines {}
+for {set r 0} {$r < $rows} {incr r} {
+  lappend lines [expr {[lindex [dict get $origins $r,0] 1] + $tile_height + $channel_y / 2}]
+}
+set split_north_y [expr {([lindex $lines 0] + [lindex $lines 1]) / 2}]
+set split_south_y [expr {([lindex $lines 2] + [lindex $lines 3]) / 2}]
+set root_y [expr {($split_north_y + $split_south_y) / 2}]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {[dict get $geometry die_y] - [dict get $geometry margin_y] - round(0.54 * $dbu)}]
+
+# trunk and H-tree
+# The trunk's first buffer, at the port, also feeds the north strip, and its
+# second, halfway to the root, also feeds the south strip. Delay cells go in
+# later ahead of the root, or ahead of a strip's tap, whichever is early.
+$clock_net setSigType CLOCK
+set trunk_port [tree_stage clk_trunk_port $tree_master $port_x $port_y $clock_net]
+set trunk_y [expr {($port_y + $root_y) / 2}]
+set trunk_middle [tree_stage clk_trunk_middle $tree_master $middle_x $trunk_y $trunk_port]
+set root [tree_stage clk_root $tree_master $middle_x $root_y $trunk_middle]
+set split(0) [tree_stage clk_split_north $tree_master $middle_x $split_north_y $root]
+set split(1) [tree_stage clk_split_south $tree_master $middle_x $split_south_y $root]
+set tile_nets {}
+for {set r 0} {$r < $rows} {incr r} {
+  set line [lindex $lines $r]
+  set row_net [tree_stage clk_row_$r $tree_master $middle_x $line $split([expr {$r / 2}])]
+  foreach side {west east} x [list $west_x $east_x] first {0 2} {
+    set net [tree_stage clk_tiles_${r}_$side $tree_master $x $line $row_net]
+    lappend tile_nets $net
+    for {set c $first} {$c < $first + 2} {incr c} {
+      set tile [dict get $geometry tiles $r,$c]
+      set pin [$tile findITerm clk]
+      $pin disconnect
+      $pin connect $net
+    }
+  }
+}
+
+# strip taps
+# The north taps stand beside the trunk's first buffer. The south strip is
+# fed down the middle channel through two repeaters about 100 um apart. Each
+# strip has one tap for its clock gates and one for the registers on the free
+# clock, since the tree builder does not balance gated against free branches.
+# Each tap's registers are then delayed on their own to the tiles' registers.
+set north_y [expr {$port_y - round(2.16 * $dbu)}]
+set south_y [expr {[dict get $geometry array_bottom] - round(6.48 * $dbu)}]
+set south_feed $trunk_middle
+foreach step {1 2} {
+  set south_feed [tree_stage clk_feed_south_$step $tree_master $middle_x \
+    [expr {$trunk_y - ($trunk_y - $south_y) * $step / 3}] $south_feed]
+}
+set feeds [dict create north $trunk_port south $south_feed]
+set middle_y [expr {([dict get $geometry array_bottom] + [dict get $geometry array_top]) / 2}]
+set taps [dict create]
+foreach iterm $strip_sinks {
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set side [expr {([$box yMin] + [$box yMax]) / 2 > $middle_y ? "north" : "south"}]
+  set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gated" : "free"}]
+  set group ${side}_$kind
+  if {![dict exists $taps $group]} {
+    dict set taps $group [tree_stage clk_tap_$group $tree_master $middle_x \
+      [set ${side}_y] [dict get $feeds $side]]
+  }
+  $iterm disconnect
+  $iterm connect [dict get $taps $group]
+}
+dict for {group net} $taps {
+  puts "Clock: [expr {[llength [$net getITerms]] - 1}] sinks on the tap $group"
+}
+foreach iterm [$clock_net getITerms] {
+  if {[[$iterm getInst] getName] ne "clk_trunk_port"} {
+    error "[[$iterm getInst] getName] is still on clk"
+  }
+}
+
+# trees in the strips
+# Only the taps and the gated nets behind them get a built tree. The H-tree
+# above them is left as drawn.
+set built [lmap net [dict values $taps] {$net getName}]
+set pending [dict values $taps]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]] || ![$iterm isInputSignal]} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend built [$gated getName]
+      lappend pending $gated
+    }
+  }
+}
+puts "Clock: trees built on [llength $built] nets"
+clock_tree_synthesis -clk_nets [join $built " "] -sink_clustering_enable -repair_clock_nets \
+  -buf_list $::env(CTS_BUF_LIST)
+
+set tree_cells {}
+foreach inst [$block getInsts] {
+  if {[string match clk_* [$inst getName]]} {
+    lappend tree_cells $inst
+  }
+}
+source $::env(RQD_ROOT)/flow/rqd_top/pre_legalize.tcl
+detailed_placement
+foreach inst $tree_cells {
+  $inst setPlacementStatus FIRM
+}
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
+# data nets
+# Long scan hops and the reset's fanout load some register outputs heavily
+# once the chains are stitched, so slew and capacitance are repaired first.
+set ::clock_tree_built 1
+source $::env(RQD_SDC)
+estimate_parasitics -placement
+repair_design_helper
+source $::env(RQD_ROOT)/flow/rqd_top/pre_legalize.tcl
+detailed_placement
+estimate_parasitics -placement
+
+# balance
+# The mean clock arrival at the strips' registers is brought to that of the
+# tiles' registers at FF, which is the arrival at the tile pins plus the
+# tile's own insertion, the min_clock_tree_path of its fast view. FF is the
+# hold corner, and a clock gate is about five times faster there than at SS
+# while a buffer is not quite twice as fast, so groups balanced at SS split
+# apart at FF by some 100 ps.
+
+proc tile_insertion {} {
+  foreach lib $::env(FAST_LIB_FILES) {
+    if {[file tail $lib] ne "rqd_tile_fast.lib"} {
+      continue
+    }
+    set handle [open $lib]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set start [lsearch -regexp $lines {timing_type\s*:\s*min_clock_tree_path\s*;}]
+    if {$start < 0} {
+      error "no min_clock_tree_path in $lib"
+    }
+    foreach line [lrange $lines $start [expr {$start + 10}]] {
+      if {[regexp {values\s*\(\s*"\s*([0-9.eE+-]+)} $line -> value]} {
+        return $value
+      }
+    }
+    error "no value for min_clock_tree_path in $lib"
+  }
+  error "no fast tile view in FAST_LIB_FILES"
+}
+
+# Early arrivals are those of the fast corner. The worst slack query brings
+# every arrival up to date first.
+proc mean_arrival {pins} {
+  sta::worst_slack_cmd min
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_min_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set tile_clock_pins {}
+dict for {key tile} [dict get $geometry tiles] {
+  lappend tile_clock_pins [get_pins "[$tile getName]/clk"]
+}
+set insertion [tile_insertion]
+
+# registers by the tap that clocks them, traced up through buffers and gates
+proc tap_of {inst} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      error "no clock input found on [$inst getName] ([[$inst getMaster] getName])"
+    }
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[regexp {^clk_tap_(.*)$} [$driver getName] -> group]} {
+      return $group
+    }
+    set inst $driver
+  }
+  return ""
+}
+
+set strip_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set group [tap_of $inst]
+  if {$group eq ""} {
+    error "no strip tap clocks [$inst getName]"
+  }
+  dict lappend strip_pins $group $pin
+}
+dict for {group pins} $strip_pins {
+  puts "Clock: [llength $pins] registers under the tap $group"
+}
+
+# A chain of BUFx4 cells goes in ahead of the root when a strip is late, and
+# ahead of a strip's tap when the strip is early. The first pass takes 15 ps
+# a cell at FF, and each later one the step that the cells gave.
+proc delay_cells {name inst count} {
+  upvar delay_master delay_master
+  set box [$inst getBBox]
+  set first [llength [lsearch -all -glob [lmap cell [[ord::get_db_block] getInsts] {$cell getName}] ${name}_*]]
+  for {set i 0} {$i < $count} {incr i} {
+    set input [$inst findITerm A]
+    set feed [$input getNet]
+    $input disconnect
+    set net [tree_stage ${name}_[expr {$first + $i}] $delay_master \
+      [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] $feed]
+    $input connect $net
+  }
+}
+
+proc arrivals {} {
+  upvar tile_clock_pins tile_clock_pins insertion insertion strip_pins strip_pins
+  set found [dict create tiles [expr {[mean_arrival $tile_clock_pins] + $insertion}]]
+  dict for {side pins} $strip_pins {
+    dict set found $side [mean_arrival $pins]
+  }
+  return $found
+}
+
+set step 15.0
+set groups [dict keys $strip_pins]
+set before [arrivals]
+proc report_arrivals {label values} {
+  set text [format "Clock: %s, tiles %.1f ps" $label [dict get $values tiles]]
+  dict for {group value} $values {
+    if {$group ne "tiles"} {
+      append text [format ", %s %.1f ps" $group $value]
+    }
+  }
+  puts $text
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set latest [tcl::mathfunc::max {*}[lmap group $groups {dict get $before $group}]]
+  set late [expr {$latest - [dict get $before tiles]}]
+  set tile_cells [expr {$late > $step / 2 ? int(ceil($late / $step)) : 0}]
+  set target [expr {[dict get $before tiles] + $tile_cells * $step}]
+  set counts [dict create tiles $tile_cells]
+  foreach group $groups {
+    dict set counts $group [expr {max(0, int(floor(($target - [dict get $before $group]) / $step + 0.5)))}]
+  }
+  report_arrivals "pass $pass" $before
+  puts "Clock: delay cells $counts"
+  if {[tcl::mathfunc::max {*}[dict values $counts]] == 0} {
+    break
+  }
+  delay_cells clk_delay_tiles [$block findInst clk_root] [dict get $counts tiles]
+  foreach group $groups {
+    delay_cells clk_delay_$group [$block findInst clk_tap_$group] [dict get $counts $group]
+  }
+  source $::env(RQD_ROOT)/flow/rqd_top/pre_legalize.tcl
+  detailed_placement
+  estimate_parasitics -placement
+  set after [arrivals]
+
+  # step from the largest change
+  set moved 0.0
+  set cells 0
+  dict for {key count} $counts {
+    if {$count > $cells} {
+      set cells $count
+      set moved [expr {[dict get $after $key] - [dict get $before $key]}]
+    }
+  }
+  if {$cells > 0 && $moved > 0} {
+    set step [expr {$moved / $cells}]
+  }
+  set before $after
+}
+report_arrivals "balanced at FF" $before
+foreach inst [$block getInsts] {
+  if {[string match clk_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# skew summary
+sta::worst_slack_cmd max
+set arrivals [lmap pin $tile_clock_pins {get_property $pin arrival_max_rise}]
+puts [format "Clock: tile pins from %.1f to %.1f ps at SS" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+set arrivals [lmap pin $tile_clock_pins {get_property $pin arrival_min_rise}]
+puts [format "Clock: tile pins from %.1f to %.1f ps at FF" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+puts [format "Clock: groups at SS, %s" [join [lmap group $groups {
+  set sum 0.0
+  foreach pin [dict get $strip_pins $group] {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  format "%s %.1f ps" $group [expr {$sum / [llength [dict get $strip_pins $group]]}]
+}] ", "]]
+report_clock_skew
+
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_balanced.odb
+
+# repair
+# The port budgets follow the built tree, so the SDC is read again first.
+source $::env(RQD_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+source $::env(RQD_ROOT)/flow/rqd_top/pre_legalize.tcl
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set ::env(RQD_STAGE) 4_cts
+source $::env(RQD_ROOT)/flow/rqd_top/summary.tcl
+
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc

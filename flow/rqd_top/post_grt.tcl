@@ -1,0 +1,19 @@
+# Timing repair at global route
+# Sourced as POST_GLOBAL_ROUTE_TCL with SKIP_INCREMENTAL_REPAIR = 1. The
+# flow's own repair legalizes with no regard to the fences, and would push
+# every new buffer out of the strip it serves, so the repair runs here with
+# the fence step ahead of legalization.
+
+estimate_parasitics -global_routing
+repair_design_helper
+repair_timing_helper
+
+global_route -start_incremental
+source $::env(RQD_ROOT)/flow/rqd_top/pre_legalize.tcl
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+estimate_parasitics -global_routing
+
+set ::env(RQD_STAGE) 5_1_grt
+source $::env(RQD_ROOT)/flow/rqd_top/summary.tcl

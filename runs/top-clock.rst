@@ -1,0 +1,134 @@
+Top scan stitching, clock tree and global routing, run top-6
+=============================================================
+
+Run top-6 took the placement of top-5 (RTL of commit 9015061) on through
+scan stitching, the top's own clock tree script and the repair after it, at
+4 threads. The tile's views now come from the routed tile of run tile-7:
+its abstract is the same file as before, so the placed database was kept,
+and its Liberty now has the tile's clock tree (insertion 205.4 ps at SS and
+122.7 ps at FF, clock pin 6.0 fF). Top synthesis and placement were not run
+again on these views, so a clean build of the top will differ from this run
+in its placement.
+
+Scan stitching
+--------------
+
+The top's 6,741 scan flops split 1,521 north and 5,220 south of the middle,
+so the north strip gets 3 chains of 507 and the south strip 10 of 522. The
+chains take port bits 160 to 172. A north chain ends at its scan_out pin on
+the south edge, 400 um away, which is the worst function-mode path of the
+run (below).
+
+Clock tree
+----------
+
+The H-tree, the strip taps and the balancing are described in the
+specification. Four problems were found on the way, each in its own trial
+run on the same placement:
+
+1. The first trial used views written from the placed tile, whose clock pin
+   carried the tile's whole unbuffered clock net (1,144 fF). The last H-tree
+   buffer then took 1,100 ps to its pins. Views written from the tile's
+   clock tree stage (1.6 fF) were used for the later trials.
+
+2. The tree builder left every tap alone::
+
+     [WARNING CTS-0105] Net "clk_tap_south_free" already has clock buffer clk_tap_south_free. Skipping...
+
+   The taps had been marked as timing-repair cells (source type TIMING), which
+   the builder takes for a tree already built. Without the mark it builds
+   all four tap trees and the 88 gated trees.
+
+3. With one tap a strip, the registers behind the clock gates arrived up to
+   517 ps after the free-running ones in the south strip (810 against 293 ps
+   at SS), and hold repair stopped at its buffer limit::
+
+     [INFO RSZ-0032] Inserted 7083 hold buffers.
+     [ERROR RSZ-0060] Max buffer count reached.
+
+   Each strip now has a tap for its clock gates and one for its other
+   registers, and each tap's registers are balanced on their own.
+
+4. Balanced at SS, the gated and free groups still came apart by about
+   100 ps at FF (out_data[54]/SI: launch 303 ps, capture 401 ps), because a
+   clock gate is about five times faster at FF while a buffer is less than
+   twice as fast. The balance is now made at FF.
+
+The balanced tree, at FF with placement parasitics and clock wires as M5::
+
+  Clock: balanced at FF, tiles 328.5 ps, north_free 331.1 ps, south_free 326.5 ps,
+         south_gated 328.1 ps, north_gated 332.8 ps
+  Clock: tile pins from 387.1 to 387.8 ps at SS
+  Clock: tile pins from 223.9 to 224.4 ps at FF
+  Clock: groups at SS, north_free 619.2 ps, south_free 572.4 ps, south_gated 583.8 ps,
+         north_gated 627.2 ps
+
+The tiles' registers are at 593 ps at SS (pins plus 205.4 ps), so the
+strips lie within 21 ps below and 34 ps above them at SS. The 16 tile pins lie
+within 0.7 ps of each other. The balance took one delay cell ahead of the
+root, 13 ahead of each north tap and 3 ahead of the south free tap.
+
+Repair after the tree
+---------------------
+
+With a hold margin of 10 ps, repair stopped at its buffer limit again with
+7,108 buffers and -19.6 ps left, since nearly every scan hop between two
+registers under different leaf buffers is a few ps short once the 5% derate
+is applied. At a margin of 0 the repair closed hold with 3,366 buffers::
+
+  [INFO RSZ-0046] Found 2578 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 3366 hold buffers.
+  Summary: top cells 23783 (taps 15360 apart) 4188.9 um2, flops 6743, SLVT 1.3%
+  Summary: setup WNS: worst slack max -105.2
+  Summary: hold worst: worst slack min -0.6
+
+The repair at a margin of 0 was run on the database that the script saves
+just before its repair step (4_1_cts_balanced.odb), not as a new run of the
+whole script. The 3,366 hold buffers are 5.9% of the top's cell area.
+
+In the flow's own mode (scan_en free) setup is still 105 ps short, on the
+three north chains' scan_out paths and on the clock gates' test enables,
+which the sign-off modes hold constant. Function-mode timing in sessions of
+one corner each (timing.tcl, placement parasitics, platform clock wire RC)
+reads::
+
+  stage 4_cts, mode func, corner slow: setup WNS -76.3 ps, TNS -2544 ps
+  stage 4_cts, mode func, corner fast: hold worst -67.6 ps
+  return 0 tile (3,0) to south register min  -53.0
+  return 0 north register to tile (0,1) min  -28.0
+
+The hold misses at FF between the tiles and the return registers did not show
+in the repair session, which loads both corners and estimates clock wires as
+M5. They are estimates until the top is routed and extracted.
+
+Global routing: stopped at pin access
+-------------------------------------
+
+Global routing stops before it starts::
+
+  [ERROR DRT-0073] No access point for g_row\[0\].g_col\[0\].u_tile/bus_in[0] (rqd_tile).
+  (and the same for rows 1 to 3)
+
+Only bit 0 of bus_in, and only in column 0, fails. The pin is on M4 on the
+tile's west edge, on the top's M4 track, like the other 143 bits and like
+bus_in[0] of columns 1 to 3, which pass. The error is already there on the
+floorplan database. Each of the following was tried in a scratch session of
+pin access alone, and none of them removed the error:
+
+* removing every supply shape of the top, and every standard cell;
+* moving the port buffer of the net, and moving the four pbus_in port pins of
+  bit 0 by 2.4 um;
+* swapping the net of tile (1,0)'s pin with that of tile (1,1), and
+  disconnecting every other pin of tile (1,0);
+* moving the column-0 tiles east by 0.432, 4.32 and 21.6 um;
+* moving the tile's bottom M4 obstruction 0.048 um further from the pin;
+* pin_access with -min_access_points 1, with -via_access_layer M5, and with
+  via-in-pin access from M3 to M5.
+
+The pin is reachable only from the side, since the abstract obstructs M5
+over the west edge (the east edge, where M5 is open above bus_out, passes).
+The error follows the column-0 tiles wherever they stand and whatever their
+pin connects to, which suggests that the router computes the access of a
+class of like instances once, on one member, and that the column-0 tiles
+form a class of their own. The cause is not found, and the top is not
+routed.

@@ -14,55 +14,66 @@ The picture is the placed top of run top-5: the 16 tiles (grey), the north
 strip with the row input and drain sequencer (blue), the south strip with the
 output buffer (red) and the return registers over the channels.
 
-**The design is not signed off.** The tile is routed, and its last full
-sign-off run passed all 26 checks that apply, failing only on a pending row
-that had nothing left under it (now removed); no run has given SIGNOFF PASS
-yet. The top is placed, not routed.
+**The design is not signed off.** The tile is routed and its full sign-off
+run gives SIGNOFF PASS (run tile-7). The top has its clock tree (run top-6)
+but is not routed: global routing stops at pin access of one tile pin
+(DRT-0073, see runs/top-clock.rst), so the top's sign-off run, flat timing
+and the final checks of the top have not been run.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Tile setup at SS (0.63 V, 100 C), routed | 0 ps slack at 889 ps | +64.0 ps | tile-6, sign-off run |
-| Tile hold at SS and FF, routed | 0 ps slack | +16.6 ps SS, +1.9 ps FF | tile-6, sign-off run |
-| Top setup at SS, placed, function mode | 0 ps slack | +6.8 ps (estimate on placed-tile views) | top-5 |
+| Tile setup at SS (0.63 V, 100 C), routed | 0 ps slack at 889 ps | +64.0 ps | tile-7, sign-off run |
+| Tile hold at SS and FF, routed | 0 ps slack | +16.6 ps SS, +1.8 ps FF | tile-7, sign-off run |
+| Top setup at SS, function mode | 0 ps slack | -76.3 ps after the clock tree (estimate, not routed) | top-6 |
+| Top hold at FF, function mode | 0 ps slack | -67.6 ps after the clock tree (estimate, not routed) | top-6 |
 | Row rate | 16 cycles | 16 | bench workload |
 | 64-column, 72-row block | 2,300 cycles | 2,269 | bench workload |
 | Flush to column 0's header | 95 cycles | 91 | bench workload |
-| Tile size (planned about 30,000 cells) | 1.5 x 56,000 | 30,011 cells in synthesis | tile-6 sign-off run |
+| Tile size (planned about 30,000 cells) | 1.5 x 56,000 | 30,011 cells in synthesis | tile-7 sign-off run |
 | Top size (planned about 21,000 cells) | 1.5 x 22,000 | 20,763 cells in synthesis | top-3 |
-| Tile starting utilization | 58% | 58.3% | tile-5 |
-| SLVT share | at most 32% at each level | tile 0.5%, top 0% | tile-6, top-5 |
-| Hold buffers | under 8% of cell area | tile 6.15% | tile-6 |
-| Tile clock skew | within 100 ps across the block | 17.3 ps in the tile | tile-6 sign-off run |
-| Static IR drop | 1% tile, 2% top | tile 0.36%; top not measured | tile-6 ECO sign-off run |
-| Scan chains | at most 600 flops each | tile 10 chains of 527 and 528; top 13 chains of about 514, not stitched | tile-6 |
-| Facing pins on one track | 0 misaligned | 0 of 3,864 pairs | top-5 |
+| Tile starting utilization | 58% | 58.3% | tile-7, cell share check |
+| SLVT share | at most 32% at each level | tile 0.47%; top 1.3% after the clock tree | tile-7, top-6 |
+| Hold buffers | under 8% of cell area | tile 6.15%; top 5.9% after the clock tree | tile-7, top-6 |
+| Clock skew | within 100 ps across the block | tile 17.3 ps; top groups within 55 ps of the tiles' registers at SS, 6 ps at FF (estimate) | tile-7 sign-off run, top-6 |
+| Adjacent tiles | within 20 ps at FF | tile clock pins within 0.5 ps at FF (estimate) | top-6 |
+| Static IR drop | 1% tile, 2% top | tile 0.36%; top not measured | tile-7 sign-off run |
+| Scan chains | at most 600 flops each | tile 10 chains of 527 and 528 (shift simulation passes); top 13 chains of 507 and 522, stitched | tile-7, top-6 |
+| Facing pins on one track | 0 misaligned | 0 of 3,864 pairs (placed top) | top-5 |
 | Flat timing and flat skew | met | not run (the top is not routed) | |
 
-The tile figures come from the RTL of commit 146558e (runs tile-5 and
-tile-6, committed with af97f0a), the top's from commit 9015061 (run top-5),
-and the bench figures from 9015061. Each run is in runs/runs.rst, with a
-record for each run that decided something.
+The tile figures come from the RTL of commit 146558e (run tile-7), the top's
+from commit 9015061 (runs top-5 and top-6), and the bench figures from
+9015061. The top's timing after the clock tree uses placement parasitics and
+the routed tile's views. Each run is in runs/runs.rst, with a record for each
+run that decided something.
 
 ## State
 
 Closed: the specification, interface and review table (R1 to R13); the
 reference model and its cases; the full-size RTL of both levels; the
 testbench, whose 12 runs pass at both levels, with 100% line and branch
-coverage and the mutant bars met (one equivalent mutant survives); the tile
-routed with no router violation, and its sign-off run passing timing in both
-modes at every corner, DRC, LVS, equivalence, gate simulation, crossings,
-placement and grid, and, on the ECO database, parasitics, power and IR drop; the top placed with every return and bus path met;
-pin alignment; the four-state reset simulation; the scan shift simulation of
-the tile's final netlist.
+coverage, now also in CI, and the mutant bars met (one equivalent mutant
+survives); the tile from RTL to GDS with SIGNOFF PASS; the tile's views for
+the top, one Liberty for each corner written in a session of its own and
+without a driving cell on the clock; the top's 13 scan chains; the top's
+H-tree and balanced strip trees; pin alignment of the placed top; the
+four-state reset simulation; the scan shift simulation of the tile's final
+netlist; the SLVT, hold-buffer and utilization check of the tile.
 
-Open: a clean full sign-off run of the tile to show SIGNOFF PASS; the tile's hold slack at FF
-(+1.9 ps) is below the 6 ps kept for flat timing; the top's clock tree,
-routing, views from the routed tile, stitching of its 13 chains and its
-sign-off run, which has not been run; flat timing and flat skew of the
-assembled block (not run, listed in signoff/pending); coverage in CI and the
-RTL freeze.
+Open: the top's global routing (DRT-0073 on bus_in[0] of the column-0
+tiles, cause not found), and after it the top's routing, GDS and sign-off
+run; the top's hold at FF between the tiles and the return registers
+(estimate -53 ps) and its setup on the north chains' scan_out paths; flat
+timing and flat skew of the assembled block (the script is written and has
+run only on a placed top without its SPEF); the top's scan shift simulation.
+A hold ECO on the routed tile was tried and dropped (runs/tile-eco.rst), so
+the tile keeps +1.8 ps of hold at FF for flat timing. Each open check is
+listed in signoff/pending.
+
+RTL freeze: the RTL is frozen at commit 9015061. From here an RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Using it
 
@@ -76,7 +87,10 @@ Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make bench` | the testbench on the RTL at both levels |
 | `make reset-x` | the four-state reset simulation, and the same check on a broken copy |
 | `make tile-gds` | the tile from RTL to GDS |
-| `make top-place` | the top through placement on the tile's views |
+| `make tile-views` | the tile's abstract and its Liberty at each corner, from its final database |
+| `make top-place`, `top-scan`, `top-cts`, `top-grt`, `top-gds` | the top by stage, on the tile's views |
+| `make own-checks` | the project's own checks on the final databases, each under its key in signoff/pending |
+| `make signoff` | both levels to GDS, the sign-off run of each, then the own checks |
 | `make ci` | what CI runs; this is the project's test command |
 
 CI runs `.ci/run`, which installs what it uses and calls `make ci`.
@@ -90,7 +104,7 @@ CI runs `.ci/run`, which installs what it uses and calls `make ci`.
 | model/ | the reference model in Python, which writes tests/cases |
 | constraints/ | SDC of both levels, modes func and shift |
 | flow/ | ORFS configuration, Tcl hooks and checks for each level |
-| checks/ | the project's own checks (reset, scan shift) |
+| checks/ | the project's own checks (reset, scan shift, flat timing and skew, cell shares) |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table, run records and layout pictures |
