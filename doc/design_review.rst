@@ -69,7 +69,12 @@ R13 was found at the top's first synthesis.
        return and tile-to-tile paths at SS
      - Placement estimate only. Tile-5 meets the port budgets at SS with
        +111.2 ps, and in top-3 the north return register to tile (0, c+1)
-       has +316 ps or more. Sign-off timing and flat timing not run yet.
+       has +316 ps or more. The routed tile's sign-off run (tile-7) meets
+       every port budget at every corner. After the top's clock tree (top-6,
+       an estimate with placement parasitics) the north return register to
+       tile (0, c+1) has -6.6 to -28.0 ps of hold at FF and tile (3, c) to
+       the south register -45.4 to -54.4 ps. Flat timing not run (the top is
+       not routed).
    * - R5
      - At L = 48 a slot takes 14 cycles and the credit loop about 101, so 7
        symbol credits stall the drain. The second return register lengthens
@@ -106,8 +111,10 @@ R13 was found at the top's first synthesis.
        the feedthrough paths
      - Placement estimate only. In top-3, ``pbus_in`` to tile (r, 0) has
        +301.4 ps of setup at SS and +12.0 ps of hold at FF, and tile (r, 3)
-       to ``pbus_out`` +152.8 and +79.8 ps. Top sign-off and flat timing not
-       run yet.
+       to ``pbus_out`` +152.8 and +79.8 ps. After the top's clock tree
+       (top-6, estimate) ``pbus_in`` to tile (0, 0) has +35.2 ps of hold at
+       FF and tile (0, 3) to ``pbus_out`` +33.9 ps. Top sign-off and flat
+       timing not run (the top is not routed).
    * - R8
      - With 5 um margins and a 30 um south strip, tile (3, 0) lands at
        (5, 35) um, which is 8 nm off the top's M4 and M5 tracks and off its
@@ -117,9 +124,9 @@ R13 was found at the top's first synthesis.
        grid from the die origin (steps of 0.432 um in x and 2.16 um in y).
        The strips take the remainder.
      - pin alignment script on the placed top, in CI
-     - Passes on the placed top (top-3): 3,864 pairs, 0 misaligned. Tile
-       origins are on a pitch of 105.840 x 92.880 um. Not in CI yet, because
-       the CI entry does not run the top flow.
+     - Passes on the placed top (top-3, top-5): 3,864 pairs, 0 misaligned,
+       and runs in CI on the globally placed top. Tile origins are on a pitch
+       of 105.840 x 92.880 um. Not run on a routed top.
    * - R9
      - The tile's flop count left out the preselect, factor and inverse
        registers (about 320), so the tile has about 4,980 flops and 9 chains
@@ -129,10 +136,10 @@ R13 was found at the top's first synthesis.
        side of the top (173 since R13).
      - scan shift simulation through every chain, floorplan and scan check
        in CI (chain lengths)
-     - Tile-6 stitched 10 chains of 527 or 528 flops, and the floorplan and
+     - Tile-7 stitched 10 chains of 527 or 528 flops, and the floorplan and
        scan check passes on them. The scan shift simulation of the tile's
-       final netlist passes (5,271 flops on 10 chains). The top's chains
-       are not stitched yet.
+       final netlist passes (5,271 flops on 10 chains). The top's chains are
+       stitched (top-6), but the top's scan shift simulation has not run.
    * - R10
      - Short blocks (L = 4) with ``out_ready`` low and two flushes in
        flight. The second block status beat finds the single status place
@@ -171,5 +178,6 @@ R13 was found at the top's first synthesis.
        ports on each side (bits 160 to 172 are its own chains).
      - scan shift simulation and the floorplan and scan check, on the
        stitched top
-     - Not run yet. Top-4 places the top with 13 chains and is in
-       progress.
+     - Top-6 stitched 13 chains: 3 of 507 flops in the north strip and 10
+       of 522 in the south strip. The scan shift simulation of the top is
+       not run.

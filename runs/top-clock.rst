@@ -130,5 +130,13 @@ over the west edge (the east edge, where M5 is open above bus_out, passes).
 The error follows the column-0 tiles wherever they stand and whatever their
 pin connects to, which suggests that the router computes the access of a
 class of like instances once, on one member, and that the column-0 tiles
-form a class of their own. The cause is not found, and the top is not
-routed.
+form a class of their own.
+
+Pin access was then run on the placed top's DEF read with other tile
+abstracts. With the raw abstract that OpenROAD writes, which obstructs only
+the tile's own metal, pin access passes. With the project's abstract, which
+obstructs M1 to M6 over the whole tile less each pin grown by one pitch, it
+fails. Opening M5 over each M4 pin (grown by one pitch, where the tile has no
+M5 of its own) did not help, so the obstruction that stops the router is not
+found yet, and the top is not routed. The next step is to narrow the
+obstruction down between the two abstracts, layer by layer.
