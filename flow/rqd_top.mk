@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 
 # Runs repeat exactly only at a fixed thread count.
-TOP_THREADS := 4
+TOP_THREADS := 8
 
 # tile views
 # Written from the tile's final database.

@@ -175,7 +175,7 @@ count, and a dash means the run stopped before routing.
    * - top-6
      - rqd_top
      - 9015061
-     - clock tree and repair; global routing stopped (DRT-0073)
+     - clock tree and repair; global routing stopped (DRT-0073, then congestion)
      - -76.3
      - -2,544
      - -67.6

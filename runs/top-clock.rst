@@ -136,7 +136,52 @@ Pin access was then run on the placed top's DEF read with other tile
 abstracts. With the raw abstract that OpenROAD writes, which obstructs only
 the tile's own metal, pin access passes. With the project's abstract, which
 obstructs M1 to M6 over the whole tile less each pin grown by one pitch, it
-fails. Opening M5 over each M4 pin (grown by one pitch, where the tile has no
-M5 of its own) did not help, so the obstruction that stops the router is not
-found yet, and the top is not routed. The next step is to narrow the
-obstruction down between the two abstracts, layer by layer.
+fails. The layers were then opened one at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Abstract
+     - Pin access
+   * - project's, as in top-6
+     - DRT-0073 on bus_in[0] of the column-0 tiles
+   * - no M4 obstruction
+     - DRT-0073 on chain_in[0] of the column-0 tiles
+   * - no M1 to M3 obstruction
+     - DRT-0073 on bus_in[0]
+   * - no M5 obstruction
+     - passes
+   * - M5 open one pitch round each M4 pin
+     - DRT-0073 on bus_in[0]
+   * - M5 open three pitches above each M4 pin
+     - DRT-0073 on chain_in[0] (an M5 pin)
+   * - each pin layer open two pitches round its pins, and the layer above
+       open three pitches, where the tile has no metal of its own
+     - passes
+
+The abstract script now does the last of these. The router needs a via from
+above to reach these pins, and the tile's own metal, taken from the raw
+abstract, stays obstructed. To go on at once, the clock tree database of
+top-6 was written out as DEF and read back with the new abstract, so that
+the tile master carries its new obstructions. (Changing the obstructions of
+the master inside the database was tried first and had no effect on the
+router.) Pin access then passes in the global routing step (230 s).
+
+Global routing: congestion in the south strip
+---------------------------------------------
+
+Global routing then ran 90 extra iterations without removing its overflow
+and was stopped. The congestion report after 15 iterations lists 12,548
+overflowing edges, most of them horizontal, and half of them within x = 280
+to 360 um of the south strip, where the output buffer's 4,096 flops and
+their read selects sit next to the out_* ports::
+
+  violation type: Horizontal congestion
+    srcs: net:clknet_0_u_output_buffer\/g_data\[26\].entry_clk ...
+    comment: capacity:24 usage:48 overflow:24
+    bbox = (294.1200, 26.2200) - (294.6900, 26.7900)
+
+The south strip is 28% full on average, so the placement's target density
+of 0.60 let the output buffer pack far more tightly than its wiring needs.
+The next run (top-7) places the top again from synthesis on the new
+abstract with a target density of 0.35, at 8 threads.

@@ -66,7 +66,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 # placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY = 0.60
+# The output buffer's 4,096 flops and their read selects, at a target of
+# 0.60, packed so tightly near the out_* ports that global routing overflowed
+# there (usage up to twice the capacity, run top-6). The strips hold the
+# control at under 30% on average, so a lower target spreads it.
+export PLACE_DENSITY = 0.35
 export PRE_DETAIL_PLACE_TCL = $(RQD_ROOT)/flow/rqd_top/pre_legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(RQD_ROOT)/flow/rqd_top/summary.tcl
 

@@ -62,6 +62,27 @@ def read_abstract(path):
     return lines, size, pins, uses, (obs_start, obs_end)
 
 
+def read_obstructions(lines):
+    """The tile's own metal on each layer, from the raw abstract's obstructions."""
+    metal = {}
+    layer = None
+    inside = False
+    for line in lines:
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "OBS":
+            inside = True
+        elif inside and words[0] == "END":
+            break
+        elif inside and words[0] == "LAYER":
+            layer = words[1]
+        elif inside and words[0] == "RECT":
+            box = kdb.Box(*(to_dbu(word) for word in words[1:5]))
+            metal.setdefault(layer, kdb.Region()).insert(box)
+    return metal
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tech", required=True)
@@ -71,6 +92,7 @@ def main():
 
     pitches = layer_pitches(args.tech)
     lines, size, pins, uses, (obs_start, obs_end) = read_abstract(args.raw)
+    metal = read_obstructions(lines)
     if size is None:
         sys.exit("abstract_obs: no SIZE in " + args.raw)
 
@@ -85,17 +107,29 @@ def main():
 
     # The tile routes on M1 to M6, so the top may use only M7 over it. Each
     # layer is obstructed over the whole outline less its pin shapes grown by
-    # one routing pitch, so that a top wire or a supply via reaches a pin
-    # without touching the obstruction.
+    # two routing pitches, so that a top wire or a supply via reaches a pin
+    # without touching the obstruction. The layer above a signal pin is also
+    # left open, three pitches round the pin, where the tile has no metal of
+    # its own. With the pin layer alone open, the router found no access to
+    # bus_in[0] or chain_in[0] of the column-0 tiles (DRT-0073).
     outline = kdb.Region(kdb.Box(0, 0, size[0], size[1]))
     obstruction = ["  OBS"]
-    for layer in LAYERS:
+    for index, layer in enumerate(LAYERS):
         grow = to_dbu(pitches[layer])
         cutouts = kdb.Region()
         for shapes in pins.values():
             for shape_layer, box in shapes:
                 if shape_layer == layer:
-                    cutouts.insert(box.enlarged(grow, grow))
+                    cutouts.insert(box.enlarged(2 * grow, 2 * grow))
+        if index > 0:
+            over_pins = kdb.Region()
+            for name, shapes in pins.items():
+                if uses.get(name) in ("POWER", "GROUND"):
+                    continue
+                for shape_layer, box in shapes:
+                    if shape_layer == LAYERS[index - 1]:
+                        over_pins.insert(box.enlarged(3 * grow, 3 * grow))
+            cutouts += over_pins - metal.get(layer, kdb.Region()).sized(grow)
         blocked = outline - cutouts
         boxes = []
         for polygon in blocked.decompose_trapezoids_to_region(kdb.Polygon.TD_htrapezoids).each():

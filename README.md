@@ -16,9 +16,10 @@ output buffer (red) and the return registers over the channels.
 
 **The design is not signed off.** The tile is routed and its full sign-off
 run gives SIGNOFF PASS (run tile-7). The top has its clock tree (run top-6)
-but is not routed: global routing stops at pin access of one tile pin
-(DRT-0073, see runs/top-clock.rst), so the top's sign-off run, flat timing
-and the final checks of the top have not been run.
+but is not routed: global routing first stopped at pin access of one tile
+pin (DRT-0073), which a change to the tile's abstract cured, and then
+overflowed in the south strip (runs/top-clock.rst). The top's sign-off run,
+flat timing and the final checks of the top have not been run.
 
 ## Targets and results
 
@@ -62,9 +63,9 @@ H-tree and balanced strip trees; pin alignment of the placed top; the
 four-state reset simulation; the scan shift simulation of the tile's final
 netlist; the SLVT, hold-buffer and utilization check of the tile.
 
-Open: the top's global routing (DRT-0073 on bus_in[0] of the column-0
-tiles, cause not found), and after it the top's routing, GDS and sign-off
-run; the top's hold at FF between the tiles and the return registers
+Open: the top's global routing (overflow around the output buffer in the
+south strip; run top-7 places the top again at a lower density), and after
+it the top's detailed routing, GDS and sign-off run; the top's hold at FF between the tiles and the return registers
 (estimate -53 ps) and its setup on the north chains' scan_out paths; flat
 timing and flat skew of the assembled block (the script is written and has
 run only on a placed top without its SPEF); the top's scan shift simulation.
