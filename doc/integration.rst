@@ -2,7 +2,7 @@ Chip integration
 ================
 
 The decoder partition, ``rqd_top``, is handed to chip integration as one hard
-block of 423.792 x 414.720 um with no macros. Inside it, 16 instances of the
+block of 423.792 x 444.960 um with no macros. Inside it, 16 instances of the
 tile ``rqd_tile`` sit in a 4 x 4 array with the control in strips around it.
 The chip sees only the top's ports, its supply pins on M9 and its timing
 views. Behaviour at the ports is given in the "Interface" document, and the
@@ -85,7 +85,7 @@ described here because it fixes where the ports are.
    * - Tile outline
      - 95.904 x 84.240 um
    * - Tile origins
-     - tile (r, c) at (5.184 + 105.840c, 30.240 + 92.880(3 - r)) um, on
+     - tile (r, c) at (5.184 + 105.840c, 60.480 + 92.880(3 - r)) um, on
        multiples of 0.432 um in x and 2.16 um in y
    * - Channels
      - 9.936 um between columns and 8.640 um between rows, holding only
@@ -93,7 +93,7 @@ described here because it fixes where the ports are.
    * - North strip, 21.600 um
      - row input, configuration, drain sequencer, reset synchronizer, second
        register of each return
-   * - South strip, 30.240 um
+   * - South strip, 60.480 um
      - first register of each return, rank tracker, output formatter and
        output buffer
    * - West and east strips, 5.184 um each

@@ -652,13 +652,13 @@ Floorplan
      - 21.600 um
    * - South strip
      - about 30 um tall
-     - 30.240 um
+     - 60.480 um (see below)
    * - West and east strips
      - about 5 um wide
      - 5.184 um each
    * - Die
      - about 400 x 395 um, near-square
-     - 423.792 x 414.720 um
+     - 423.792 x 444.960 um
 
 The north strip holds the row input, the configuration decoder, the drain
 sequencer, the reset synchronizer and the second register of each return. The
@@ -707,12 +707,16 @@ pitch is the largest grid multiple that keeps the channel at most 10 um.
      - 92.880 (43 x 2.16)
      - 8.640
 
-The array starts at the first grid step past the planned strip, which is
-(5.184, 30.240) um, and ends at 5.184 + 3 x 105.840 + 95.904 = 418.608 um in
-x and 30.240 + 3 x 92.880 + 84.240 = 393.120 um in y. The east strip of 5 um
-and the north strip of 20 um are rounded up to the grid as well, which gives
-a die of 423.792 x 414.720 um. That is about 11% more area than the plan's
-400 x 395 um, all of it from the larger tile. The rows stop 0.432 um short of
+The array starts at the first grid step past the south and west strips,
+which is (5.184, 60.480) um, and ends at 5.184 + 3 x 105.840 + 95.904 =
+418.608 um in x and 60.480 + 3 x 92.880 + 84.240 = 423.360 um in y. The east
+strip of 5 um and the north strip of 20 um are rounded up to the grid as
+well, which gives a die of 423.792 x 444.960 um. That is about 19% more area
+than the plan's 400 x 395 um: 11% from the larger tile and the rest from the
+south strip. The south strip was planned at 30 um, and at that height the
+wiring of the output buffer (4,096 flops and their read selects) overflowed
+global routing, packed near the ports or spread along the strip alike (runs
+top-6 and top-7), so it was doubled to 60 um. The rows stop 0.432 um short of
 the die edge in x and 1.08 um in y, to keep the rails clear of the port pins.
 
 Fences

@@ -184,5 +184,29 @@ count, and a dash means the run stopped before routing.
      - 4,189
      - \-
      - top-clock.rst
+   * - top-7
+     - rqd_top
+     - 9015061
+     - clock tree; global routing stopped (GRT-0228)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-clock.rst
+   * - top-8
+     - rqd_top
+     - 9015061
+     - global routing
+     - -118.5 (flow mode)
+     - -5,190 (flow mode)
+     - -3.4
+     - 0 (global route)
+     - \-
+     - 4,318
+     - 13.9% (south strip)
+     - top-clock.rst
 
 Bench and mutant runs are recorded in bench.rst.

@@ -185,3 +185,35 @@ The south strip is 28% full on average, so the placement's target density
 of 0.60 let the output buffer pack far more tightly than its wiring needs.
 The next run (top-7) places the top again from synthesis on the new
 abstract with a target density of 0.35, at 8 threads.
+
+Runs top-7 and top-8
+--------------------
+
+Top-7 placed the top again from synthesis on the new abstract at a target
+density of 0.35, at 8 threads, and stitched, built the tree and repaired as
+in top-6 (3,758 hold buffers). Global routing then stopped at once::
+
+  [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (353, 28) usage=3818 limit=3300
+
+The gcell (353, 28) is at x = 201 um, y = 16 um, in the middle of the south
+strip. Spread along the strip, the output buffer's west-east wiring needed
+more tracks than the 30 um strip has on M2 to M6 in all. Packed (top-6) or
+spread (top-7), the strip is too thin for that logic, so top-8 doubles it to
+60 um (die 423.792 x 444.960 um) and places at 0.45.
+
+Top-8 at the clock tree stage, placement parasitics::
+
+  Summary: die 423.792 x 444.960 um, top cells 25191 (taps 16480 apart) 4318.1 um2, flops 6743, SLVT 1.2%
+  Summary: south_strip: 15727 cells, 2947.4 um2 in 21166.0 um2, utilization 13.9%
+  Clock: balanced at FF, tiles 347.9 ps, north_free 345.2 ps, south_free 346.0 ps,
+         south_gated 346.5 ps, north_gated 345.6 ps
+  Clock: groups at SS, north_free 651.7 ps, south_free 603.6 ps, south_gated 605.2 ps,
+         north_gated 658.4 ps
+  [INFO RSZ-0032] Inserted 5035 hold buffers.
+  Summary: setup WNS: worst slack max -118.5   (flow mode, scan_en free)
+  Summary: hold worst: worst slack min -3.4
+
+The tiles' registers are at 425.3 + 205.4 = 630.7 ps at SS, so the strips
+lie within 27 ps of them at SS and 3 ps at FF. The 5,035 hold buffers are
+about 8.5% of the top's cell area (0.0729 um2 each), over the limit of 8%,
+against 3,366 in top-6.

@@ -66,11 +66,13 @@ export MIN_CLK_ROUTING_LAYER = M4
 # placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# The output buffer's 4,096 flops and their read selects, at a target of
-# 0.60, packed so tightly near the out_* ports that global routing overflowed
-# there (usage up to twice the capacity, run top-6). The strips hold the
-# control at under 30% on average, so a lower target spreads it.
-export PLACE_DENSITY = 0.35
+# The output buffer's 4,096 flops and their read selects overflowed global
+# routing in a south strip 30 um tall: at a target density of 0.60 they
+# packed next to the out_* ports at up to twice the local capacity (run
+# top-6), and spread out at 0.35 their west-east wiring exceeded the strip's
+# whole cross-section (GRT-0228, run top-7). The strip is now 60 um tall, and
+# the target sits between the two.
+export PLACE_DENSITY = 0.45
 export PRE_DETAIL_PLACE_TCL = $(RQD_ROOT)/flow/rqd_top/pre_legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(RQD_ROOT)/flow/rqd_top/summary.tcl
 

@@ -12,7 +12,7 @@ proc top_geometry {} {
   set channel [expr {round(10.0 * $dbu)}]
   set west_strip [expr {round(5.0 * $dbu)}]
   set east_strip [expr {round(5.0 * $dbu)}]
-  set south_strip [expr {round(30.0 * $dbu)}]
+  set south_strip [expr {round(60.0 * $dbu)}]
   set north_strip [expr {round(20.0 * $dbu)}]
 
   # Rows stop 0.432 um short of the die in x and 1.08 um in y, so that no rail

@@ -4,6 +4,12 @@
 # every new buffer out of the strip it serves, so the repair runs here with
 # the fence step ahead of legalization.
 
+# Sign-off holds scan_en constant in both modes, so no path from it exists
+# there. The flow's 0 ps budget on it keeps each tile's tree within a period,
+# but the top's scan_en reaches the tiles across the die and cannot meet it,
+# so the repair here leaves it out.
+set_false_path -from [get_ports scan_en]
+
 estimate_parasitics -global_routing
 repair_design_helper
 repair_timing_helper

@@ -10,16 +10,18 @@ array, and the top control, `rqd_top`.
 
 ![placed top](runs/rqd_top_placed.png)
 
-The picture is the placed top of run top-5: the 16 tiles (grey), the north
-strip with the row input and drain sequencer (blue), the south strip with the
-output buffer (red) and the return registers over the channels.
+The picture is the placed top of run top-8 (423.792 x 444.960 um): the 16
+tiles (grey), the north strip with the row input and drain sequencer (blue),
+the south strip with the output buffer (red), the return registers over the
+channels and the M7 supply straps (purple).
 
 **The design is not signed off.** The tile is routed and its full sign-off
-run gives SIGNOFF PASS (run tile-7). The top has its clock tree (run top-6)
-but is not routed: global routing first stopped at pin access of one tile
-pin (DRT-0073), which a change to the tile's abstract cured, and then
-overflowed in the south strip (runs/top-clock.rst). The top's sign-off run,
-flat timing and the final checks of the top have not been run.
+run gives SIGNOFF PASS (run tile-7). The top has its clock tree and is
+globally routed with no overflow (run top-8), after a new tile abstract
+cured a pin access fault (DRT-0073) and a south strip twice as tall cured the
+overflow around the output buffer (runs/top-clock.rst). Its detailed
+routing, GDS and sign-off run, flat timing and the final checks of the top
+have not been run.
 
 ## Targets and results
 
@@ -35,17 +37,17 @@ flat timing and the final checks of the top have not been run.
 | Tile size (planned about 30,000 cells) | 1.5 x 56,000 | 30,011 cells in synthesis | tile-7 sign-off run |
 | Top size (planned about 21,000 cells) | 1.5 x 22,000 | 20,763 cells in synthesis | top-3 |
 | Tile starting utilization | 58% | 58.3% | tile-7, cell share check |
-| SLVT share | at most 32% at each level | tile 0.47%; top 1.3% after the clock tree | tile-7, top-6 |
-| Hold buffers | under 8% of cell area | tile 6.15%; top 5.9% after the clock tree | tile-7, top-6 |
-| Clock skew | within 100 ps across the block | tile 17.3 ps; top groups within 55 ps of the tiles' registers at SS, 6 ps at FF (estimate) | tile-7 sign-off run, top-6 |
-| Adjacent tiles | within 20 ps at FF | tile clock pins within 0.5 ps at FF (estimate) | top-6 |
+| SLVT share | at most 32% at each level | tile 0.47%; top 1.2% after the clock tree | tile-7, top-8 |
+| Hold buffers | under 8% of cell area | tile 6.15%; top about 8.5% after the clock tree (5,035 buffers) | tile-7, top-8 |
+| Clock skew | within 100 ps across the block | tile 17.3 ps; top groups within 27 ps of the tiles' registers at SS, 3 ps at FF (estimate) | tile-7 sign-off run, top-8 |
+| Adjacent tiles | within 20 ps at FF | tile clock pins within 0.5 ps at FF (estimate) | top-8 |
 | Static IR drop | 1% tile, 2% top | tile 0.36%; top not measured | tile-7 sign-off run |
 | Scan chains | at most 600 flops each | tile 10 chains of 527 and 528 (shift simulation passes); top 13 chains of 507 and 522, stitched | tile-7, top-6 |
 | Facing pins on one track | 0 misaligned | 0 of 3,864 pairs (placed top) | top-5 |
 | Flat timing and flat skew | met | not run (the top is not routed) | |
 
 The tile figures come from the RTL of commit 146558e (run tile-7), the top's
-from commit 9015061 (runs top-5 and top-6), and the bench figures from
+from commit 9015061 (runs top-5 to top-8), and the bench figures from
 9015061. The top's timing after the clock tree uses placement parasitics and
 the routed tile's views. Each run is in runs/runs.rst, with a record for each
 run that decided something.
@@ -63,10 +65,10 @@ H-tree and balanced strip trees; pin alignment of the placed top; the
 four-state reset simulation; the scan shift simulation of the tile's final
 netlist; the SLVT, hold-buffer and utilization check of the tile.
 
-Open: the top's global routing (overflow around the output buffer in the
-south strip; run top-7 places the top again at a lower density), and after
-it the top's detailed routing, GDS and sign-off run; the top's hold at FF between the tiles and the return registers
-(estimate -53 ps) and its setup on the north chains' scan_out paths; flat
+Open: the top's detailed routing, GDS and sign-off run; the top's
+hold-buffer share (about 8.5% after the tree in top-8, over the 8% limit);
+the top's hold at FF between the tiles and the return registers (estimate
+-53 ps in top-6) and its setup on the north chains' scan_out paths; flat
 timing and flat skew of the assembled block (the script is written and has
 run only on a placed top without its SPEF); the top's scan shift simulation.
 A hold ECO on the routed tile was tried and dropped (runs/tile-eco.rst), so
