@@ -217,3 +217,16 @@ The tiles' registers are at 425.3 + 205.4 = 630.7 ps at SS, so the strips
 lie within 27 ps of them at SS and 3 ps at FF. The 5,035 hold buffers are
 about 8.5% of the top's cell area (0.0729 um2 each), over the limit of 8%,
 against 3,366 in top-6.
+
+Global routing of top-8 ended with no overflow on any layer::
+
+  M2  7.78%   M3 18.19%   M4 11.45%   M5  5.52%   M6  2.32%   M7  0.16%
+  Total          8899784        763216            8.58%             0 /  0 /  0
+
+Its first repair, in the flow's mode, spent its time on scan_en, which the
+repair now leaves out (sign-off holds it constant). The second found 249
+setup misses and spent over 900 passes on the north chains' scan_out paths
+(-237.9 ps, scan_out[161]) without gain, so the repair at global routing now
+fixes hold only and leaves setup to sign-off. The north chains end at their
+scan_out pins on the south edge, about 440 um away. Placing those pins on the
+north edge would take that path away.
