@@ -199,10 +199,10 @@ count, and a dash means the run stopped before routing.
    * - top-8
      - rqd_top
      - 9015061
-     - global routing
-     - -118.5 (flow mode)
-     - -5,190 (flow mode)
-     - -3.4
+     - global routing; detailed routing in its second pass (15,537 violations after the first)
+     - -96.5
+     - -1,743
+     - -114.1
      - 0 (global route)
      - \-
      - 4,318

@@ -230,3 +230,23 @@ setup misses and spent over 900 passes on the north chains' scan_out paths
 fixes hold only and leaves setup to sign-off. The north chains end at their
 scan_out pins on the south edge, about 440 um away. Placing those pins on the
 north edge would take that path away.
+
+Hold repair at global routing added about 900 buffers for 1,198 endpoints
+(placement of top-8, GRT parasitics). Function-mode timing of the globally
+routed top in sessions of one corner each (timing.tcl, placement
+parasitics, platform clock wire RC)::
+
+  stage 5_1_grt, mode func, corner slow: setup WNS -96.5 ps, TNS -1743.4 ps
+  stage 5_1_grt, mode func, corner fast: hold worst -114.1 ps
+  return 0 tile (3,0) to south register min    -49.7   (fast)
+  return 0 north register to tile (0,1) min    -36.5   (fast)
+  bus row 0 pbus_in to tile (0,0) min           23.1   (slow)
+
+Detailed routing of top-8 started at 8 threads. Its first pass took about
+58 minutes and ended with 15,537 violations::
+
+  [INFO DRT-0199]   Number of violations = 15537.
+  [INFO DRT-0195] Start 1st optimization iteration.
+
+The run was still in its second pass at the end of this work, so the top has
+no detailed route, GDS or sign-off run yet.
