@@ -77,8 +77,9 @@ ci-top: ci-tile
 	$(SIGNOFF) run signoff/rqd_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j 2 --out build/signoff/ci-top-early
 
 # Sign-off: both levels to GDS, the sign-off command on each, then the
-# project's own checks. A miss fails unless signoff/pending lists it.
-.PHONY: signoff own-checks handoff
+# project's own checks and the hand-off views. A miss fails unless
+# signoff/pending lists it.
+.PHONY: signoff own-checks
 
 signoff:
 	$(MAKE) tile-gds
@@ -86,11 +87,13 @@ signoff:
 	$(SIGNOFF) run signoff/rqd_tile.toml -j 4 --out build/signoff/rqd_tile
 	$(SIGNOFF) run signoff/rqd_top.toml -j 4 --out build/signoff/rqd_top
 	$(MAKE) -k own-checks
+	$(MAKE) handoff
 
 own-checks: $(VIEWS_DIR)/rqd_tile.v $(VIEWS_DIR)/rqd_tile.spef
 	checks/own_check.sh reset_x checks/reset_x.sh
 	checks/own_check.sh tile_scan_shift checks/scan_shift.sh tile $(VIEWS_DIR)/rqd_tile.v build/checks/scan_tile
-	checks/own_check.sh top_scan_shift checks/scan_shift.sh top $(TOP_RESULTS)/6_final.v build/checks/scan_top
+	checks/own_check.sh top_scan_shift checks/scan_shift.sh top $(TOP_RESULTS)/6_final.v build/checks/scan_top \
+	  $(VIEWS_DIR)/rqd_tile.v
 	checks/own_check.sh tile_shares checks/cell_shares.sh rqd_tile $(TILE_RESULTS)/6_final.odb
 	checks/own_check.sh top_shares checks/cell_shares.sh rqd_top $(TOP_RESULTS)/6_final.odb
 	checks/own_check.sh tile_targets $(MAKE) --no-print-directory tile-targets-final

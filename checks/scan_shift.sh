@@ -1,5 +1,6 @@
 #!/bin/bash
-# Scan shift simulation of a netlist in Icarus: checks/scan_shift.sh tile|top NETLIST [OUT]
+# Scan shift simulation of a netlist in Icarus: checks/scan_shift.sh tile|top NETLIST [OUT [TILE_NETLIST]]
+# The top's netlist is simulated with the tile's netlist under it.
 # Cell models come from the kit's Liberty through Yosys, written at run time
 # outside the repository; clock gates use tb/reset_x/icg_model.v.
 set -euo pipefail
@@ -7,8 +8,12 @@ set -euo pipefail
 level=$1
 netlist=$2
 out=${3:-build/checks/scan_$level}
+tile_netlist=${4:-}
 mkdir -p "$out"
 [ -f "$netlist" ] || { echo "SCAN SHIFT FAIL: no netlist $netlist"; exit 1; }
+if [ "$level" = top ]; then
+  [ -f "$tile_netlist" ] || { echo "SCAN SHIFT FAIL: no tile netlist '$tile_netlist'"; exit 1; }
+fi
 
 # cell models
 libs=$FLOW_HOME/platforms/asap7/lib/NLDM
@@ -31,14 +36,27 @@ if [ ! -f "$models" ]; then
 fi
 
 define=""
-[ "$level" = top ] && define="-DSCAN_TOP"
+limit=1200
 # physical-only cells have no function
 grep -vE "^\s*(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* " "$netlist" > "$out/netlist.v"
 flops=$(grep -cE "^\s*SDFH" "$out/netlist.v" || true)
+if [ "$level" = top ]; then
+  define="-DSCAN_TOP"
+  limit=5400
+  tiles=$(grep -cE "^\s*rqd_tile " "$out/netlist.v" || true)
+  grep -vE "^\s*(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* " "$tile_netlist" > "$out/tile.v"
+  tile_flops=$(grep -cE "^\s*SDFH" "$out/tile.v" || true)
+  [ "$tiles" -gt 0 ] && [ "$tile_flops" -gt 0 ] || { echo "SCAN SHIFT FAIL: $tiles tiles, $tile_flops tile flops"; exit 1; }
+  cat "$out/tile.v" >> "$out/netlist.v"
+  flops=$((flops + tiles * tile_flops))
+  echo "netlist: top and $tiles tiles of $tile_flops scan flops, $flops in all"
+fi
 
 iverilog -g2012 $define -o "$out/sim" -s scan_shift_tb \
   rtl/rqd_pkg.sv "$models" tb/reset_x/icg_model.v "$out/netlist.v" tb/scan/scan_shift_tb.sv \
   > "$out/compile.log" 2>&1 || { tail -n 20 "$out/compile.log"; echo "SCAN SHIFT FAIL: compile"; exit 1; }
-timeout 1200 vvp -n "$out/sim" +flops=$flops > "$out/sim.log" 2>&1 || true
+status=0
+timeout $limit vvp -n "$out/sim" +flops=$flops > "$out/sim.log" 2>&1 || status=$?
+[ $status -eq 124 ] && echo "SCAN SHIFT FAIL: time-out after $limit s"
 grep -E "^chains|ERROR|SCAN SHIFT" "$out/sim.log" | head -n 20
 grep -q "^SCAN SHIFT PASS$" "$out/sim.log"

@@ -168,13 +168,14 @@ Ports
    * - ``scan_in``
      - in
      - 173
-     - N, over the channel east of the chain's tile column
+     - N for tile rows 0 and 1, S for rows 2 and 3, over the channel east
+       of the chain's tile column
      - 2,500 (shift), 445 (func)
      - 0
    * - ``scan_out``
      - out
      - 173
-     - S, over the channel east of the chain's tile column
+     - as ``scan_in``
      - 2,500 (shift), 445 (func)
      - 0
 
@@ -188,10 +189,12 @@ must do the same for theirs.
 
 The row and output ports are on M5, and the passing bus is on M4, each
 ``pbus`` bit at the y of the tile pin that it feeds or leaves, so the bus
-crosses the west and east strips straight. The scan ports of the tile chains
-sit above and below the channel east of their column (the east strip for
-column 3), and those of the top's own chains at the middle of the north and
-south edges.
+crosses the west and east strips straight. Both scan ports of a tile chain
+sit at the channel east of the tile's column (the east strip for column 3),
+on the north edge for tile rows 0 and 1 and on the south edge for rows 2 and
+3. Both ports of each of the top's own chains sit at the middle of the edge
+beside its strip, bits 160 to 162 on the north edge and 163 to 172 on the
+south edge.
 
 In top-3 the ``pbus_in`` paths have +301.4 ps of setup at SS and +12.0 ps of
 hold at FF, and the ``pbus_out`` paths +152.8 and +79.8 ps. These are

@@ -774,8 +774,9 @@ unconnected. On a copy with tile (1, 1) moved 0.048 um in x and tile (2, 0)
    * - ``scan_en``
      - N, middle
    * - ``scan_in``, ``scan_out``
-     - N and S, over the channel east of the chain's tile column (the east
-       strip for column 3), and the top's own chains at the middle
+     - both N for tile rows 0 and 1 and both S for rows 2 and 3, over the
+       channel east of the chain's tile column (the east strip for column
+       3), and the top's own chains at the middle of their strip's edge
 
 A tile's scan ports are not placed above the tile itself. The top may route
 only on M7 over a tile, and a port buffer halfway down a column would find no
@@ -803,21 +804,28 @@ pin is therefore the same distance and the same number of buffers from the
 port. Each tile builds its own tree from its ``clk`` pin.
 
 The strips are clocked from four taps: one for the clock gates and one for
-the free-running registers in each of the north and south strips. The north
-taps hang from the trunk's first buffer at the port, and the south taps are
-fed from the trunk's second buffer down the middle channel. The tree builder
-then builds a tree below each tap and below each clock gate. It does not
-balance gated against free branches, which is why each strip has two taps.
+the free-running registers in each of the north and south strips. The taps
+hang from the H-tree at the level of the tile buffers, so that a strip
+register sits behind about as many buffers and as much wire as a tile
+register. The north taps hang on the row-0 line, which runs in the north
+strip, and the south taps on the south split point, through one repeater
+down the middle channel. The tree builder then builds a tree below each tap
+and below each clock gate. It does not balance gated against free branches,
+which is why each strip has two taps.
 
 The clock script then balances the mean clock arrival at each tap's
 registers against the tile pins plus the tile's insertion delay (the
 ``min_clock_tree_path`` of the tile's fast view). It does this at FF, the
-hold corner, by putting chains of BUFx4 cells ahead of the root when a strip
-is late or ahead of a tap when it is early. FF is used because a clock gate
-is about five times faster at FF than at SS while a buffer is not quite
-twice as fast, so groups balanced at SS come apart by about 100 ps at FF. At
-SS the groups then differ by up to about 60 ps. Adjacent tiles are held
-within 20 ps of each other at FF, and the whole block within 100 ps.
+hold corner, by putting chains of BUFx4 cells ahead of the eight tile
+buffers when a strip is late or ahead of a tap when it is early. FF is used
+because a clock gate is about five times faster at FF than at SS while a
+buffer is not quite twice as fast. Feeding the strips from the trunk's
+first buffers, as the first top runs did, took up to 15 delay cells a tap,
+and the north strip then came out 120 ps after the south strip at SS. With
+the taps at the tile buffers' level, run top-9 needed at most 5 delay cells
+a tap, and the groups lay within 31 ps of each other at SS. Adjacent tiles
+are held within 20 ps of each other at FF, and the whole block within
+100 ps.
 
 Power grid
 ----------
@@ -1009,10 +1017,11 @@ share. The flat run times these feedthrough paths, and it has not been run
 yet.
 
 The scan ports take half the period on each side, as in the tile. In func
-mode this is tight for the far tiles, because a ``scan_out`` net of tile row 0
-runs about 400 um down the channel to the south edge. In top-3 that path,
-from tile (0, 3) to ``scan_out[120]``, is the worst function path of the top
-at +6.5 ps.
+mode that is too tight for a net across the whole array, so both ports of a
+chain stand on the edge nearer its tile, and a scan net runs at most two
+tile rows (about 200 um) down its channel. With the ports on opposite edges,
+as in the first top runs, the nets of tile rows 0 and 3 ran about 400 um and
+missed setup at SS by up to 86 ps in top-8 (global route estimate).
 
 .. list-table:: Top function mode after placement (top-3, estimates)
    :header-rows: 1

@@ -3,8 +3,10 @@
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 
-# Runs repeat exactly only at a fixed thread count.
-TOP_THREADS := 8
+# Runs repeat exactly only at a fixed thread count. Detailed routing, the
+# longest step, runs alone and takes nearly every core.
+TOP_THREADS := 7
+TOP_ROUTE_THREADS := 14
 
 # tile views
 # Written from the tile's final database.
@@ -41,7 +43,7 @@ $(VIEWS_DIR)/rqd_tile.lef: $(call stamp,views_abstract) $(VIEW_FORCE)
 $(VIEWS_DIR)/rqd_tile.gds: $(TILE_FINAL)/6_final.gds
 	cp $< $@
 
-$(VIEWS_DIR)/rqd_tile.spef $(VIEWS_DIR)/rqd_tile.v: $(TILE_FINAL)/6_final.gds
+$(VIEWS_DIR)/rqd_tile.spef $(VIEWS_DIR)/rqd_tile.v &: $(TILE_FINAL)/6_final.gds
 	cp $(TILE_FINAL)/6_final.spef $(VIEWS_DIR)/rqd_tile.spef
 	cp $(TILE_FINAL)/6_final.v $(VIEWS_DIR)/rqd_tile.v
 
@@ -66,7 +68,7 @@ TOP_RTL := $(addprefix rtl/, rqd_pkg.sv rqd_clock_gate.sv rqd_reset_sync.sv \
 TOP_SCRIPTS := $(addprefix flow/rqd_top/, geometry.tcl die.tcl tiles.tcl pins.tcl regions.tcl \
   pdn.tcl bumps.tcl)
 
-.PHONY: top-synth top-floorplan top-gp top-place top-scan top-cts top-grt top-route top-final top-gds top-check top-pins top-timing top-image top-ci
+.PHONY: top-synth top-floorplan top-gp top-place top-scan top-cts top-grt top-route top-eco top-final top-gds top-check top-pins top-timing top-image top-ci
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -75,7 +77,8 @@ top-place: $(TOP_RESULTS)/3_5_place_dp.odb
 top-scan: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
-top-route: $(TOP_RESULTS)/5_route.odb
+top-route: $(TOP_RESULTS)/5_3_fillcell.odb
+top-eco: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 top-gds: $(TOP_RESULTS)/6_final.gds
 
@@ -117,8 +120,15 @@ STAMP_INPUTS_top_grt = flow/rqd_top/post_grt.tcl
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,top_grt)
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_1_grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell
+
+# The hold ECO on the routed top writes the routing stage's result.
+STAMP_INPUTS_top_eco = flow/rqd_top/eco.tcl flow/rqd_top/pre_legalize.tcl
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(call stamp,top_eco)
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/rqd_top/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco RQD_ECO_IN=$(TOP_RESULTS)/5_3_fillcell.odb RQD_ECO_OUT=$@
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_route.sdc
 
 STAMP_INPUTS_top_final = flow/rqd_top/final_rc.tcl
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(call stamp,top_final)
@@ -159,3 +169,46 @@ top-timing: $(TOP_RESULTS)/3_place.odb
 	  RQD_CORNER=slow SIGNOFF_MODE=func
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rqd_top/timing.tcl RUN_LOG_NAME_STEM=timing_fast \
 	  RQD_CORNER=fast SIGNOFF_MODE=func
+
+# hand-off views
+# Layout, netlist, parasitics and constraints of both levels, the tile's
+# abstract and Liberty as the top was built on them, and the top's own
+# abstract and Liberty, one session for each corner.
+HANDOFF_DIR := $(CURDIR)/build/handoff
+TOP_VIEW_ARGS = VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_DIR=$(HANDOFF_DIR) RQD_VIEWS=$(VIEWS_DIR)
+HANDOFF_TILE := $(addprefix $(HANDOFF_DIR)/rqd_tile, .gds .v .spef .sdc .lef \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+HANDOFF_TOP := $(addprefix $(HANDOFF_DIR)/rqd_top, .gds .v .spef .sdc .lef \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+
+.PHONY: handoff
+handoff: $(HANDOFF_TILE) $(HANDOFF_TOP)
+
+$(HANDOFF_DIR)/rqd_tile.%: $(VIEWS_DIR)/rqd_tile.%
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/rqd_tile_%.lib: $(VIEWS_DIR)/rqd_tile_%.lib
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/rqd_top.gds: $(TOP_RESULTS)/6_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/rqd_top.v $(HANDOFF_DIR)/rqd_top.spef &: $(TOP_RESULTS)/6_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/rqd_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/rqd_top.spef
+
+$(HANDOFF_DIR)/rqd_top.lef: $(TOP_RESULTS)/6_final.odb flow/views/top_abstract.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views/top_abstract.tcl RUN_LOG_NAME_STEM=handoff_abstract \
+	  $(TOP_VIEW_ARGS)
+
+$(HANDOFF_DIR)/rqd_top_%.lib: $(TOP_RESULTS)/6_final.odb $(VIEWS_DIR)/rqd_tile_%.lib flow/views/timing.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views/timing.tcl RUN_LOG_NAME_STEM=handoff_timing_$* \
+	  $(TOP_VIEW_ARGS) VIEW_NAME=rqd_top VIEW_CORNER=$*

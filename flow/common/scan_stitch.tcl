@@ -44,6 +44,8 @@ if {$ports < $first_port + $chains} {
 }
 
 # chains of each group, in proportion to its flops
+# The top's ports are placed before its flops, so there the floorplan gives
+# the north share (RQD_SCAN_NORTH), and it must stay close to the proportion.
 set names [lmap group {north south} {expr {[dict exists $groups $group] ? $group : [continue]}}]
 set shares [dict create]
 set given 0
@@ -54,6 +56,14 @@ foreach group $names {
 }
 set last_group [lindex $names end]
 dict incr shares $last_group [expr {$chains - $given}]
+if {$split && [info exists ::env(RQD_SCAN_NORTH)]} {
+  set north $::env(RQD_SCAN_NORTH)
+  if {abs($north - [dict get $shares north]) > 1} {
+    error "RQD_SCAN_NORTH is $north, but the north strip's flops call for [dict get $shares north] chains"
+  }
+  dict set shares south [expr {$chains - $north}]
+  dict set shares north $north
+}
 
 # Chain i of a group takes the i-th slice of its flops by x, so that its ends
 # sit below scan_in and above scan_out. Inside a slice the chain runs north to
@@ -93,6 +103,16 @@ proc new_net {block name} {
     error "net $name exists already"
   }
   return $net
+}
+
+# The buffer stands in the core row nearest to its pin, on the north or the
+# south edge.
+proc edge_row {box} {
+  upvar core core row_height row_height
+  if {[$box yMin] > ([$core yMin] + [$core yMax]) / 2} {
+    return [expr {[$core yMax] - $row_height}]
+  }
+  return [$core yMin]
 }
 
 proc port_buffer {block master name x y} {
@@ -140,13 +160,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   set head [new_net $block "scan_in_buffered_$bit"]
   set buffer [port_buffer $block $buffer_master "scan_in_buffer_$bit" \
-    [$in_box xMin] [expr {[$core yMax] - $row_height}]]
+    [$in_box xMin] [edge_row $in_box]]
   [$buffer findITerm A] connect $in_net
   [$buffer findITerm Y] connect $head
 
   set previous $head
   set last_x [$in_box xMin]
-  set last_y [$core yMax]
+  set last_y [expr {[edge_row $in_box] + $row_height}]
   foreach entry $order {
     lassign $entry row_band along inst x y
     set si [$inst findITerm SI]
@@ -159,7 +179,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   set buffer [port_buffer $block $buffer_master "scan_out_buffer_$bit" \
-    [$out_box xMin] [$core yMin]]
+    [$out_box xMin] [edge_row $out_box]]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $out_net
 

@@ -102,9 +102,8 @@ set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {[dict get $geometry die_y] - [dict get $geometry margin_y] - round(0.54 * $dbu)}]
 
 # trunk and H-tree
-# The trunk's first buffer, at the port, also feeds the north strip, and its
-# second, halfway to the root, also feeds the south strip. Delay cells go in
-# later ahead of the root, or ahead of a strip's tap, whichever is early.
+# Delay cells go in later ahead of the tile buffers, or ahead of a strip's
+# tap, whichever is early.
 $clock_net setSigType CLOCK
 set trunk_port [tree_stage clk_trunk_port $tree_master $port_x $port_y $clock_net]
 set trunk_y [expr {($port_y + $root_y) / 2}]
@@ -113,9 +112,11 @@ set root [tree_stage clk_root $tree_master $middle_x $root_y $trunk_middle]
 set split(0) [tree_stage clk_split_north $tree_master $middle_x $split_north_y $root]
 set split(1) [tree_stage clk_split_south $tree_master $middle_x $split_south_y $root]
 set tile_nets {}
+set row_nets {}
 for {set r 0} {$r < $rows} {incr r} {
   set line [lindex $lines $r]
   set row_net [tree_stage clk_row_$r $tree_master $middle_x $line $split([expr {$r / 2}])]
+  lappend row_nets $row_net
   foreach side {west east} x [list $west_x $east_x] first {0 2} {
     set net [tree_stage clk_tiles_${r}_$side $tree_master $x $line $row_net]
     lappend tile_nets $net
@@ -129,19 +130,23 @@ for {set r 0} {$r < $rows} {incr r} {
 }
 
 # strip taps
-# The north taps stand beside the trunk's first buffer. The south strip is
-# fed down the middle channel through two repeaters about 100 um apart. Each
-# strip has one tap for its clock gates and one for the registers on the free
-# clock, since the tree builder does not balance gated against free branches.
-# Each tap's registers are then delayed on their own to the tiles' registers.
-set north_y [expr {$port_y - round(2.16 * $dbu)}]
+# The strips are fed from the H-tree at the level of the tile buffers, so
+# that their registers sit behind about as many buffers and as much wire as
+# the tiles' registers, and stay balanced at SS as well as at FF. In run
+# top-8 the north strip hung on the trunk's first buffer behind 15 delay
+# cells, and at SS its registers came out 120 ps after the south strip's
+# (global route estimate). The north taps hang on the row-0 line, which runs
+# in the north strip, and the south taps on the south split, through one
+# repeater down the middle channel.
+# Each strip has one tap for its clock gates and one for the registers on the
+# free clock, since the tree builder does not balance gated against free
+# branches. Each tap's registers are then delayed on their own to the tiles'
+# registers.
+set north_y [lindex $lines 0]
 set south_y [expr {[dict get $geometry array_bottom] - round(6.48 * $dbu)}]
-set south_feed $trunk_middle
-foreach step {1 2} {
-  set south_feed [tree_stage clk_feed_south_$step $tree_master $middle_x \
-    [expr {$trunk_y - ($trunk_y - $south_y) * $step / 3}] $south_feed]
-}
-set feeds [dict create north $trunk_port south $south_feed]
+set south_feed [tree_stage clk_feed_south_1 $tree_master $middle_x \
+  [expr {($split_south_y + $south_y) / 2}] $split(1)]
+set feeds [dict create north [lindex $row_nets 0] south $south_feed]
 set middle_y [expr {([dict get $geometry array_bottom] + [dict get $geometry array_top]) / 2}]
 set taps [dict create]
 foreach iterm $strip_sinks {
@@ -303,9 +308,9 @@ dict for {group pins} $strip_pins {
   puts "Clock: [llength $pins] registers under the tap $group"
 }
 
-# A chain of BUFx4 cells goes in ahead of the root when a strip is late, and
-# ahead of a strip's tap when the strip is early. The first pass takes 15 ps
-# a cell at FF, and each later one the step that the cells gave.
+# A chain of BUFx4 cells goes in ahead of each tile buffer when a strip is
+# late, and ahead of a strip's tap when the strip is early. The first pass
+# takes 15 ps a cell at FF, and each later one the step that the cells gave.
 proc delay_cells {name inst count} {
   upvar delay_master delay_master
   set box [$inst getBBox]
@@ -355,7 +360,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
   if {[tcl::mathfunc::max {*}[dict values $counts]] == 0} {
     break
   }
-  delay_cells clk_delay_tiles [$block findInst clk_root] [dict get $counts tiles]
+  for {set r 0} {$r < $rows} {incr r} {
+    foreach side {west east} {
+      delay_cells clk_delay_tiles_${r}_$side [$block findInst clk_tiles_${r}_$side] \
+        [dict get $counts tiles]
+    }
+  }
   foreach group $groups {
     delay_cells clk_delay_$group [$block findInst clk_tap_$group] [dict get $counts $group]
   }

@@ -57,6 +57,10 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(RQD_ROOT)/flow/rqd_top/pdn.tcl
 export POST_PDN_TCL = $(RQD_ROOT)/flow/rqd_top/bumps.tcl
 
+# The north strip's 1,521 scan flops take 3 of the top's 13 chains (run
+# top-8), and those chains' ports stand on the north edge.
+export RQD_SCAN_NORTH = 3
+
 # routing layers
 # M8 and M9 carry supply only.
 export MIN_ROUTING_LAYER = M2

@@ -141,9 +141,12 @@ place_group $out_ports south [dict get $tiles [expr {$rows - 1}],$last_column]
 # scan
 # scan_in[10t + i] and scan_out[10t + i] are chain i of the tile with index
 # t = 4c + r. Over a tile the top may route only on M7, and a port buffer
-# halfway down a column would have no row to stand in, so the 40 ports of
-# column c stand above and below the channel east of it (the east strip for
-# the last column), and their nets run down that channel.
+# halfway down a column would have no row to stand in, so the ports of
+# column c stand at the channel east of it (the east strip for the last
+# column), and their nets run down that channel. Both ports of a tile in the
+# north half are on the north edge, and those of the south half on the south
+# edge. Function mode times the chains with half a period at each port, which
+# a net across the whole array (about 400 um) does not meet at SS.
 set chains [llength [get_ports scan_in*]]
 set tile_chains 0
 foreach mterm [[[dict get $tiles 0,0] getMaster] getMTerms] {
@@ -162,20 +165,28 @@ for {set c 0} {$c < $columns} {incr c} {
   }
   set lane [expr {($right_edge + $next_edge) / 2}]
   for {set r 0} {$r < $rows} {incr r} {
+    set edge [expr {$r < $rows / 2 ? "north" : "south"}]
     for {set i 0} {$i < $tile_chains} {incr i} {
       set bit [expr {$tile_chains * ($rows * $c + $r) + $i}]
-      put_pin "scan_in\[$bit\]" M5 north [take_track north $lane]
-      put_pin "scan_out\[$bit\]" M5 south [take_track south $lane]
+      put_pin "scan_in\[$bit\]" M5 $edge [take_track $edge $lane]
+      put_pin "scan_out\[$bit\]" M5 $edge [take_track $edge $lane]
     }
   }
 }
 
-# The top's own chains end in its strips, beside the clock on the north edge
-# and at the middle of the south edge.
+# The top's own chains start and end in their strip, the north strip's
+# beside the clock and the south strip's at the middle of the south edge.
+# The stitch gives the north strip RQD_SCAN_NORTH chains.
 set top_first [expr {$tile_chains * $rows * $columns}]
+set north_chains $::env(RQD_SCAN_NORTH)
 for {set bit $top_first} {$bit < $chains} {incr bit} {
-  put_pin "scan_in\[$bit\]" M5 north [take_track north [expr {$middle + round(2.0 * $dbu)}]]
-  put_pin "scan_out\[$bit\]" M5 south [take_track south $middle]
+  if {$bit < $top_first + $north_chains} {
+    put_pin "scan_in\[$bit\]" M5 north [take_track north [expr {$middle + round(2.0 * $dbu)}]]
+    put_pin "scan_out\[$bit\]" M5 north [take_track north [expr {$middle + round(2.0 * $dbu)}]]
+  } else {
+    put_pin "scan_in\[$bit\]" M5 south [take_track south $middle]
+    put_pin "scan_out\[$bit\]" M5 south [take_track south $middle]
+  }
 }
 
 # every port placed

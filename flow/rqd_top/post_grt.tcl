@@ -13,9 +13,10 @@ set_false_path -from [get_ports scan_en]
 estimate_parasitics -global_routing
 repair_design_helper
 
-# Hold only. Setup repair here spent over 900 passes on the north chains'
-# scan_out paths (-238 ps, run top-8) without gain, and every other setup
-# miss is left for sign-off to measure.
+# Setup repair here spent over 900 passes on the north chains' scan_out
+# paths in run top-8 (-238 ps) without gain. Those ports now stand on the
+# north edge, and the pass count is bounded all the same.
+repair_timing_helper -setup -max_passes 300
 repair_timing_helper -hold
 
 global_route -start_incremental

@@ -1,10 +1,14 @@
-# Tile Liberty at one corner
+# Liberty view of the tile or the top at one corner
 # Each corner is written in a session of its own. With several corners loaded,
 # every view gets the slow corner's clock-to-output, which hides hold at the top.
 
 set corner $::env(VIEW_CORNER)
 set view_db $::env(VIEW_DB)
 set view_dir $::env(VIEW_DIR)
+set view_name rqd_tile
+if {[info exists ::env(VIEW_NAME)]} {
+  set view_name $::env(VIEW_NAME)
+}
 
 switch $corner {
   fast { set libs $::env(BC_NLDM_LIB_FILES) }
@@ -16,29 +20,34 @@ source $::env(PLATFORM_TCL)
 foreach lib $libs {
   read_liberty $lib
 }
+
+# the top's view reads the tile's view of the same corner
+if {$view_name ne "rqd_tile"} {
+  read_liberty $::env(RQD_VIEWS)/rqd_tile_$corner.lib
+}
 read_db $view_db
 
-# The tile's own constraints, in the flow mode (scan_en free), so that the
+# The block's own constraints, in the flow mode (scan_en free), so that the
 # model keeps the shift arcs too. The model is written from a copy whose
 # driving cell leaves out clk, because write_timing_model counts a driving
 # cell on the clock into every arc (about 25 ps), which would hide hold at
 # the top.
-set handle [open $::env(RQD_ROOT)/constraints/rqd_tile.sdc]
+set handle [open $::env(RQD_ROOT)/constraints/$view_name.sdc]
 set sdc [read $handle]
 close $handle
 set count [regsub -all -line {^(set_driving_cell .*)\[all_inputs\]$} $sdc {\1[all_inputs -no_clocks]} sdc]
 if {$count != 1} {
-  error "expected one set_driving_cell on all inputs in the tile SDC, found $count"
+  error "expected one set_driving_cell on all inputs in $view_name.sdc, found $count"
 }
-set sdc_copy $view_dir/rqd_tile_${corner}_view.sdc
+set sdc_copy $view_dir/${view_name}_${corner}_view.sdc
 set handle [open $sdc_copy w]
 puts -nonewline $handle $sdc
 close $handle
 read_sdc $sdc_copy
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The top applies its own 5% derate to the model's arcs, so the arcs are
-# written without the tile's.
+# The level above applies its own 5% derate to the model's arcs, so the arcs
+# are written without this level's.
 foreach type {-cell_delay -net_delay} {
   set_timing_derate -early 1.0 $type
   set_timing_derate -late 1.0 $type
@@ -61,8 +70,8 @@ if {$stage >= 4} {
 # write_timing_model counts any source latency into the model.
 set_clock_latency -source 0 [all_clocks]
 
-set lib_file $view_dir/rqd_tile_$corner.lib
-write_timing_model -library_name rqd_tile_$corner -cell_name rqd_tile $lib_file
+set lib_file $view_dir/${view_name}_$corner.lib
+write_timing_model -library_name ${view_name}_$corner -cell_name $view_name $lib_file
 
 # Before the tile's clock tree is built, the model's min and max clock tree
 # paths hold the delay of the unbuffered clock net (300 to 900 ps), and the
@@ -99,4 +108,4 @@ if {$stage < 4} {
   close $handle
 }
 
-puts "Tile views: $corner Liberty from [file tail $view_db], stage $stage"
+puts "Views: $view_name $corner Liberty from [file tail $view_db], stage $stage"
