@@ -29,6 +29,7 @@
       "rtl/rqd_formatter.sv",
       "rtl/rqd_output_buffer.sv",
       "rtl/rqd_rank_tracker.sv",
+      "rtl/rqd_reset_register.sv",
       "rtl/rqd_reset_sync.sv",
       "rtl/rqd_row_input.sv",
       "rtl/rqd_top.sv",

@@ -181,3 +181,19 @@ R13 was found at the top's first synthesis.
      - Top-6 stitched 13 chains: 3 of 507 flops in the north strip and 10
        of 522 in the south strip. The scan shift simulation of the top is
        not run.
+   * - R14
+     - The plan has one reset register, in the north strip, for the whole
+       partition. Its net reaches all 16 tiles and the corners of the south
+       strip, up to about 600 um away. At the top's global routing (top-8)
+       its path to the south return registers missed setup at SS by 274 ps,
+       and setup repair (top-9) stalled at -120 ps.
+     - misses a stated target
+     - A reset register in each strip, both loaded from the synchronizer in
+       the same cycle. The north one serves the north strip and tile rows 0
+       and 1, the south one the south strip and tile rows 2 and 3. The reset
+       timing at the ports does not change.
+     - ``+test=reset_mid``, ``+test=reset_min``, and the top's timing from
+       run top-10 on
+     - The bench passes unchanged. At global routing of top-10 no reset
+       path misses setup (13 endpoints miss, all scan paths, worst -83 ps,
+       global route estimate).

@@ -501,9 +501,12 @@ Reset
 ~~~~~
 
 ``rst_n`` is asynchronous and active low. The top synchronizes it with two
-flops (asserted at once, released on the clock), registers it once more and
-sends it to the 16 tiles, which register it once and reset their control flops
-synchronously. Pivot data, beat data and the passing bus have no reset.
+flops (asserted at once, released on the clock) and registers it once more,
+in two copies loaded in the same cycle: one in the north strip for the north
+strip and tile rows 0 and 1, and one in the south strip for the south strip
+and tile rows 2 and 3. The tiles register it once and reset their control
+flops synchronously. Pivot data, beat data and the passing bus have no
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -515,7 +518,7 @@ synchronously. Pivot data, beat data and the passing bus have no reset.
      - synchronizer output low at once
      -
    * - 1
-     - top reset register asserted
+     - top reset registers asserted
      - first synchronizer flop high
    * - 2
      - top control cleared, ``row_credit`` and ``out_valid`` low, tile reset
@@ -523,7 +526,7 @@ synchronously. Pivot data, beat data and the passing bus have no reset.
      - synchronizer output high
    * - 3
      - tile control cleared, every chain valid bit low
-     - top reset register released
+     - top reset registers released
    * - 4
      -
      - tile reset registers released
@@ -574,7 +577,7 @@ Tile ports
      - 1
      - N
      - M5
-     - from the top's reset register, active high
+     - from the top's reset register of the tile's half, active high
    * - ``scan_en``
      - in
      - 1
@@ -661,9 +664,10 @@ Floorplan
      - 423.792 x 444.960 um
 
 The north strip holds the row input, the configuration decoder, the drain
-sequencer, the reset synchronizer and the second register of each return. The
-south strip holds the first register of each return, the rank tracker, the
-output formatter and the output buffer. The west and east strips hold the
+sequencer, the reset synchronizer, the north reset register and the second
+register of each return. The south strip holds the first register of each
+return, the rank tracker, the output formatter, the output buffer and the
+south reset register. The west and east strips hold the
 buffers and hold delay of ``pbus_in`` and ``pbus_out``.
 
 The tile outline is sized from the synthesized cell area with every flop
@@ -956,8 +960,9 @@ inner tiles the same budgets are loose, since the neighbour launches within
 367 ps. The same hold budget of 0 serves ``pbus_in``, whose minimum delay is 0
 as well.
 
-``rst`` comes from the reset register in the north strip and fans out to all
-16 tiles across up to 400 um of buffered wire, so it gets the longest input
+``rst`` comes from the reset register of the tile's half of the array, in
+the north strip for rows 0 and 1 and in the south strip for rows 2 and 3,
+across up to about 250 um of buffered wire, so it gets the longest input
 budget. ``tile_index`` is static but is timed like a logic input.
 
 ``scan_en`` is not timed by sign-off at all, because both signed-off modes

@@ -62,7 +62,7 @@ TOP_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(TOP_WORK) \
   NUM_CORES=$(TOP_THREADS)
 
-TOP_RTL := $(addprefix rtl/, rqd_pkg.sv rqd_clock_gate.sv rqd_reset_sync.sv \
+TOP_RTL := $(addprefix rtl/, rqd_pkg.sv rqd_clock_gate.sv rqd_reset_sync.sv rqd_reset_register.sv \
   rqd_row_input.sv rqd_chain_head.sv rqd_beat_register.sv rqd_rank_tracker.sv \
   rqd_formatter.sv rqd_output_buffer.sv rqd_top.sv)
 TOP_SCRIPTS := $(addprefix flow/rqd_top/, geometry.tcl die.tcl tiles.tcl pins.tcl regions.tcl \

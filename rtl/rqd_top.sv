@@ -32,8 +32,13 @@ module rqd_top
 );
 
   // reset
+  // Each strip has its own reset register, both loaded from the synchronizer
+  // in the same cycle. The north one serves the north strip and tile rows 0
+  // and 1, the south one the south strip and tile rows 2 and 3, so that no
+  // reset net spans the whole die.
   logic synced_rst_n;
-  logic rst;
+  logic rst_north;
+  logic rst_south;
 
   rqd_reset_sync u_reset_sync (
     .clk(clk),
@@ -41,9 +46,17 @@ module rqd_top
     .synced_rst_n(synced_rst_n)
   );
 
-  always_ff @(posedge clk) begin
-    rst <= !synced_rst_n;
-  end
+  rqd_reset_register u_reset_north (
+    .clk(clk),
+    .synced_rst_n(synced_rst_n),
+    .rst(rst_north)
+  );
+
+  rqd_reset_register u_reset_south (
+    .clk(clk),
+    .synced_rst_n(synced_rst_n),
+    .rst(rst_south)
+  );
 
   // row input and chain head
   logic head_valid;
@@ -56,7 +69,7 @@ module rqd_top
 
   rqd_row_input u_row_input (
     .clk(clk),
-    .rst(rst),
+    .rst(rst_north),
     .scan_en(scan_en),
     .row_valid(row_valid),
     .row_data(row_data),
@@ -72,7 +85,7 @@ module rqd_top
 
   rqd_chain_head u_chain_head (
     .clk(clk),
-    .rst(rst),
+    .rst(rst_north),
     .head_valid(head_valid),
     .head_type(head_type),
     .head_last(head_last),
@@ -107,9 +120,16 @@ module rqd_top
         assign tile_bus_in[r][c] = pbus_in[BUS_SLICE_W*r +: BUS_SLICE_W];
       end
 
+      logic tile_rst;
+      if (r < TILE_ROWS / 2) begin : g_reset_north
+        assign tile_rst = rst_north;
+      end else begin : g_reset_south
+        assign tile_rst = rst_south;
+      end
+
       rqd_tile u_tile (
         .clk(clk),
-        .rst(rst),
+        .rst(tile_rst),
         .scan_en(scan_en),
         .tile_index(TILE_INDEX_W'(INDEX)),
         .scan_in(scan_in[TILE_CHAINS*INDEX +: TILE_CHAINS]),
@@ -132,14 +152,14 @@ module rqd_top
 
     rqd_beat_register u_south (
       .clk(clk),
-      .rst(rst),
+      .rst(rst_south),
       .d(tile_chain_out[TILE_ROWS-1][c]),
       .q(return_south)
     );
 
     rqd_beat_register u_north (
       .clk(clk),
-      .rst(rst),
+      .rst(rst_north),
       .d(return_south),
       .q(return_north[c])
     );
@@ -163,7 +183,7 @@ module rqd_top
 
   rqd_rank_tracker u_rank_tracker (
     .clk(clk),
-    .rst(rst),
+    .rst(rst_south),
     .chain_end(chain_end),
     .sub_block(sub_block),
     .row_unresolved(row_unresolved),
@@ -185,7 +205,7 @@ module rqd_top
 
   rqd_output_buffer u_output_buffer (
     .clk(clk),
-    .rst(rst),
+    .rst(rst_south),
     .scan_en(scan_en),
     .header_write(header_write),
     .data_write(data_write),

@@ -14,6 +14,7 @@ export VERILOG_FILES = $(addprefix $(RQD_ROOT)/rtl/, \
   rqd_pkg.sv \
   rqd_clock_gate.sv \
   rqd_reset_sync.sv \
+  rqd_reset_register.sv \
   rqd_row_input.sv \
   rqd_chain_head.sv \
   rqd_beat_register.sv \

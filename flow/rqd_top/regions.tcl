@@ -93,22 +93,12 @@ proc strip_boxes {cuts x_start x_end y0 y1} {
 
 # north strip
 # The row input, configuration decoder and drain sequencer (chain head), the
-# reset synchroniser and its register. The reset register is a top-level
-# flop, found by the net it drives.
+# reset synchroniser and the north reset register.
 set north_boxes [strip_boxes $cuts $margin_x [expr {$die_x - $margin_x}] $array_top $north_top]
-set north [make_fence north_strip $north_boxes {u_row_input/* u_chain_head/* u_reset_sync/*}]
-
-set reset_net [$block findNet rst]
-if {$reset_net eq "NULL"} {
-  error "no net rst for the reset register"
-}
-foreach iterm [$reset_net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    $north addInst [$iterm getInst]
-  }
-}
+make_fence north_strip $north_boxes {u_row_input/* u_chain_head/* u_reset_sync/* u_reset_north/*}
 
 # south strip
-# The rank tracker, the output formatter and the output buffer.
+# The rank tracker, the output formatter, the output buffer and the south
+# reset register.
 set south_boxes [strip_boxes $cuts $margin_x [expr {$die_x - $margin_x}] $south_bottom $array_bottom]
-make_fence south_strip $south_boxes {u_output_buffer/* u_rank_tracker/* u_formatter/*}
+make_fence south_strip $south_boxes {u_output_buffer/* u_rank_tracker/* u_formatter/* u_reset_south/*}
