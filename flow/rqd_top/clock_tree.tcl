@@ -36,11 +36,13 @@ proc clock_net {name} {
   return $net
 }
 
-# buffer driving a new net of its own name, from the net given
+# Buffer driving a new net named after it, from the net given. A net may not
+# share its name with an instance in the netlist, so the net takes the suffix
+# _net.
 proc tree_stage {name master x y from} {
   set inst [tree_buffer $name $master $x $y]
   [$inst findITerm A] connect $from
-  set net [clock_net $name]
+  set net [clock_net ${name}_net]
   [$inst findITerm Y] connect $net
   return $net
 }
