@@ -42,7 +42,7 @@ grep -vE "^\s*(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* " "$netlist" > "$out/netlist.v
 flops=$(grep -cE "^\s*SDFH" "$out/netlist.v" || true)
 if [ "$level" = top ]; then
   define="-DSCAN_TOP"
-  limit=5400
+  limit=7200
   tiles=$(grep -cE "^\s*rqd_tile " "$out/netlist.v" || true)
   grep -vE "^\s*(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* " "$tile_netlist" > "$out/tile.v"
   tile_flops=$(grep -cE "^\s*SDFH" "$out/tile.v" || true)

@@ -1,14 +1,16 @@
 Runs
 ====
 
-One row for every flow run that reached a stage, at 8 threads for the tile
-and 4 for the top. WNS and TNS are setup at the slow corner (SS, 0.63 V,
-100 C) with 5% OCV and 27 ps of setup uncertainty; before the clock tree the
+One row for every flow run that reached a stage, at 8 threads for the tile,
+4 for the top up to top-6, 8 for top-7 and top-8, and 7 for top-9 on (14 in
+detailed routing). WNS and TNS are setup at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV and 27 ps of setup uncertainty. Before the clock tree the
 clock is ideal and parasitics are estimated from placement. Hold is the worst
 hold slack at the fast corner. For the top, WNS and TNS are in function mode
 with the tile's Liberty written from the placed tile (runs top-1 to top-5) or
-from the routed tile (top-6), and are estimates, and area is the top's own
-cells without the tiles. Area counts cells and taps. DRC is the router's
+from the routed tile (top-6 on), and before routing they are estimates from
+placement parasitics, read in a session of one corner (flow/rqd_top/timing.tcl).
+Area is the top's own cells without the tiles. Area counts cells and taps. DRC is the router's
 count, and a dash means the run stopped before routing.
 
 .. list-table::
@@ -199,7 +201,7 @@ count, and a dash means the run stopped before routing.
    * - top-8
      - rqd_top
      - 9015061
-     - global routing; detailed routing in its second pass (15,537 violations after the first)
+     - global routing; detailed routing stopped in its second pass (15,537 violations after the first, 5,661 at 80% of the second), superseded by top-10
      - -96.5
      - -1,743
      - -114.1
@@ -207,6 +209,30 @@ count, and a dash means the run stopped before routing.
      - \-
      - 4,318
      - 13.9% (south strip)
-     - top-clock.rst
+     - top-clock.rst, top-timing.rst
+   * - top-9
+     - rqd_top
+     - 9015061
+     - clock tree (scan ports on the nearer edge, strip taps at the tile buffers); global routing stopped in setup repair at -120 ps on the reset fanout
+     - -73.3
+     - -2,119
+     - -83.4
+     - \-
+     - \-
+     - 4,060
+     - 13.2% (south strip)
+     - top-timing.rst
+   * - top-10
+     - rqd_top
+     - 637ca65
+     - global routing, no overflow; detailed routing (see below)
+     - -75.4
+     - -499
+     - -78.6
+     - 0 (global route)
+     - \-
+     - 4,288
+     - \-
+     - top-timing.rst
 
 Bench and mutant runs are recorded in bench.rst.
