@@ -8,11 +8,13 @@ The chip sees only the top's ports, its supply pins on M9 and its timing
 views. Behaviour at the ports is given in the "Interface" document, and the
 design in the "Specification" document.
 
-None of the hand-off views below has been built yet. The outline, the strips
-and the port places come from the top's placement (top-3, see the "Runs"
-table). That placement used a LEF abstract and Liberty views of the tile
-written from the placed, unrouted tile, so any timing figure from it is an
-estimate. Figures without a run are the plan's.
+``make handoff`` collects the views below in build/handoff from the final
+databases of both levels. The tile's are built (run tile-7). The top's need
+its final database, which the routing of run top-10 has not yet produced, so
+none of the top's views has been handed over. The top's Liberty and LEF
+rules were tried on its globally routed database only. The outline, the
+strips and the port places come from run top-10. Figures without a run are
+the plan's.
 
 Views
 -----
@@ -39,10 +41,10 @@ the top's netlist and GDS refer to them.
    * - Verilog netlist, after scan insertion
      - yes, tiles as instances
      - yes
-   * - SPEF, one per corner
+   * - SPEF, one extraction that serves every corner
      - yes
      - yes
-   * - SDC, func and shift modes
+   * - SDC, one file for the func and shift modes (``SIGNOFF_MODE``)
      - yes
      - yes
 
@@ -282,7 +284,7 @@ Scan
 The block has 173 chains, one ``scan_in`` and one ``scan_out`` bit each, with
 600 flops a chain as the limit. Chain i of tile t is bit 10t + i, and bits
 160 to 172 are the top's own 13 chains. A tile chain holds 527 or 528 flops
-(tile-6), and a top chain about 514. The chains run at 200 MHz with
+(tile-6), and a top chain 507 to 523 (top-10). The chains run at 200 MHz with
 ``scan_en`` high, and ``scan_en`` must be low in function mode. The chains
 invert (the scan flops have only a QN output), so the test patterns must
 allow for it.
@@ -296,4 +298,6 @@ top yet.
 
 The plan had 11 chains in the top. Its first synthesis gave 6,679 flops,
 which would be 607 a chain, so the top was given 13 chains and the port count
-grew from 171 to 173. No scan shift simulation has been run yet.
+grew from 171 to 173. The scan shift simulation of the top's clock tree
+netlist with the tile's final netlist under it shifts every chain (run
+top-10, 91,078 flops). It has not been run on the top's final netlist.

@@ -16,12 +16,12 @@ the south strip with the output buffer (red), the return registers over the
 channels and the M7 supply straps (purple).
 
 **The design is not signed off.** The tile is routed and its full sign-off
-run gives SIGNOFF PASS (run tile-7). The top has its clock tree and is
-globally routed with no overflow (run top-8), after a new tile abstract
-cured a pin access fault (DRT-0073) and a south strip twice as tall cured the
-overflow around the output buffer (runs/top-clock.rst). Its detailed
-routing, GDS and sign-off run, flat timing and the final checks of the top
-have not been run.
+run gives SIGNOFF PASS (run tile-7, run again on the current files). The top
+was rebuilt as run top-10 with the scan ports of each tile chain on the
+nearer edge, the strips' clock taps at the level of the tile buffers and a
+reset register in each strip (runs/top-timing.rst). Top-10 is globally routed with no overflow, and its detailed routing was
+still running when this state was written, so the top has no GDS, sign-off
+run or flat timing yet.
 
 ## Targets and results
 
@@ -29,28 +29,28 @@ have not been run.
 |---|---|---|---|
 | Tile setup at SS (0.63 V, 100 C), routed | 0 ps slack at 889 ps | +64.0 ps | tile-7, sign-off run |
 | Tile hold at SS and FF, routed | 0 ps slack | +16.6 ps SS, +1.8 ps FF | tile-7, sign-off run |
-| Top setup at SS, function mode | 0 ps slack | -76.3 ps after the clock tree (estimate, not routed) | top-6 |
-| Top hold at FF, function mode | 0 ps slack | -67.6 ps after the clock tree (estimate, not routed) | top-6 |
+| Top setup at SS, function mode | 0 ps slack | -75.4 ps at global routing (estimate, not routed) | top-10 |
+| Top hold at FF, function mode | 0 ps slack | -78.6 ps at global routing (estimate, not routed) | top-10 |
 | Row rate | 16 cycles | 16 | bench workload |
 | 64-column, 72-row block | 2,300 cycles | 2,269 | bench workload |
 | Flush to column 0's header | 95 cycles | 91 | bench workload |
 | Tile size (planned about 30,000 cells) | 1.5 x 56,000 | 30,011 cells in synthesis | tile-7 sign-off run |
 | Top size (planned about 21,000 cells) | 1.5 x 22,000 | 20,763 cells in synthesis | top-3 |
 | Tile starting utilization | 58% | 58.3% | tile-7, cell share check |
-| SLVT share | at most 32% at each level | tile 0.47%; top 1.2% after the clock tree | tile-7, top-8 |
-| Hold buffers | under 8% of cell area | tile 6.15%; top about 8.5% after the clock tree (5,035 buffers) | tile-7, top-8 |
-| Clock skew | within 100 ps across the block | tile 17.3 ps; top groups within 27 ps of the tiles' registers at SS, 3 ps at FF (estimate) | tile-7 sign-off run, top-8 |
-| Adjacent tiles | within 20 ps at FF | tile clock pins within 0.5 ps at FF (estimate) | top-8 |
+| SLVT share | at most 32% at each level | tile 0.47%; top 0.69% at global routing | tile-7, top-10 |
+| Hold buffers | under 8% of cell area | tile 6.15%; top 8.90% at global routing (5,236 buffers) | tile-7, top-10 |
+| Clock skew | within 100 ps across the block | tile 17.3 ps; top strip groups within 31 ps of each other at SS and 12 ps at FF, tiles balanced to them at FF (estimate) | tile-7 sign-off run, top-10 |
+| Adjacent tiles | within 20 ps at FF | tile clock pins within 7.3 ps at FF (estimate) | top-10 |
 | Static IR drop | 1% tile, 2% top | tile 0.36%; top not measured | tile-7 sign-off run |
-| Scan chains | at most 600 flops each | tile 10 chains of 527 and 528 (shift simulation passes); top 13 chains of 507 and 522, stitched | tile-7, top-6 |
-| Facing pins on one track | 0 misaligned | 0 of 3,864 pairs (placed top) | top-5 |
-| Flat timing and flat skew | met | not run (the top is not routed) | |
+| Scan chains | at most 600 flops each | tile 10 chains of 527 and 528; top 13 chains of 507 to 523; shift simulation passes on the tile's final netlist and on the top's clock tree netlist (173 chains, 91,078 flops) | tile-7, top-10 |
+| Facing pins on one track | 0 misaligned | 0 of 3,864 pairs (placed top) | top-10 |
+| Flat timing and flat skew | met | not run (the top has no final netlist and SPEF) | |
 
 The tile figures come from the RTL of commit 146558e (run tile-7), the top's
-from commit 9015061 (runs top-5 to top-8), and the bench figures from
-9015061. The top's timing after the clock tree uses placement parasitics and
-the routed tile's views. Each run is in runs/runs.rst, with a record for each
-run that decided something.
+from commit 637ca65 (run top-10), and the bench figures from 637ca65. The
+top's timing before routing uses placement parasitics and the routed tile's
+views. Each run is in runs/runs.rst, with a record for each run that decided
+something.
 
 ## State
 
@@ -63,20 +63,26 @@ the top, one Liberty for each corner written in a session of its own and
 without a driving cell on the clock; the top's 13 scan chains; the top's
 H-tree and balanced strip trees; pin alignment of the placed top; the
 four-state reset simulation; the scan shift simulation of the tile's final
-netlist; the SLVT, hold-buffer and utilization check of the tile.
+netlist and of the top's clock tree netlist; the SLVT, hold-buffer and
+utilization check of the tile.
 
 Open: the top's detailed routing, GDS and sign-off run; the top's
-hold-buffer share (about 8.5% after the tree in top-8, over the 8% limit);
-the top's hold at FF between the tiles and the return registers (estimate
--53 ps in top-6) and its setup on the north chains' scan_out paths; flat
-timing and flat skew of the assembled block (the script is written and has
-run only on a placed top without its SPEF); the top's scan shift simulation.
-A hold ECO on the routed tile was tried and dropped (runs/tile-eco.rst), so
-the tile keeps +1.8 ps of hold at FF for flat timing. Each open check is
-listed in signoff/pending.
+hold-buffer share (8.90% at global routing in top-10, over the 8% limit,
+nearly all on scan hops between strip registers under different leaf
+buffers); the top's function-mode timing after routing (estimates of
+-75.4 ps setup on scan paths into tile rows 1 and 2, and -78.6 ps hold on
+the return from tile (3, 2) to its south register, which the flow's own
+estimate does not show); flat timing and flat skew of the assembled block;
+the top's share check and final pin alignment; the top's hand-off LEF and
+Liberty (the make rules are written and were tried on a globally routed
+top). A hold ECO on a routed database was tried on a copy of the tile and
+stopped at incremental global routing (runs/top-timing.rst). Each open
+check is listed in signoff/pending.
 
-RTL freeze: the RTL is frozen at commit 9015061. From here an RTL change
-needs a reason from a report, a review or a failing test.
+RTL freeze: the RTL was frozen at commit 9015061 and changed once since,
+at commit 637ca65, for a reason from a report: the single reset register
+missed setup by 274 ps across the die (review row R14). From here an RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Using it
 
@@ -93,7 +99,8 @@ Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make tile-views` | the tile's abstract and its Liberty at each corner, from its final database |
 | `make top-place`, `top-scan`, `top-cts`, `top-grt`, `top-gds` | the top by stage, on the tile's views |
 | `make own-checks` | the project's own checks on the final databases, each under its key in signoff/pending |
-| `make signoff` | both levels to GDS, the sign-off run of each, then the own checks |
+| `make handoff` | GDS, netlist, SPEF, SDC, LEF and Liberty (SS, TT, FF) of both levels in build/handoff |
+| `make signoff` | both levels to GDS, the sign-off run of each, the own checks, then the hand-off views |
 | `make ci` | what CI runs; this is the project's test command |
 
 CI runs `.ci/run`, which installs what it uses and calls `make ci`.
