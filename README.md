@@ -10,7 +10,7 @@ array, and the top control, `rqd_top`.
 
 ![placed top](runs/rqd_top_placed.png)
 
-The picture is the placed top of run top-8 (423.792 x 444.960 um): the 16
+The picture is the placed top of run top-10 (423.792 x 444.960 um): the 16
 tiles (grey), the north strip with the row input and drain sequencer (blue),
 the south strip with the output buffer (red), the return registers over the
 channels and the M7 supply straps (purple).
