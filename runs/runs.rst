@@ -225,7 +225,7 @@ count, and a dash means the run stopped before routing.
    * - top-10
      - rqd_top
      - 637ca65
-     - global routing, no overflow; detailed routing (see below)
+     - global routing, no overflow; detailed routing stopped in its fourth pass (2,966 violations after the third), then run again to end after two passes
      - -75.4
      - -499
      - -78.6

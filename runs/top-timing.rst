@@ -148,3 +148,34 @@ The resizer had already dropped the wires of every net that it split. The
 stage was not run on the top, whose detailed routing needed about an hour
 at 14 threads, and was taken out of the flow. The top is finished as
 routed.
+
+Detailed routing of top-10
+--------------------------
+
+Detailed routing of top-10 ran at 14 threads. Its first three passes::
+
+  [INFO DRT-0199]   Number of violations = 16371.   (pass 0, 36 minutes)
+  [INFO DRT-0199]   Number of violations = 3589.    (pass 1, 48 minutes)
+  [INFO DRT-0199]   Number of violations = 2966.    (pass 2, 40 minutes)
+
+  Viol/Layer       M1   M2   V2   M3   V3   M4   V4   M5   V5   M6   V6   M7
+  CutSpcTbl         0    0    0    0  112    0   58    0    6    0    1    0
+  EOL               0   98    0   54    0   88    0    8    0    1    0    0
+  Metal Spacing    53   66    0  383    0   98    0   32    0   16    0    2
+  Recheck           9  219    0  170    0   23    0    5    0    1    0    0
+  Short             0  163    7   92    2   76    0    6    0   11    0    0
+  eolKeepOut        0  450    0  191    0  425    0   35    0    4    0    0
+
+Most of each pass after the first ran on one thread: the last tenth of the
+second pass took 8 minutes at 100% CPU of the 1,400% given. At that rate the
+route would not have converged within the working session, and the router
+saves nothing before it ends, so the run was stopped in its fourth pass and
+started again with ``DETAILED_ROUTE_END_ITERATION=1`` on the command line
+(not in the committed flow), to take a database with the violations of its
+second pass on to the final report, GDS and the sign-off checks, so that
+every other miss could be measured. That setting ends the router after its
+second pass, not its first. The rerun repeated the first pass exactly
+(16,371 violations) and was in its second pass when this record was
+written. Where the violations lie has not been read yet: the router writes
+its report only at the end of a pass that is a multiple of five, or at its
+end.
