@@ -225,12 +225,12 @@ count, and a dash means the run stopped before routing.
    * - top-10
      - rqd_top
      - 637ca65
-     - global routing, no overflow; detailed routing stopped in its fourth pass (2,966 violations after the third), then run again to end after two passes
-     - -75.4
-     - -499
-     - -78.6
+     - GDS after two passes of detailed routing (a first run stopped in its fourth pass at 2,966 violations); sign-off timing and layout groups run
+     - -26.0 (sign-off, extracted)
+     - -89.8
+     - -14.9 (sign-off, extracted)
      - 0 (global route)
-     - \-
+     - 3,589
      - 4,288
      - \-
      - top-timing.rst

@@ -179,3 +179,37 @@ second pass, not its first. The rerun repeated the first pass exactly
 written. Where the violations lie has not been read yet: the router writes
 its report only at the end of a pass that is a multiple of five, or at its
 end.
+
+Top-10 after two passes
+-----------------------
+
+The rerun ended after its second pass with 3,589 violations, exactly as the
+first run had, and went through the final report and the GDS merge. The
+flow's final report (flow mode, extracted, both corners) reads setup
+-18.6 ps and hold -40.5 ps, with 425 hold violations. The sign-off command
+was run on it with its timing and layout groups only (``--only`` corners,
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
+placement, grid, routing, antenna, ir, power), so the run is no sign-off::
+
+  PASS  placement, parasitics, corners, power, grid, exceptions, clocks, constrained, sdc, ir
+  FAIL  slack   setup/func/SS: -0.025994 ns, scan_in[105] to g_row[2].g_col[2].u_tile/scan_in[5]; 6 of 17267 endpoints miss
+                hold/func/SS: -0.033857 ns, scan_in[161] to u_row_input/input_entry[65]$_DFF_P_/SI; 3 endpoints miss
+                hold/func/FF: -0.014932 ns, same path; 399 of 17267 endpoints miss, by 1.019 ns in all
+  FAIL  electrical  slew/func/SS: 32 pins over; worst output1665/A 0.3564 ns (at most 0.32),
+                u_output_buffer/g_data[31].entry[63]$_DFF_P_/SE 0.3493 ns
+
+Every setup miss is a function-mode scan path from a port into a tile of
+rows 1 and 2, which stand two rows from either edge. The worst hold misses
+are on a north chain's ``scan_in`` port into the row input, and the 399 at
+FF are mostly a few ps each. The slew misses are on the output buffer's
+scan enable pins and one port buffer. The return paths, the reset
+registers' fanout and the tile-to-tile paths meet at every corner in this
+run. Pin alignment on the final top finds 0 of 3,864 pairs misaligned, and
+static IR drop reads 1.77% on VDD and 1.32% on VSS at the plan's bump points
+(limit 2% at the top), and the share check reads 0.69% SLVT and 8.90% hold-buffer area (5,236
+buffers), over the limit of 8%.
+
+Not run on it: drc, lvs, equiv, rtl, gatesim, structure, crossings, levels
+and the rest of the function group, the scan shift simulation of the final
+netlist and the hand-off views. Flat timing was running at the end of the
+session.

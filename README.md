@@ -19,9 +19,14 @@ channels and the M7 supply straps (purple).
 run gives SIGNOFF PASS (run tile-7, run again on the current files). The top
 was rebuilt as run top-10 with the scan ports of each tile chain on the
 nearer edge, the strips' clock taps at the level of the tile buffers and a
-reset register in each strip (runs/top-timing.rst). Top-10 is globally routed with no overflow, and its detailed routing was
-still running when this state was written, so the top has no GDS, sign-off
-run or flat timing yet.
+reset register in each strip (runs/top-timing.rst). Top-10's detailed routing did not converge in
+the time at hand (2,966 violations after three passes, most of each pass on
+one thread), so it was taken to GDS after two passes, with 3,589 router
+violations, and the sign-off command's timing and layout groups were run on
+it. They pass except slack and slew: setup -26.0 ps at SS on six scan
+paths, hold -14.9 ps at FF on 399 endpoints, and 32 pins over the slew
+limit. DRC, LVS, the function group, the top's final scan simulation and its
+hand-off views were not run.
 
 ## Targets and results
 
@@ -29,22 +34,22 @@ run or flat timing yet.
 |---|---|---|---|
 | Tile setup at SS (0.63 V, 100 C), routed | 0 ps slack at 889 ps | +64.0 ps | tile-7, sign-off run |
 | Tile hold at SS and FF, routed | 0 ps slack | +16.6 ps SS, +1.8 ps FF | tile-7, sign-off run |
-| Top setup at SS, function mode | 0 ps slack | -75.4 ps at global routing (estimate, not routed) | top-10 |
-| Top hold at FF, function mode | 0 ps slack | -78.6 ps at global routing (estimate, not routed) | top-10 |
+| Top setup at SS, function mode | 0 ps slack | -26.0 ps, 6 endpoints, all scan paths into tile rows 1 and 2 (sign-off timing on a route with 3,589 router violations) | top-10 |
+| Top hold at SS and FF, function mode | 0 ps slack | -33.9 ps SS, -14.9 ps FF (399 endpoints, 1.02 ns in all) | top-10 |
 | Row rate | 16 cycles | 16 | bench workload |
 | 64-column, 72-row block | 2,300 cycles | 2,269 | bench workload |
 | Flush to column 0's header | 95 cycles | 91 | bench workload |
 | Tile size (planned about 30,000 cells) | 1.5 x 56,000 | 30,011 cells in synthesis | tile-7 sign-off run |
 | Top size (planned about 21,000 cells) | 1.5 x 22,000 | 20,763 cells in synthesis | top-3 |
 | Tile starting utilization | 58% | 58.3% | tile-7, cell share check |
-| SLVT share | at most 32% at each level | tile 0.47%; top 0.69% at global routing | tile-7, top-10 |
-| Hold buffers | under 8% of cell area | tile 6.15%; top 8.90% at global routing (5,236 buffers) | tile-7, top-10 |
+| SLVT share | at most 32% at each level | tile 0.47%; top 0.69% | tile-7, top-10 |
+| Hold buffers | under 8% of cell area | tile 6.15%; top 8.90% (5,236 buffers) | tile-7, top-10 |
 | Clock skew | within 100 ps across the block | tile 17.3 ps; top strip groups within 31 ps of each other at SS and 12 ps at FF, tiles balanced to them at FF (estimate) | tile-7 sign-off run, top-10 |
 | Adjacent tiles | within 20 ps at FF | tile clock pins within 7.3 ps at FF (estimate) | top-10 |
-| Static IR drop | 1% tile, 2% top | tile 0.36%; top not measured | tile-7 sign-off run |
+| Static IR drop | 1% tile, 2% top | tile 0.36%; top 1.77% VDD, 1.32% VSS at the bump points of the plan | tile-7, top-10 sign-off run |
 | Scan chains | at most 600 flops each | tile 10 chains of 527 and 528; top 13 chains of 507 to 523; shift simulation passes on the tile's final netlist and on the top's clock tree netlist (173 chains, 91,078 flops) | tile-7, top-10 |
-| Facing pins on one track | 0 misaligned | 0 of 3,864 pairs (placed top) | top-10 |
-| Flat timing and flat skew | met | not run (the top has no final netlist and SPEF) | |
+| Facing pins on one track | 0 misaligned | 0 of 3,864 pairs on the final top | top-10 |
+| Flat timing and flat skew | met | not finished (running at the end of the session on top-10) | |
 
 The tile figures come from the RTL of commit 146558e (run tile-7), the top's
 from commit 637ca65 (run top-10), and the bench figures from 637ca65. The
@@ -66,18 +71,17 @@ four-state reset simulation; the scan shift simulation of the tile's final
 netlist and of the top's clock tree netlist; the SLVT, hold-buffer and
 utilization check of the tile.
 
-Open: the top's detailed routing, GDS and sign-off run; the top's
-hold-buffer share (8.90% at global routing in top-10, over the 8% limit,
-nearly all on scan hops between strip registers under different leaf
-buffers); the top's function-mode timing after routing (estimates of
--75.4 ps setup on scan paths into tile rows 1 and 2, and -78.6 ps hold on
-the return from tile (3, 2) to its south register, which the flow's own
-estimate does not show); flat timing and flat skew of the assembled block;
-the top's share check and final pin alignment; the top's hand-off LEF and
-Liberty (the make rules are written and were tried on a globally routed
-top). A hold ECO on a routed database was tried on a copy of the tile and
-stopped at incremental global routing (runs/top-timing.rst). Each open
-check is listed in signoff/pending.
+Open: the top's detailed routing (3,589 violations after two passes; where
+they lie has not been read); the top's full sign-off run (DRC, LVS and the
+function and logic groups not run); its setup on function-mode scan paths
+into tile rows 1 and 2 (-26.0 ps), its hold at SS and FF (-33.9 and
+-14.9 ps, 399 endpoints at FF), 32 pins over the slew limit on the output
+buffer's scan enables; the top's hold-buffer share (8.90%, over 8%, nearly
+all on scan hops in the strips); flat timing and flat skew of the assembled
+block; the top's scan shift simulation on its final netlist; the top's
+hand-off LEF and Liberty. A hold ECO on a routed database was tried on a
+copy of the tile and stopped at incremental global routing
+(runs/top-timing.rst). Each open own check is listed in signoff/pending.
 
 RTL freeze: the RTL was frozen at commit 9015061 and changed once since,
 at commit 637ca65, for a reason from a report: the single reset register
