@@ -211,5 +211,17 @@ buffers), over the limit of 8%.
 
 Not run on it: drc, lvs, equiv, rtl, gatesim, structure, crossings, levels
 and the rest of the function group, the scan shift simulation of the final
-netlist and the hand-off views. Flat timing was running at the end of the
-session.
+netlist and the hand-off views.
+
+Flat timing of the assembled block (checks/flat_timing.sh, both final
+netlists and SPEFs) fails with 11 problems::
+
+  setup at SS: tile-to-tile +242.0, return +234.0, feedthrough +157.8, tile-to-top -92.6 ps (24), top -2.4 ps (2)
+  hold at FF:  tile-to-tile +32.8, return +2.7, feedthrough -28.6, tile-to-top -27.7, inside tile +1.1, top -14.3 ps
+  skew at ss: block 104.9 ps, limit 100 ps
+  skew at ff: tiles (0,0) and (1,0) differ by 22.5 ps, limit 20 ps
+
+The tile-to-top setup misses are the scan paths above. The adjacent-tile
+skew between rows 0 and 1 comes from the north strip's taps, which now load
+the row-0 clock line; the next tree should feed them through a buffer of
+their own from the north split point.

@@ -45,11 +45,11 @@ hand-off views were not run.
 | SLVT share | at most 32% at each level | tile 0.47%; top 0.69% | tile-7, top-10 |
 | Hold buffers | under 8% of cell area | tile 6.15%; top 8.90% (5,236 buffers) | tile-7, top-10 |
 | Clock skew | within 100 ps across the block | tile 17.3 ps; top strip groups within 31 ps of each other at SS and 12 ps at FF, tiles balanced to them at FF (estimate) | tile-7 sign-off run, top-10 |
-| Adjacent tiles | within 20 ps at FF | tile clock pins within 7.3 ps at FF (estimate) | top-10 |
+| Adjacent tiles | within 20 ps at FF | 22.5 ps between rows 0 and 1 (flat timing, extracted) | top-10 |
 | Static IR drop | 1% tile, 2% top | tile 0.36%; top 1.77% VDD, 1.32% VSS at the bump points of the plan | tile-7, top-10 sign-off run |
 | Scan chains | at most 600 flops each | tile 10 chains of 527 and 528; top 13 chains of 507 to 523; shift simulation passes on the tile's final netlist and on the top's clock tree netlist (173 chains, 91,078 flops) | tile-7, top-10 |
 | Facing pins on one track | 0 misaligned | 0 of 3,864 pairs on the final top | top-10 |
-| Flat timing and flat skew | met | not finished (running at the end of the session on top-10) | |
+| Flat timing and flat skew | met | setup at SS met on tile-to-tile, return and feedthrough paths, missed on tile-to-top scan paths (-92.6 ps); hold at FF -28.6 ps on feedthrough paths; block skew 104.9 ps at SS; adjacent tiles 22.5 ps at FF | top-10, flat timing check |
 
 The tile figures come from the RTL of commit 146558e (run tile-7), the top's
 from commit 637ca65 (run top-10), and the bench figures from 637ca65. The
@@ -77,8 +77,10 @@ function and logic groups not run); its setup on function-mode scan paths
 into tile rows 1 and 2 (-26.0 ps), its hold at SS and FF (-33.9 and
 -14.9 ps, 399 endpoints at FF), 32 pins over the slew limit on the output
 buffer's scan enables; the top's hold-buffer share (8.90%, over 8%, nearly
-all on scan hops in the strips); flat timing and flat skew of the assembled
-block; the top's scan shift simulation on its final netlist; the top's
+all on scan hops in the strips); flat hold at FF on the feedthrough paths
+(-28.6 ps), the block skew at SS (104.9 ps) and the skew between tile rows 0
+and 1 (22.5 ps at FF, because the row-0 clock line also feeds the north
+strip); the top's scan shift simulation on its final netlist; the top's
 hand-off LEF and Liberty. A hold ECO on a routed database was tried on a
 copy of the tile and stopped at incremental global routing
 (runs/top-timing.rst). Each open own check is listed in signoff/pending.
