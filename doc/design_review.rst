@@ -196,4 +196,5 @@ R13 was found at the top's first synthesis.
        run top-10 on
      - The bench passes unchanged. At global routing of top-10 no reset
        path misses setup (13 endpoints miss, all scan paths, worst -83 ps,
-       global route estimate).
+       global route estimate), and none misses in the sign-off timing of
+       the routed top-10 either.
