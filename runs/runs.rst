@@ -234,5 +234,17 @@ count, and a dash means the run stopped before routing.
      - 4,288
      - \-
      - top-timing.rst
+   * - top-11
+     - rqd_top
+     - 637ca65
+     - global routing (short return fences, density 0.40, slew margin, north feed buffer, LVT hold buffer HB1xp67); detailed routing stopped at once for the grid change of top-12
+     - -37.5 (global route)
+     - -151
+     - -7.6
+     - 0 (global route)
+     - \-
+     - 4,301
+     - 12.6% (south strip)
+     - top-route.rst
 
 Bench and mutant runs are recorded in bench.rst.

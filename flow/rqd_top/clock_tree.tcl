@@ -137,18 +137,23 @@ for {set r 0} {$r < $rows} {incr r} {
 # the tiles' registers, and stay balanced at SS as well as at FF. In run
 # top-8 the north strip hung on the trunk's first buffer behind 15 delay
 # cells, and at SS its registers came out 120 ps after the south strip's
-# (global route estimate). The north taps hang on the row-0 line, which runs
-# in the north strip, and the south taps on the south split, through one
-# repeater down the middle channel.
+# (global route estimate). In run top-10 the north taps hung on the row-0
+# line, whose added load made row 0's tile pins 22.5 ps later than row 1's at
+# FF in the flat timing (limit 20 ps between adjacent tiles). Each strip's
+# taps now hang on a feed buffer of their own at the level of the row lines,
+# one from each split: the two splits then carry the same load, and the
+# row lines carry only their tile buffers.
 # Each strip has one tap for its clock gates and one for the registers on the
 # free clock, since the tree builder does not balance gated against free
 # branches. Each tap's registers are then delayed on their own to the tiles'
 # registers.
 set north_y [lindex $lines 0]
 set south_y [expr {[dict get $geometry array_bottom] - round(6.48 * $dbu)}]
+set north_feed [tree_stage clk_feed_north_1 $tree_master $middle_x \
+  [expr {($split_north_y + $north_y) / 2}] $split(0)]
 set south_feed [tree_stage clk_feed_south_1 $tree_master $middle_x \
   [expr {($split_south_y + $south_y) / 2}] $split(1)]
-set feeds [dict create north [lindex $row_nets 0] south $south_feed]
+set feeds [dict create north $north_feed south $south_feed]
 set middle_y [expr {([dict get $geometry array_bottom] + [dict get $geometry array_top]) / 2}]
 set taps [dict create]
 foreach iterm $strip_sinks {
@@ -418,9 +423,16 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_cts_balanced.odb
 
 # repair
 # The port budgets follow the built tree, so the SDC is read again first.
+# Sign-off holds scan_en constant in both modes, so no path from it exists
+# there, and the repair leaves it out as at global route: in run top-10 the
+# setup repair here spent 1,400 of its passes on the tiles' and the output
+# buffer's scan_en pins (-290 ps) without closing them.
 source $::env(RQD_SDC)
+set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+source $::env(RQD_ROOT)/flow/rqd_top/repair_hold.tcl
+rqd_repair_hold
 source $::env(RQD_ROOT)/flow/rqd_top/pre_legalize.tcl
 detailed_placement
 check_placement -verbose

@@ -76,8 +76,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # packed next to the out_* ports at up to twice the local capacity (run
 # top-6), and spread out at 0.35 their west-east wiring exceeded the strip's
 # whole cross-section (GRT-0228, run top-7). The strip is now 60 um tall, and
-# the target sits between the two.
-export PLACE_DENSITY = 0.45
+# the target sits between the two. In run top-10 the output buffer's cells
+# came to 47% of the area of 10 um bins after global placement, and up to 68%
+# after legalization and 87% after the clock tree and hold repair, where the
+# detailed router left most of its violations. The target is lowered to 0.40.
+export PLACE_DENSITY = 0.40
 export PRE_DETAIL_PLACE_TCL = $(RQD_ROOT)/flow/rqd_top/pre_legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(RQD_ROOT)/flow/rqd_top/summary.tcl
 
@@ -86,6 +89,12 @@ export POST_DETAIL_PLACE_TCL = $(RQD_ROOT)/flow/rqd_top/summary.tcl
 # 5% derate is applied to the clock, and a margin of 10 ps took more than
 # 7,000 buffers (the repair's limit) without closing.
 export HOLD_SLACK_MARGIN = 0
+
+# Design repair aims 20% under the slew limit (320 ps). In run top-10 the
+# routed top had 32 pins over the limit, on the output buffer's scan-enable
+# tree, and a scan input reached its tile pin with 356 ps of slew behind one
+# repeater and missed setup by 26 ps at SS.
+export SLEW_MARGIN = 20
 export SKIP_REPORT_METRICS = 0
 
 # Settings from scan stitching on change nothing in the stages before it.

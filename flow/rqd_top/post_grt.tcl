@@ -17,7 +17,8 @@ repair_design_helper
 # paths in run top-8 (-238 ps) without gain. Those ports now stand on the
 # north edge, and the pass count is bounded all the same.
 repair_timing_helper -setup -max_passes 300
-repair_timing_helper -hold
+source $::env(RQD_ROOT)/flow/rqd_top/repair_hold.tcl
+rqd_repair_hold
 
 global_route -start_incremental
 source $::env(RQD_ROOT)/flow/rqd_top/pre_legalize.tcl

@@ -57,15 +57,25 @@ proc make_fence {name boxes prefixes} {
 }
 
 # returns
-# Both registers of return c stand in a fence 20 um wide over the channel
-# between columns c and c + 1, the first in the south strip and the second in
-# the north strip. The return then runs straight up the channel, and its
-# repeaters find rows there instead of landing over a tile.
+# Both registers of return c stand in a fence 20 um wide and 10.8 um tall over
+# the channel between columns c and c + 1, against the array's edge: the first
+# in the south strip and the second in the north strip. The return then runs
+# straight up the channel, and its repeaters find rows there instead of landing
+# over a tile.
+# In run top-10 these fences took the strips' whole height. Global placement
+# does not keep other cells out of a fence, and legalization then pushed the
+# output buffer's and the row input's cells that it had put there to the
+# fences' sides: 10 um bins beside them went from 47% to 68% of cell area, and
+# to 87% after the clock tree and hold repair. Most of the router's 3,589
+# violations lay there. Each return's registers take about 28 um2.
 set south_bottom [expr {$margin_y + $port_band}]
 set north_top [expr {$die_y - $margin_y - $port_band}]
 set origins [dict get $geometry origins]
 set tile_width [dict get $geometry tile_width]
 set return_half [expr {round(10.0 * [dict get $geometry dbu])}]
+set return_height [expr {round(10.8 * [dict get $geometry dbu])}]
+set south_return [expr {$array_bottom - $return_height}]
+set north_return [expr {$array_top + $return_height}]
 set cuts {}
 for {set c 0} {$c < [dict get $geometry columns] - 1} {incr c} {
   set left [expr {[lindex [dict get $origins 0,$c] 0] + $tile_width}]
@@ -74,13 +84,14 @@ for {set c 0} {$c < [dict get $geometry columns] - 1} {incr c} {
   set x0 [expr {$center - $return_half}]
   set x1 [expr {$center + $return_half}]
   lappend cuts [list $x0 $x1]
-  make_fence return_south_$c [list [list $x0 $south_bottom $x1 $array_bottom]] \
+  make_fence return_south_$c [list [list $x0 $south_return $x1 $array_bottom]] \
     [list "g_return\\\[$c\\\].u_south/*"]
-  make_fence return_north_$c [list [list $x0 $array_top $x1 $north_top]] \
+  make_fence return_north_$c [list [list $x0 $array_top $x1 $north_return]] \
     [list "g_return\\\[$c\\\].u_north/*"]
 }
 
-# The strip fences take the rest of each strip, between the return fences.
+# The strip fences take the rest of each strip: the band between the return
+# fences and the band beyond them.
 proc strip_boxes {cuts x_start x_end y0 y1} {
   set boxes {}
   foreach cut $cuts {
@@ -90,15 +101,19 @@ proc strip_boxes {cuts x_start x_end y0 y1} {
   lappend boxes [list $x_start $y0 $x_end $y1]
   return $boxes
 }
+set west [expr {$margin_x}]
+set east [expr {$die_x - $margin_x}]
 
 # north strip
 # The row input, configuration decoder and drain sequencer (chain head), the
 # reset synchroniser and the north reset register.
-set north_boxes [strip_boxes $cuts $margin_x [expr {$die_x - $margin_x}] $array_top $north_top]
+set north_boxes [concat [strip_boxes $cuts $west $east $array_top $north_return] \
+  [list [list $west $north_return $east $north_top]]]
 make_fence north_strip $north_boxes {u_row_input/* u_chain_head/* u_reset_sync/* u_reset_north/*}
 
 # south strip
 # The rank tracker, the output formatter, the output buffer and the south
 # reset register.
-set south_boxes [strip_boxes $cuts $margin_x [expr {$die_x - $margin_x}] $south_bottom $array_bottom]
+set south_boxes [concat [list [list $west $south_bottom $east $south_return]] \
+  [strip_boxes $cuts $west $east $south_return $array_bottom]]
 make_fence south_strip $south_boxes {u_output_buffer/* u_rank_tracker/* u_formatter/* u_reset_south/*}

@@ -1,0 +1,143 @@
+Top detailed routing, runs top-10 and top-11
+============================================
+
+Where top-10's violations lay
+-----------------------------
+
+The router's report of top-10 (``5_route_drc.rpt``, after its second pass)
+lists 3,589 violations::
+
+  1288 Lef58EolKeepOut   774 Metal Spacing   622 Recheck   384 Short
+   280 Lef58SpacingEndOfLine   221 Lef58CutSpacingTable   20 Cut Short
+  by layer: M1 77, M2 1181, M3 1137, M4 782, M5 132, M6 38, M7 1, V2 to V6 241
+
+Counted in 50 um squares by their lower-left corner, 2,472 lie in two squares
+of the south strip (x 300 to 400 um, y 0 to 50 um) and 756 in two of the
+north strip (x 50 to 150 um, y 400 to 450 um). The nets named most are the
+output buffer's (2,209) and the row input's (914), and the output buffer's
+gated clock roots. The tiles and the channels hold a few dozen.
+
+The cell area in 10 um bins (own script over the databases, fill, taps and
+decaps left out) shows how those squares filled up::
+
+  bin (x, y in 10 um)     3_3_place_gp   3_5_place_dp   4_1_cts   5_1_grt
+  33,3  output buffer         0.46 *         0.68          0.87      0.90
+  30,3  output buffer         0.47 *         0.68          0.75      0.75
+  8,43  row input             0.39 *         0.60 (9,43)   0.72      0.75
+  * neighbouring bins after global placement, all within 0.47 but 35,3 (0.63)
+
+Bins 30 and 33 are the two sides of the return fence of column pair 2
+(x 307.7 to 327.7 um), and bin 8 is the west side of the north return fence
+of column pair 0 (x 96.1 to 116.1 um). Those fences took the strips' whole
+height (58 um and 19 um), but each return's registers take about 28 um2.
+Global placement does not keep other cells out of an exclusive fence, so it
+spread the output buffer and the row input over them; legalization then
+pushed those cells out to the fences' sides. The clock tree's buffers and
+the hold buffers (9.7 and 11.1 um2 in bins 33,3 and 33,4) came on top.
+
+Changes for top-11
+------------------
+
+- Return fences 20 um by 10.8 um against the array's edge; the strip fences
+  take the rest of each strip (flow/rqd_top/regions.tcl).
+- PLACE_DENSITY 0.40 in place of 0.45, for the output buffer's peak bins.
+- SLEW_MARGIN 20: design repair aims under 256 ps, for the 32 slew misses
+  on the output buffer's scan-enable tree and the scan input that reached
+  its tile pin at 356 ps and missed setup by 26 ps at SS.
+- The north strip's taps on a feed buffer of their own from the north split
+  (flow/rqd_top/clock_tree.tcl), in place of the row-0 clock line, whose load
+  made row 0's tile pins 22.5 ps later than row 1's at FF.
+- The clock tree step's setup repair leaves scan_en out, as global routing's
+  does: in top-10 it spent 1,400 passes on scan_en pins at -290 ps.
+- Hold repair at both steps may use the kit's LVT hold buffers (HB1xp67 to
+  HB4xp67), freed for that repair only (flow/rqd_top/repair_hold.tcl).
+  Top-10 needed 5,236 BUFx2 hold buffers, 8.9% of the top's cell area.
+
+A probe of top-10's balanced tree (clock tree step, both corners, placement
+parasitics) shows why so many are needed on the input ports: the input
+budgets count from the register nearest the mean arrival, and with the 5%
+clock derate early and late, a north-strip register clocked at the same
+nominal time reads about 37 ps later than that reference at FF::
+
+  reference g_return[0].u_south/q[10]$_DFF_P_/CLK      368.3 ps (early)
+  capture   u_row_input/input_entry[2]$_DFF_P_/CLK     405.5 ps (late)
+  row_data[2] to u_row_input/input_entry[2]$_DFF_P_/D   slack -39.8 ps
+
+Top-11
+------
+
+Top-11 started from top-10's synthesis, whose inputs did not change, and ran
+at 7 threads. After detailed placement the fullest 10 um bin holds 57% cell
+area (bin 35,3, at the output buffer's east end, 59% after global placement);
+the next is 51%. After global routing the fullest bin holds 63%, against 90%
+in top-10.
+
+Clock tree step (``Clock:`` lines of its log)::
+
+  pass 0, tiles 307.0 ps, north_free 265.5 ps, south_free 317.6 ps, south_gated 346.6 ps, north_gated 280.3 ps
+  balanced at FF, tiles 347.2 ps, north_free 345.4 ps, south_free 344.5 ps, south_gated 346.0 ps, north_gated 346.8 ps
+  tile pins from 424.9 to 433.4 ps at SS, from 241.0 to 246.9 ps at FF
+  groups at SS, north_free 627.8 ps, south_free 605.8 ps, south_gated 614.8 ps, north_gated 638.1 ps
+
+Top-10's tile pins spread over 9.7 ps at SS and 7.3 ps at FF; top-11's over
+8.5 and 5.9. The setup repair after the tree took 10 s (722 s with hold in
+top-10). It found 3,655 endpoints with hold misses (-35.3 ns in all) where
+top-10 found 2,880 (-17.3 ns), nearly all scan hops between registers under
+different clock gates and the input ports into the north strip.
+
+The hold buffer was tried twice at this step:
+
+- HB1xp67 to HB4xp67 freed: the repair took HB4xp67 for every buffer,
+  3,705 of them (378 um2), against top-10's 3,593 BUFx2 (262 um2).
+- HB1xp67 alone (the committed setting): 5,296 buffers, 307 um2.
+
+After global routing the top has 6,386 hold buffers in 4,301 um2 of cells,
+about 8.6% of its cell area: still over the share of 8%. An output buffer
+entry's 64 registers lie across the buffer's whole width (x 258 to 419 um),
+bit beside bit, so chains by location hop between clock gates at nearly
+every register; chains by clock gate would add some 26 mm of chain wire in
+the output buffer alone. That was not done.
+
+Global routing: no overflow (M3 17.1% of its capacity, the most used).
+Setup at SS after the repair, flow estimate: -37.5 ps, TNS -151 ps, on
+function-mode scan paths from the south scan ports into tile row 2, for
+example::
+
+  445.0 1095.2 v input external delay
+   22.2 1124.0 v wire3573/Y (BUFx16f_ASAP7_75t_SL)
+   58.9 1182.9 v place6594/Y (BUFx3_ASAP7_75t_SL)
+   62.9 1245.8 v wire12244/Y (BUFx12f_ASAP7_75t_SL)
+   74.2 1320.0 v place6593/Y (BUFx12f_ASAP7_75t_SL)
+   46.8 1366.8 v g_row[2].g_col[0].u_tile/scan_in[0] (rqd_tile)
+              -37.5 slack (VIOLATED)
+
+The input budget is 445 ps after the reference register's clock, which at SS
+is 650 ps, while the tile's pin is clocked at 397 ps plus its own insertion;
+the 265 ps of wire from the south edge to row 2 does not fit. Hold after the
+repair: -7.6 ps (estimate). Detailed routing was started and stopped within
+a minute for the grid change below.
+
+The top's grid against the kit's deck
+-------------------------------------
+
+The sign-off command's drc check was run alone on top-10's GDS
+(``--only drc``, 4 cores, build/signoff/rqd_top10-drc), to learn its time and
+its findings before the next full run. It cuts the die into 387 windows, and
+took about 2 minutes of a core for each. The first 16 windows it finished
+lie in the crowded parts of the strips, and hold 1,800 to 3,600 items each,
+for example::
+
+  window13 (x 118-127, y 425-436 um): V2.M3.AUX.2 493, V6.M7.AUX.2 303, V4.M5.AUX.2 266, V5.M6.AUX.2 210
+
+The V2, V4 and V6 items stand in columns at x 121.3 to 121.7 and 126.7 to
+127.1 um, under the M7 straps: they are the grid's via stacks from the M2
+rails straight up to M7, whose landing pads on M3 to M6 are narrower or wider
+than the via across them. The tile, whose rails reach M5 and M6 straps of its
+own, passes the same deck. The V5.M6 items and the rest follow the router's
+violations.
+
+Top-12 takes the tile's pattern into the strips and channels: M5 and M6
+straps at a pitch of 5.4 um (pdngen stops them at the tiles' edges: 0 of
+1,407 shapes over a tile), rails to M5 by the tile's own via stack
+(VIA23_1_3_36_36, VIA34_1_2_58_52, VIA45_1_2_58_58), M5 to M6
+(via5_6_120_288) and M6 to M7 at a cut pitch of 78 nm (flow/rqd_top/pdn.tcl).
