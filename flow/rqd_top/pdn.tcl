@@ -22,6 +22,17 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 set core_x [expr {double([dict get $geometry margin_x]) / $dbu}]
 set core_y [expr {double([dict get $geometry margin_y]) / $dbu}]
 
+# M5 and M6
+# The strips and channels carry the tile's own straps: M5 and M6 at a pitch of
+# 5.4 um, which pdngen stops at the tiles' edges. The rails reach M7 through
+# them, by the same via stacks as in the tile. In run top-10 the rails went
+# straight from M2 to the M7 straps, and pdngen's stacks put V2, V4 and V6 on
+# landing pads narrower than the wire across them (V2.M3.AUX.2, V4.M5.AUX.2,
+# V6.M7.AUX.2 in the kit's deck), some 1,100 of them in every 10 um window of
+# the strips.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
 # M7
 # Vertical straps over the whole die, 5.4 um apart and alternating, so every
 # tile gets 8 or 9 straps of each supply across its M6 straps. Where the rows of a
@@ -43,7 +54,9 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {25.0 - 1.6}] \
 # The cut pitches keep V6 and V8 arrays at the deck's cut spacing, which the
 # default arrays of wide straps break.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
