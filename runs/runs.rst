@@ -246,5 +246,17 @@ count, and a dash means the run stopped before routing.
      - 4,301
      - 12.6% (south strip)
      - top-route.rst
+   * - top-12
+     - rqd_top
+     - 637ca65
+     - detailed routing (grid with M5 and M6 straps in the strips and channels): 10,704, 1,499, 745, 61, 4 and 2 violations after passes 0 to 5, still routing when recorded
+     - -44.1 (global route)
+     - -142
+     - -1.2 (global route)
+     - 0 (global route)
+     - 2 (pass 5)
+     - 4,139
+     - \-
+     - top-route.rst
 
 Bench and mutant runs are recorded in bench.rst.

@@ -141,3 +141,60 @@ straps at a pitch of 5.4 um (pdngen stops them at the tiles' edges: 0 of
 1,407 shapes over a tile), rails to M5 by the tile's own via stack
 (VIA23_1_3_36_36, VIA34_1_2_58_52, VIA45_1_2_58_58), M5 to M6
 (via5_6_120_288) and M6 to M7 at a cut pitch of 78 nm (flow/rqd_top/pdn.tcl).
+
+By the time it was stopped, the drc check had finished 220 of its 387
+windows (1,800 to 3,900 items in each window of the strips). The sign-off
+command leaves unjudged the 12 rules that stock blocks break too; the tile's
+own run listed them (V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2, M1.S.2,
+LIG.S.4-5, V1.S.4, M4.S.5, V0.S.1, M4.S.3, M1.S.6, M5.S.5, M4.S.4). Counted
+without them, by own script over the windows' reports::
+
+  over the tile array:  V6.M7.AUX.2 20,279   V7.M8.AUX.2 10,766   M5.W.2 2,189   GCUT.AUX.1 135   V6.S.1-2-3 68
+  in the strips:        V6.M7.AUX.2 32,121   V7.M8.AUX.2 14,165   M5.W.2 4,265   M4.S.2 253   GCUT.AUX.1 250
+
+The V6 and V7 items are the grid's own vias above M6. pdngen draws them as
+arrays of 32 nm square cuts (``via6_7_544_288_4_7_78_78``: 28 cuts where an
+M7 strap crosses an M6 strap; ``via7_8_544_1600_21_7_78_78``: 147 cuts
+under each M8 strap). The deck's AUX.2 rules want each cut as wide as the
+upper metal across its length, and test it on the enclosure edges at 90
+degrees: for V6 and the vertical M7 that means cuts flush with both long
+edges of the strap, which no square cut is. V7.M8.AUX.2 and V5.M6.AUX.2
+test the same vertical edges on M8 and M6, which run horizontally in the
+kit's technology LEF; the tile's V5 bars, drawn across the whole M6 strap,
+still leave 589 V5.M6.AUX.2 markers in the tile's run, a rule that the
+sign-off command leaves unjudged because stock blocks break it. No stock
+block reaches M8, so V7.M8.AUX.2 is judged.
+The M5.W.2 items (M5 over 480 nm wide) are the 488 nm M5
+pads of top-10's M2-to-M7 stacks, which top-12 no longer has.
+
+Open from this: V6 cuts drawn as bars across the M7 strap's width (a via
+of the block's own, in place of pdngen's array), and the V7 rule's reading
+of M8's direction. Neither was changed in top-12.
+
+Top-12
+------
+
+Top-12 is top-11 with the grid above and ran from its synthesis at 7
+threads (14 in detailed routing). The clock tree step inserted 2,623 hold
+buffers (HB1xp67), global routing's repair 958 more; after global routing
+the top has 4,138.5 um2 of cells and no overflow. Setup at SS after the
+repair, flow estimate: -44.1 ps (TNS -141.8 ps) on four paths, each from
+the south scan port of chain 0 of a tile in row 2 (scan_in[20], [60], [100],
+[140]); every other endpoint meets. Chain 0's pins stand 4.8 um from the
+tile's west side, and its ports were at the channel east of the column.
+
+Detailed routing, by pass::
+
+  [INFO DRT-0199]   Number of violations = 10704.   (pass 0, top-10: 16,371)
+  [INFO DRT-0199]   Number of violations = 1499.    (pass 1, top-10: 3,589)
+  [INFO DRT-0199]   Number of violations = 745.     (pass 2, 33 minutes, top-10: 2,966)
+  [INFO DRT-0199]   Number of violations = 61.      (pass 3, 26 minutes)
+  [INFO DRT-0199]   Number of violations = 4.       (pass 4, 45 minutes)
+  [INFO DRT-0199]   Number of violations = 2.       (pass 5, 19 minutes)
+
+The router was in its sixth pass when this was recorded.
+
+From pass 3 on the router ran on one thread for most of each pass. The
+violation table after pass 2 (745) was all on M1 to M6: metal spacing 227,
+end-of-line keep-out 156, recheck 218, shorts 69, end-of-line 35, cut
+spacing 40.

@@ -17,16 +17,18 @@ channels and the M7 supply straps (purple).
 
 **The design is not signed off.** The tile is routed and its full sign-off
 run gives SIGNOFF PASS (run tile-7, run again on the current files). The top
-was rebuilt as run top-10 with the scan ports of each tile chain on the
-nearer edge, the strips' clock taps at the level of the tile buffers and a
-reset register in each strip (runs/top-timing.rst). Top-10's detailed routing did not converge in
-the time at hand (2,966 violations after three passes, most of each pass on
-one thread), so it was taken to GDS after two passes, with 3,589 router
-violations, and the sign-off command's timing and layout groups were run on
-it. They pass except slack and slew: setup -26.0 ps at SS on six scan
-paths, hold -14.9 ps at FF on 399 endpoints, and 32 pins over the slew
-limit. DRC, LVS, the function group, the top's final scan simulation and its
-hand-off views were not run.
+was rebuilt as run top-12 (runs/top-route.rst): the return fences no longer
+take the strips' whole height, which had piled the output buffer and the row
+input up beside them, the target density is 0.40, the strips and channels
+carry M5 and M6 straps so that the rails reach M7 by the tile's via stack,
+the north strip's clock taps have a feed buffer of their own, and hold repair
+may use the kit's HB1xp67 hold buffer. Its detailed routing went from 10,704
+violations after the first pass to 2 after the sixth (top-10: 16,371 after
+the first, 2,966 after the third), and was still routing when this was
+written. On top-10's layout the sign-off command's logic group (size,
+structure, equiv, rtl, crossings) and gatesim pass; lvs finds only shorts of
+that unfinished route (203), and drc finds the grid's own vias above M6
+(V6.M7.AUX.2, V7.M8.AUX.2), which top-12 still has.
 
 ## Targets and results
 
@@ -43,7 +45,7 @@ hand-off views were not run.
 | Top size (planned about 21,000 cells) | 1.5 x 22,000 | 20,763 cells in synthesis | top-3 |
 | Tile starting utilization | 58% | 58.3% | tile-7, cell share check |
 | SLVT share | at most 32% at each level | tile 0.47%; top 0.69% | tile-7, top-10 |
-| Hold buffers | under 8% of cell area | tile 6.15%; top 8.90% (5,236 buffers) | tile-7, top-10 |
+| Hold buffers | under 8% of cell area | tile 6.15%; top 8.90% (5,236 BUFx2) on top-10's final layout, 5.04% (3,579 HB1xp67) on top-12 after global routing | tile-7, top-10, top-12 (cell share check) |
 | Clock skew | within 100 ps across the block | tile 17.3 ps; top strip groups within 31 ps of each other at SS and 12 ps at FF, tiles balanced to them at FF (estimate) | tile-7 sign-off run, top-10 |
 | Adjacent tiles | within 20 ps at FF | 22.5 ps between rows 0 and 1 (flat timing, extracted) | top-10 |
 | Static IR drop | 1% tile, 2% top | tile 0.36%; top 1.77% VDD, 1.32% VSS at the bump points of the plan | tile-7, top-10 sign-off run |
@@ -71,19 +73,20 @@ four-state reset simulation; the scan shift simulation of the tile's final
 netlist and of the top's clock tree netlist; the SLVT, hold-buffer and
 utilization check of the tile.
 
-Open: the top's detailed routing (3,589 violations after two passes; where
-they lie has not been read); the top's full sign-off run (DRC, LVS and the
-function and logic groups not run); its setup on function-mode scan paths
-into tile rows 1 and 2 (-26.0 ps), its hold at SS and FF (-33.9 and
--14.9 ps, 399 endpoints at FF), 32 pins over the slew limit on the output
-buffer's scan enables; the top's hold-buffer share (8.90%, over 8%, nearly
-all on scan hops in the strips); flat hold at FF on the feedthrough paths
-(-28.6 ps), the block skew at SS (104.9 ps) and the skew between tile rows 0
-and 1 (22.5 ps at FF, because the row-0 clock line also feeds the north
-strip); the top's scan shift simulation on its final netlist; the top's
-hand-off LEF and Liberty. A hold ECO on a routed database was tried on a
-copy of the tile and stopped at incremental global routing
-(runs/top-timing.rst). Each open own check is listed in signoff/pending.
+Open: the top's full sign-off run on run top-12's final layout (its detailed
+routing had 2 violations after the sixth pass and was still running when
+this was written); the grid's vias above M6, which the kit's deck judges
+cut by cut (V6.M7.AUX.2 and V7.M8.AUX.2 over the whole die in top-10's drc
+check, runs/top-route.rst); setup on the function-mode scan path of chain 0
+into each tile of row 2 (-44.1 ps at global route in top-12; -26.0 ps in
+top-10's sign-off timing); top-10's hold at SS and FF (-33.9 and -14.9 ps)
+and its 32 slew misses, not yet measured on top-12; flat hold at FF on the
+feedthrough paths and the block and adjacent-tile skew, last measured on
+top-10 (-28.6 ps, 104.9 ps, 22.5 ps); the top's scan shift simulation on its
+final netlist; the top's hand-off LEF and Liberty. A hold ECO on a routed
+database was tried on a copy of the tile and stopped at incremental global
+routing (runs/top-timing.rst). Each open own check is listed in
+signoff/pending with the figures of the run that last measured it.
 
 RTL freeze: the RTL was frozen at commit 9015061 and changed once since,
 at commit 637ca65, for a reason from a report: the single reset register
