@@ -249,12 +249,12 @@ count, and a dash means the run stopped before routing.
    * - top-12
      - rqd_top
      - 637ca65
-     - detailed routing (grid with M5 and M6 straps in the strips and channels): 10,704, 1,499, 745, 61, 4 and 2 violations after passes 0 to 5, still routing when recorded
-     - -44.1 (global route)
-     - -142
-     - -1.2 (global route)
+     - GDS (grid with M5 and M6 straps in the strips and channels); detailed routing clean after 8 passes (10,704, 1,499, 745, 61, 4, 2, 2, 0); full sign-off run
+     - -7.7 (sign-off, extracted)
+     - -7.7
+     - -20.8 (sign-off, extracted)
      - 0 (global route)
-     - 2 (pass 5)
+     - 0
      - 4,139
      - \-
      - top-route.rst

@@ -191,8 +191,58 @@ Detailed routing, by pass::
   [INFO DRT-0199]   Number of violations = 61.      (pass 3, 26 minutes)
   [INFO DRT-0199]   Number of violations = 4.       (pass 4, 45 minutes)
   [INFO DRT-0199]   Number of violations = 2.       (pass 5, 19 minutes)
+  [INFO DRT-0199]   Number of violations = 2.       (pass 6)
+  [INFO DRT-0199]   Number of violations = 0.       (pass 7)
 
-The router was in its sixth pass when this was recorded.
+Detailed routing took 3 hours 48 minutes (peak 21 GB), of which passes 3 to
+7 ran on one thread for most of their time. The final report and the GDS
+merge followed (6_final.gds, 103 MB with the tiles).
+
+Top-12's final layout
+---------------------
+
+The flow's final report (both corners, extracted): setup WNS -9.1 ps and
+one setup violation; 234 hold violations; no slew, capacitance or fanout
+violation. The picture runs/rqd_top_routed.png is that report's routing
+view (final_routing.webp.png, written by the flow's final report step).
+
+The sign-off command was run in full on it (``signoff run
+signoff/rqd_top.toml -j 10 --record``, build/signoff/rqd_top). Checks
+finished when this was recorded::
+
+  PASS  lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+        structure, crossings, placement, macros, grid, routing, power, ir,
+        lvs, corners, parasitics, electrical, sdc
+  N/A   rebuilt, frozen, antenna (the kit has no antenna rules)
+  FAIL  slack  setup/func/SS: -0.007701 ns, scan_in[22] to g_row[2].g_col[0].u_tile/scan_in[2]; 1 of 17267 endpoints
+               hold/func/SS:  -0.025841 ns, scan_in[161] to u_row_input/g_entry[2].entry[15]$_DFF_P_/SI; 8 endpoints
+               hold/func/TT:  -0.020461 ns, scan_in[164] to u_output_buffer/g_data[28].entry[27]$_DFF_P_/SI; 8 endpoints
+               hold/func/FF:  -0.020843 ns, same path; 221 endpoints, 0.3323 ns in all
+               hold/shift/SS, TT, FF: the same paths (8, 8 and 220 endpoints)
+
+Against top-10: setup -26.0 to -7.7 ps, hold at FF 399 to 221 endpoints,
+routing and lvs now pass, and electrical passes with no slew miss (top-10:
+32 pins). drc was still running (387 windows); clocks, constrained,
+exceptions, levels, goals, faults and record had not reported.
+
+Own checks on the final layout: pin alignment 0 of 3,864 pairs misaligned;
+cell shares 0.59% SLVT, hold buffers 5.04% of the cell area (3,579
+HB1xp67, 208.7 um2 of 4,138.5), both within their limits; flat timing
+(checks/flat_timing.sh) fails with 8 problems::
+
+  setup at SS: tile-to-tile +243.4, return +228.9, feedthrough +177.2, top +8.0, tile-to-top -78.1 ps (12)
+  hold at SS:  top -16.3 ps (8), tile-to-top -1.9 ps (1)
+  hold at FF:  top -21.3 ps (224), tile-to-top -17.2 ps (14), feedthrough -10.3 ps (197), return +1.1, tile-to-tile +37.9
+  skew: block 111.1 ps at SS (limit 100), 63.8 at FF; tiles (0,1) and (1,1) 26.7 ps apart at FF (limit 20)
+
+Tile (0,1)'s clock pin is reached at 228.1 ps at FF, the other tiles' at
+205.5 to 220.5 ps; it is the only adjacent pair over the limit. The tile-to-
+top setup misses are the function-mode scan paths into row 2 again. The
+scan shift simulation of the final netlist was still running.
+
+Next: the west-lane scan ports for chains in a tile's west half (written
+after this run, not yet built), V6 bars across the M7 straps, and the
+clock pin of tile (0,1).
 
 From pass 3 on the router ran on one thread for most of each pass. The
 violation table after pass 2 (745) was all on M1 to M6: metal spacing 227,

@@ -8,12 +8,13 @@ port. The partition is 16 copies of one logic-only tile, `rqd_tile` (four
 pivot stages and a 144-bit slice of the neighbour's passing bus), in a 4 x 4
 array, and the top control, `rqd_top`.
 
-![placed top](runs/rqd_top_placed.png)
+![routed top](runs/rqd_top_routed.png)
 
-The picture is the placed top of run top-10 (423.792 x 444.960 um): the 16
-tiles (grey), the north strip with the row input and drain sequencer (blue),
-the south strip with the output buffer (red), the return registers over the
-channels and the M7 supply straps (purple).
+The picture is the routed top of run top-12 (423.792 x 444.960 um), the
+routing view that the flow's final report writes: the 16 tiles (light blue),
+the north strip with the row input and drain sequencer, the south strip with
+the output buffer at its east end, and the channels. The placed top of run
+top-10 is in runs/rqd_top_placed.png.
 
 **The design is not signed off.** The tile is routed and its full sign-off
 run gives SIGNOFF PASS (run tile-7, run again on the current files). The top
@@ -22,12 +23,13 @@ take the strips' whole height, which had piled the output buffer and the row
 input up beside them, the target density is 0.40, the strips and channels
 carry M5 and M6 straps so that the rails reach M7 by the tile's via stack,
 the north strip's clock taps have a feed buffer of their own, and hold repair
-may use the kit's HB1xp67 hold buffer. Its detailed routing went from 10,704
-violations after the first pass to 2 after the sixth (top-10: 16,371 after
-the first, 2,966 after the third), and was still routing when this was
-written. On top-10's layout the sign-off command's logic group (size,
-structure, equiv, rtl, crossings) and gatesim pass; lvs finds only shorts of
-that unfinished route (203), and drc finds the grid's own vias above M6
+may use the kit's HB1xp67 hold buffer. Its detailed routing finished with 0
+violations after eight passes (top-10 stalled at 2,966), and it was taken to
+GDS. In its full sign-off run the function, logic and layout checks pass,
+routing and lvs included; slack fails (setup -7.7 ps at SS on one scan
+input into row 2, hold -20.8 ps at FF on 221 endpoints at the top's own scan
+inputs and scan hops). The drc check was still running when this was
+written; on top-10's GDS it judged the grid's own vias above M6
 (V6.M7.AUX.2, V7.M8.AUX.2), which top-12 still has.
 
 ## Targets and results
@@ -36,25 +38,25 @@ that unfinished route (203), and drc finds the grid's own vias above M6
 |---|---|---|---|
 | Tile setup at SS (0.63 V, 100 C), routed | 0 ps slack at 889 ps | +64.0 ps | tile-7, sign-off run |
 | Tile hold at SS and FF, routed | 0 ps slack | +16.6 ps SS, +1.8 ps FF | tile-7, sign-off run |
-| Top setup at SS, function mode | 0 ps slack | -26.0 ps, 6 endpoints, all scan paths into tile rows 1 and 2 (sign-off timing on a route with 3,589 router violations) | top-10 |
-| Top hold at SS and FF, function mode | 0 ps slack | -33.9 ps SS, -14.9 ps FF (399 endpoints, 1.02 ns in all) | top-10 |
+| Top setup at SS, function mode | 0 ps slack | -7.7 ps, 1 endpoint, scan_in[22] into tile (2,0) (sign-off run, routed with 0 router violations) | top-12 |
+| Top hold at SS and FF, function mode | 0 ps slack | -25.8 ps SS (8 endpoints), -20.8 ps FF (221 endpoints, 0.33 ns in all), on the top's own scan input ports and scan hops | top-12 sign-off run |
 | Row rate | 16 cycles | 16 | bench workload |
 | 64-column, 72-row block | 2,300 cycles | 2,269 | bench workload |
 | Flush to column 0's header | 95 cycles | 91 | bench workload |
 | Tile size (planned about 30,000 cells) | 1.5 x 56,000 | 30,011 cells in synthesis | tile-7 sign-off run |
 | Top size (planned about 21,000 cells) | 1.5 x 22,000 | 20,763 cells in synthesis | top-3 |
 | Tile starting utilization | 58% | 58.3% | tile-7, cell share check |
-| SLVT share | at most 32% at each level | tile 0.47%; top 0.69% | tile-7, top-10 |
-| Hold buffers | under 8% of cell area | tile 6.15%; top 8.90% (5,236 BUFx2) on top-10's final layout, 5.04% (3,579 HB1xp67) on top-12 after global routing | tile-7, top-10, top-12 (cell share check) |
+| SLVT share | at most 32% at each level | tile 0.47%; top 0.59% | tile-7, top-12 |
+| Hold buffers | under 8% of cell area | tile 6.15%; top 5.04% (3,579 HB1xp67, 208.7 of 4,138.5 um2) | tile-7, top-12 (cell share check) |
 | Clock skew | within 100 ps across the block | tile 17.3 ps; top strip groups within 31 ps of each other at SS and 12 ps at FF, tiles balanced to them at FF (estimate) | tile-7 sign-off run, top-10 |
-| Adjacent tiles | within 20 ps at FF | 22.5 ps between rows 0 and 1 (flat timing, extracted) | top-10 |
-| Static IR drop | 1% tile, 2% top | tile 0.36%; top 1.77% VDD, 1.32% VSS at the bump points of the plan | tile-7, top-10 sign-off run |
+| Adjacent tiles | within 20 ps at FF | 26.7 ps between tiles (0,1) and (1,1), the only pair over; others within 14.6 ps (flat timing, extracted) | top-12 |
+| Static IR drop | 1% tile, 2% top | tile 0.36%; top 1.72% VDD, 1.30% VSS at the bump points of the plan (ir check log) | tile-7, top-12 sign-off run |
 | Scan chains | at most 600 flops each | tile 10 chains of 527 and 528; top 13 chains of 507 to 523; shift simulation passes on the tile's final netlist and on the top's clock tree netlist (173 chains, 91,078 flops) | tile-7, top-10 |
-| Facing pins on one track | 0 misaligned | 0 of 3,864 pairs on the final top | top-10 |
-| Flat timing and flat skew | met | setup at SS met on tile-to-tile, return and feedthrough paths, missed on tile-to-top scan paths (-92.6 ps); hold at FF -28.6 ps on feedthrough paths; block skew 104.9 ps at SS; adjacent tiles 22.5 ps at FF | top-10, flat timing check |
+| Facing pins on one track | 0 misaligned | 0 of 3,864 pairs on the final top | top-12 |
+| Flat timing and flat skew | met | setup at SS met on tile-to-tile (+243.4), return (+228.9) and feedthrough (+177.2) paths, missed on tile-to-top scan paths (-78.1 ps); hold at FF -21.3 ps on top paths, -10.3 ps on feedthrough paths; block skew 111.1 ps at SS; adjacent tiles 26.7 ps at FF | top-12, flat timing check |
 
 The tile figures come from the RTL of commit 146558e (run tile-7), the top's
-from commit 637ca65 (run top-10), and the bench figures from 637ca65. The
+from the RTL of commit 637ca65 and the flow of commit 60fea44 (run top-12), and the bench figures from 637ca65. The
 top's timing before routing uses placement parasitics and the routed tile's
 views. Each run is in runs/runs.rst, with a record for each run that decided
 something.
@@ -71,22 +73,24 @@ without a driving cell on the clock; the top's 13 scan chains; the top's
 H-tree and balanced strip trees; pin alignment of the placed top; the
 four-state reset simulation; the scan shift simulation of the tile's final
 netlist and of the top's clock tree netlist; the SLVT, hold-buffer and
-utilization check of the tile.
+utilization check of the tile, and the SLVT and hold-buffer check of the
+top (0.59% and 5.04%); the top's detailed routing (0 violations), routing,
+lvs and ir checks, and pin alignment of the final top (run top-12).
 
-Open: the top's full sign-off run on run top-12's final layout (its detailed
-routing had 2 violations after the sixth pass and was still running when
-this was written); the grid's vias above M6, which the kit's deck judges
-cut by cut (V6.M7.AUX.2 and V7.M8.AUX.2 over the whole die in top-10's drc
-check, runs/top-route.rst); setup on the function-mode scan path of chain 0
-into each tile of row 2 (-44.1 ps at global route in top-12; -26.0 ps in
-top-10's sign-off timing); top-10's hold at SS and FF (-33.9 and -14.9 ps)
-and its 32 slew misses, not yet measured on top-12; flat hold at FF on the
-feedthrough paths and the block and adjacent-tile skew, last measured on
-top-10 (-28.6 ps, 104.9 ps, 22.5 ps); the top's scan shift simulation on its
-final netlist; the top's hand-off LEF and Liberty. A hold ECO on a routed
-database was tried on a copy of the tile and stopped at incremental global
-routing (runs/top-timing.rst). Each open own check is listed in
-signoff/pending with the figures of the run that last measured it.
+Open: the top's drc check and the rest of its sign-off run (clocks,
+constrained, exceptions, levels, goals, faults, record had not reported);
+the grid's vias above M6, which the kit's deck judges cut by cut
+(V6.M7.AUX.2 and V7.M8.AUX.2 over the whole die in top-10's drc check,
+runs/top-route.rst); setup on the function-mode scan path into tile row 2
+(-7.7 ps in sign-off, -78.1 ps in flat timing) and hold on the top's own
+scan inputs and hops (-20.8 ps at FF, 221 endpoints); flat hold at FF on top
+(-21.3 ps), tile-to-top (-17.2 ps) and feedthrough paths (-10.3 ps), the
+block skew at SS (111.1 ps) and tile (0,1)'s clock, 26.7 ps after tile
+(1,1)'s at FF; the top's scan shift simulation on its final netlist; the
+top's hand-off LEF and Liberty. A hold ECO on a routed database was tried
+on a copy of the tile and stopped at incremental global routing
+(runs/top-timing.rst). Each open own check is listed in signoff/pending
+with the figures of the run that last measured it.
 
 RTL freeze: the RTL was frozen at commit 9015061 and changed once since,
 at commit 637ca65, for a reason from a report: the single reset register
