@@ -141,12 +141,19 @@ place_group $out_ports south [dict get $tiles [expr {$rows - 1}],$last_column]
 # scan
 # scan_in[10t + i] and scan_out[10t + i] are chain i of the tile with index
 # t = 4c + r. Over a tile the top may route only on M7, and a port buffer
-# halfway down a column would have no row to stand in, so the ports of
-# column c stand at the channel east of it (the east strip for the last
-# column), and their nets run down that channel. Both ports of a tile in the
-# north half are on the north edge, and those of the south half on the south
-# edge. Function mode times the chains with half a period at each port, which
-# a net across the whole array (about 400 um) does not meet at SS.
+# halfway down a column would have no row to stand in, so the ports of a
+# tile's chain stand at a channel beside its column, and their nets run down
+# that channel. Both ports of a tile in the north half are on the north edge,
+# and those of the south half on the south edge. Function mode times the
+# chains with half a period at each port, which a net across the whole array
+# (about 400 um) does not meet at SS.
+# A chain's pins lie on the tile's north (scan_in) and south (scan_out) edges
+# at 4.8 to 91.1 um from its west side. Chains whose pins lie in the west half
+# use the channel west of the column (the west strip for column 0), the
+# others the channel east of it (the east strip for the last column). In run
+# top-12 every chain used the east channel, and chain 0 of each tile in row 2
+# (about 250 um from the south edge, then 91 um along the channel above the
+# tile) missed setup by up to 44 ps at SS at global route.
 set chains [llength [get_ports scan_in*]]
 set tile_chains 0
 foreach mterm [[[dict get $tiles 0,0] getMaster] getMTerms] {
@@ -156,18 +163,30 @@ foreach mterm [[[dict get $tiles 0,0] getMaster] getMTerms] {
 }
 set tile_width [dict get $geometry tile_width]
 set origins [dict get $geometry origins]
-for {set c 0} {$c < $columns} {incr c} {
-  set right_edge [expr {[lindex [dict get $origins 0,$c] 0] + $tile_width}]
-  if {$c < $columns - 1} {
-    set next_edge [lindex [dict get $origins 0,[expr {$c + 1}]] 0]
+set lanes {}
+for {set c 0} {$c <= $columns} {incr c} {
+  if {$c == 0} {
+    set left 0
   } else {
-    set next_edge $die_x
+    set left [expr {[lindex [dict get $origins 0,[expr {$c - 1}]] 0] + $tile_width}]
   }
-  set lane [expr {($right_edge + $next_edge) / 2}]
+  if {$c < $columns} {
+    set right [lindex [dict get $origins 0,$c] 0]
+  } else {
+    set right $die_x
+  }
+  lappend lanes [expr {($left + $right) / 2}]
+}
+for {set c 0} {$c < $columns} {incr c} {
+  set tile_left [lindex [dict get $origins 0,$c] 0]
   for {set r 0} {$r < $rows} {incr r} {
     set edge [expr {$r < $rows / 2 ? "north" : "south"}]
+    set tile [dict get $tiles $r,$c]
     for {set i 0} {$i < $tile_chains} {incr i} {
       set bit [expr {$tile_chains * ($rows * $c + $r) + $i}]
+      set pin_x [tile_pin_center $tile "scan_in\[$i\]" x]
+      set west [expr {$pin_x - $tile_left < $tile_width / 2}]
+      set lane [lindex $lanes [expr {$west ? $c : $c + 1}]]
       put_pin "scan_in\[$bit\]" M5 $edge [take_track $edge $lane]
       put_pin "scan_out\[$bit\]" M5 $edge [take_track $edge $lane]
     }
