@@ -240,6 +240,25 @@ Tile (0,1)'s clock pin is reached at 228.1 ps at FF, the other tiles' at
 top setup misses are the function-mode scan paths into row 2 again. The
 scan shift simulation of the final netlist was still running.
 
+The drc check had finished 73 of its 387 windows at 21:20, at about 3.5
+windows a minute on 10 cores, so it could not end within the session. Counted
+by own script over those windows' reports, without the 12 rules that the
+sign-off command leaves unjudged::
+
+  V7.M8.AUX.2 9,657   V6.M7.AUX.2 8,038   GCUT.AUX.1 245   M4.W.5 62   GATE.S.1 34   M2.A.1 13
+  LIG.LISD.S.7 6   M3.W.1 3   V1.M2.EN.2 3   M1.A.1 2   (all 73 windows in the strips)
+
+The V2.M3, V4.M5 and V6 spacing items of top-10's grid stacks and its
+M5.W.2 items are gone. The V6 and V7 items remain as described above. The
+GCUT, GATE, LIG and M1 to M4 items lie in the standard cells' own layers and
+wires of the strips; where they come from has not been read.
+
+The hand-off views of the top were written from the final database, each
+Liberty in a session of its own (flow/views/top_abstract.tcl and
+flow/views/timing.tcl, as ``make handoff`` runs them): rqd_top.lef (423.792
+x 444.96 um, 1,640 pins) and rqd_top_fast, _typical and _slow.lib, whose
+min_clock_tree_path reads 277.7, 334.0 and 432.1 ps.
+
 Next: the west-lane scan ports for chains in a tile's west half (written
 after this run, not yet built), V6 bars across the M7 straps, and the
 clock pin of tile (0,1).

@@ -28,9 +28,10 @@ violations after eight passes (top-10 stalled at 2,966), and it was taken to
 GDS. In its full sign-off run the function, logic and layout checks pass,
 routing and lvs included; slack fails (setup -7.7 ps at SS on one scan
 input into row 2, hold -20.8 ps at FF on 221 endpoints at the top's own scan
-inputs and scan hops). The drc check was still running when this was
-written; on top-10's GDS it judged the grid's own vias above M6
-(V6.M7.AUX.2, V7.M8.AUX.2), which top-12 still has.
+inputs and scan hops). The drc check could not end within the session;
+in the 73 of its 387 windows that it finished, it judged 17,695 of the
+grid's own vias above M6 (V6.M7.AUX.2, V7.M8.AUX.2) and some 370 other
+items. The top's hand-off LEF and its Liberty at each corner are written.
 
 ## Targets and results
 
@@ -86,8 +87,7 @@ runs/top-route.rst); setup on the function-mode scan path into tile row 2
 scan inputs and hops (-20.8 ps at FF, 221 endpoints); flat hold at FF on top
 (-21.3 ps), tile-to-top (-17.2 ps) and feedthrough paths (-10.3 ps), the
 block skew at SS (111.1 ps) and tile (0,1)'s clock, 26.7 ps after tile
-(1,1)'s at FF; the top's scan shift simulation on its final netlist; the
-top's hand-off LEF and Liberty. A hold ECO on a routed database was tried
+(1,1)'s at FF; the top's scan shift simulation on its final netlist. A hold ECO on a routed database was tried
 on a copy of the tile and stopped at incremental global routing
 (runs/top-timing.rst). Each open own check is listed in signoff/pending
 with the figures of the run that last measured it.
