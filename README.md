@@ -29,7 +29,7 @@ GDS. In its full sign-off run the function, logic and layout checks pass,
 routing and lvs included; slack fails (setup -7.7 ps at SS on one scan
 input into row 2, hold -20.8 ps at FF on 221 endpoints at the top's own scan
 inputs and scan hops). The drc check could not end within the session;
-in the 73 of its 387 windows that it finished, it judged 17,695 of the
+in the 73 of its 387 windows that it finished, it judged 17,695 items on the
 grid's own vias above M6 (V6.M7.AUX.2, V7.M8.AUX.2) and some 370 other
 items. The top's hand-off LEF and its Liberty at each corner are written.
 
