@@ -4,21 +4,57 @@
 # every new buffer out of the strip it serves, so the repair runs here with
 # the fence step ahead of legalization.
 
+# The port budgets follow the tree as global routing estimates it: the SDC is
+# read again once the clock nets have their global routes, as the clock tree
+# step read it on placement parasitics.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+source $::env(RQD_SDC)
+
 # Sign-off holds scan_en constant in both modes, so no path from it exists
 # there. The flow's 0 ps budget on it keeps each tile's tree within a period,
 # but the top's scan_en reaches the tiles across the die and cannot meet it,
 # so the repair here leaves it out.
 set_false_path -from [get_ports scan_en]
 
-estimate_parasitics -global_routing
 repair_design_helper
 
 # Setup repair here spent over 900 passes on the north chains' scan_out
 # paths in run top-8 (-238 ps) without gain. Those ports now stand on the
 # north edge, and the pass count is bounded all the same.
 repair_timing_helper -setup -max_passes 300
+
+# Hold is repaired to a margin here (RQD_GRT_HOLD_MARGIN, back_end.mk), and
+# the ports to wider ones by minimum port delays of minus their margin, set
+# for this repair only: the top's own scan inputs, whose registers sign-off
+# reads up to 26 ps short, and the scan and passing-bus ports of the tiles,
+# whose paths flat timing reads 10 to 17 ps shorter than the tile's Liberty
+# does (run top-12). The SDC is read again after the repair.
 source $::env(RQD_ROOT)/flow/rqd_top/repair_hold.tcl
-rqd_repair_hold
+set top_scan_in {}
+for {set bit $::env(RQD_SCAN_FIRST)} \
+    {$bit < $::env(RQD_SCAN_FIRST) + $::env(RQD_SCAN_CHAINS)} {incr bit} {
+  set port [get_ports "scan_in\[$bit\]"]
+  if {[llength $port] != 1} {
+    error "post_grt: no port scan_in\[$bit\]"
+  }
+  lappend top_scan_in $port
+}
+set tile_scan_in {}
+foreach port [get_ports scan_in*] {
+  if {$port ni $top_scan_in} {
+    lappend tile_scan_in $port
+  }
+}
+set reference [at_mean_arrival clk]
+set port_margin [expr {-$::env(RQD_GRT_PORT_HOLD_MARGIN)}]
+set_input_delay {*}$reference -min [expr {-$::env(RQD_GRT_SCAN_IN_HOLD_MARGIN)}] $top_scan_in
+set_input_delay {*}$reference -min $port_margin $tile_scan_in
+set_input_delay {*}$reference -min $port_margin [get_ports pbus_in*]
+set_output_delay {*}$reference -min $port_margin [get_ports {scan_out* pbus_out*}]
+rqd_repair_hold $::env(RQD_GRT_HOLD_MARGIN)
+source $::env(RQD_SDC)
+set_false_path -from [get_ports scan_en]
 
 global_route -start_incremental
 source $::env(RQD_ROOT)/flow/rqd_top/pre_legalize.tcl
@@ -26,6 +62,11 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 estimate_parasitics -global_routing
+
+# hold endpoints still short after the repair, for the run record
+set short [sta::endpoint_violation_count min]
+puts "Hold: $short endpoints under 0 ps after the repair at global route"
+report_checks -path_delay min -group_path_count 10 -format end -slack_max 0
 
 set ::env(RQD_STAGE) 5_1_grt
 source $::env(RQD_ROOT)/flow/rqd_top/summary.tcl

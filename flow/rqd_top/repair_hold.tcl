@@ -8,12 +8,22 @@
 # then took 3,705 of them at the clock tree step, more area than before. Only
 # HB1xp67 (0.058 um2) is freed, for the hold repair alone, so that no other
 # repair picks a weak cell.
-proc rqd_repair_hold {} {
+# The margin in ps, when given, stands in for HOLD_SLACK_MARGIN for this
+# repair only.
+proc rqd_repair_hold {{margin ""}} {
   set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L}]
   if {[llength $hold_cells] == 0} {
     error "no HB1xp67_ASAP7_75t_L in the loaded libraries"
   }
   unset_dont_use $hold_cells
-  repair_timing_helper -hold
+  set saved $::env(HOLD_SLACK_MARGIN)
+  if {$margin ne ""} {
+    set ::env(HOLD_SLACK_MARGIN) $margin
+  }
+  set failed [catch {repair_timing_helper -hold} message options]
+  set ::env(HOLD_SLACK_MARGIN) $saved
   set_dont_use $hold_cells
+  if {$failed} {
+    return -options $options $message
+  }
 }
