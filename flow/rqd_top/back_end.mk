@@ -20,14 +20,14 @@ export POST_GLOBAL_ROUTE_TCL = $(RQD_ROOT)/flow/rqd_top/post_grt.tcl
 export PRE_FINAL_REPORT_TCL = $(RQD_ROOT)/flow/rqd_top/final_rc.tcl
 
 # hold repair at global route (post_grt.tcl)
-# In run top-12 global routing's repair left hold at -7.6 ps (estimate), and
-# sign-off read -20.8 ps at FF on 221 endpoints of the routed top (0.33 ns in
-# all, about 1.5 ps each) and -25.8 ps at SS on the top's own scan inputs into
-# the north strip. Flat timing read hold at FF 10 to 17 ps shorter than the
-# tile's Liberty on the passing-bus ports (feedthrough, -10.3 ps) and on the
-# tiles' scan ports (-17.2 ps). The repair there now aims 4 ps past zero,
-# 25 ps past it on the top's own scan inputs and 12 ps on the tiles' scan
-# and bus ports.
+# In run top-11 global routing's repair left hold at -7.6 ps (estimate). In
+# run top-12 sign-off read -20.8 ps at FF on 221 endpoints of the routed top
+# (0.33 ns in all, about 1.5 ps each) and -25.8 ps at SS on the top's own scan
+# inputs into the north strip, and flat timing read hold at FF 10 to 17 ps
+# shorter than the tile's Liberty on the passing-bus ports (-10.3 ps) and on
+# the tiles' scan ports (-17.2 ps). The repair there now aims 4 ps past zero,
+# 25 ps past it on the top's own scan inputs and 12 ps on the tiles' scan and
+# bus ports.
 export RQD_GRT_HOLD_MARGIN = 4
 export RQD_GRT_SCAN_IN_HOLD_MARGIN = 25
 export RQD_GRT_PORT_HOLD_MARGIN = 12
