@@ -1,4 +1,4 @@
-// Four-state model of the kit's ICGx1 for the reset simulation in Icarus
+// Model of the kit's ICGx1 for the reset simulation (Icarus) and the scan shift simulation (Verilator)
 module ICGx1_ASAP7_75t_L (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA;
