@@ -32,6 +32,13 @@ export RQD_GRT_HOLD_MARGIN = 4
 export RQD_GRT_SCAN_IN_HOLD_MARGIN = 25
 export RQD_GRT_PORT_HOLD_MARGIN = 12
 
+# In run top-13 that repair brought hold from -4,262 ps in all to -58 ps with
+# its first 1,230 buffers, then inserted a buffer at each of its next 300
+# iterations with neither the worst slack (-8.8 ps on an output buffer scan
+# hop) nor the total changing, until it was stopped. Its buffers are capped
+# at 3% of the instances (about 1,240).
+export RQD_GRT_HOLD_BUFFER_PERCENT = 3
+
 # detailed route
 # The flow's arguments, with the router's report written after every pass
 # (in place of every fifth), so that the place of each pass's violations can

@@ -52,7 +52,7 @@ set_input_delay {*}$reference -min [expr {-$::env(RQD_GRT_SCAN_IN_HOLD_MARGIN)}]
 set_input_delay {*}$reference -min $port_margin $tile_scan_in
 set_input_delay {*}$reference -min $port_margin [get_ports pbus_in*]
 set_output_delay {*}$reference -min $port_margin [get_ports {scan_out* pbus_out*}]
-rqd_repair_hold $::env(RQD_GRT_HOLD_MARGIN)
+rqd_repair_hold $::env(RQD_GRT_HOLD_MARGIN) -max_buffer_percent $::env(RQD_GRT_HOLD_BUFFER_PERCENT)
 source $::env(RQD_SDC)
 set_false_path -from [get_ports scan_en]
 

@@ -9,8 +9,8 @@
 # HB1xp67 (0.058 um2) is freed, for the hold repair alone, so that no other
 # repair picks a weak cell.
 # The margin in ps, when given, stands in for HOLD_SLACK_MARGIN for this
-# repair only.
-proc rqd_repair_hold {{margin ""}} {
+# repair only, and further arguments go to repair_timing.
+proc rqd_repair_hold {{margin ""} args} {
   set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L}]
   if {[llength $hold_cells] == 0} {
     error "no HB1xp67_ASAP7_75t_L in the loaded libraries"
@@ -20,7 +20,7 @@ proc rqd_repair_hold {{margin ""}} {
   if {$margin ne ""} {
     set ::env(HOLD_SLACK_MARGIN) $margin
   }
-  set failed [catch {repair_timing_helper -hold} message options]
+  set failed [catch {repair_timing_helper -hold {*}$args} message options]
   set ::env(HOLD_SLACK_MARGIN) $saved
   set_dont_use $hold_cells
   if {$failed} {
