@@ -112,6 +112,18 @@ count, and a dash means the run stopped before routing.
      - 4,910
      - 64.2%
      - tile-eco.rst
+   * - tile-8
+     - rqd_tile
+     - 146558e
+     - GDS; the tile-7 inputs rebuilt by make on a new machine, same figures
+     - +64.0
+     - 0
+     - +1.8
+     - 0 (global route)
+     - 0
+     - 4,941
+     - 64.2%
+     - tile-route.rst
    * - top-1
      - rqd_top
      - 146558e

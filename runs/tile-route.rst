@@ -132,3 +132,31 @@ removed; runs/signoff.csv holds its figures::
 
 No run after that removal has been made, so the tile has no SIGNOFF PASS
 yet.
+
+Tile-8: the tile rebuilt on a new machine
+-----------------------------------------
+
+The build folder did not carry over to a new machine, so ``make tile-gds``
+rebuilt the tile from the committed files at 8 threads (run tile-8, RTL
+146558e, the inputs of tile-7). It repeats tile-7 to the digit::
+
+  [INFO DRT-0199]   Number of violations = 9500.   (pass 0, as tile-7)
+  [INFO DRT-0199]   Number of violations = 0.      (last pass)
+  finish: setup WNS 64.01 ps, hold 1.76 ps, cell area 4,941 um2 (64.2%)
+
+From RTL to GDS it took about two hours, 106 minutes of it in detailed
+routing, where tile-7 had taken 68.
+
+The full sign-off run (``signoff run signoff/rqd_tile.toml -j 4 --record``,
+sign-off command 1.6d, 32 minutes) gives::
+
+  SIGNOFF PASS rqd_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Its figures equal those in runs/signoff.csv (setup +64.0 ps, hold +1.85 ps,
+skew 17.3 ps, static drop 0.36%, 8.58 mW). The drc check ran on 36 of the
+tile's 90 windows, judged no item, and left 12,018 markers in the 12 rules
+that stock blocks break too unjudged. The project's own checks on the final
+tile pass: scan shift (10 chains, 5,271 flops, now in Verilator), cell shares
+(hold buffers 6.15% of cell area, utilization 58.33% at the start and 64.22%
+at the end), the floorplan and scan targets, and the four-state reset
+simulation.
