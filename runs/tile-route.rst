@@ -144,7 +144,7 @@ rebuilt the tile from the committed files at 8 threads (run tile-8, RTL
   [INFO DRT-0199]   Number of violations = 0.      (last pass)
   finish: setup WNS 64.01 ps, hold 1.76 ps, cell area 4,941 um2 (64.2%)
 
-From RTL to GDS it took about two hours, 106 minutes of it in detailed
+From RTL to GDS it took 2 hours 13 minutes, 106 minutes of it in detailed
 routing, where tile-7 had taken 68.
 
 The full sign-off run (``signoff run signoff/rqd_tile.toml -j 4 --record``,
