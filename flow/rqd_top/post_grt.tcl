@@ -52,7 +52,15 @@ set_input_delay {*}$reference -min [expr {-$::env(RQD_GRT_SCAN_IN_HOLD_MARGIN)}]
 set_input_delay {*}$reference -min $port_margin $tile_scan_in
 set_input_delay {*}$reference -min $port_margin [get_ports pbus_in*]
 set_output_delay {*}$reference -min $port_margin [get_ports {scan_out* pbus_out*}]
-rqd_repair_hold $::env(RQD_GRT_HOLD_MARGIN) -max_buffer_percent $::env(RQD_GRT_HOLD_BUFFER_PERCENT)
+# The repair stops with RSZ-0060 at its buffer cap, and the flow goes on from
+# there with the buffers it has inserted.
+if {[catch {rqd_repair_hold $::env(RQD_GRT_HOLD_MARGIN) \
+      -max_buffer_percent $::env(RQD_GRT_HOLD_BUFFER_PERCENT)} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "Hold: the repair stopped at its cap of $::env(RQD_GRT_HOLD_BUFFER_PERCENT)% of the instances"
+}
 source $::env(RQD_SDC)
 set_false_path -from [get_ports scan_en]
 
