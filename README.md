@@ -17,7 +17,8 @@ the output buffer at its east end, and the channels. The placed top of run
 top-10 is in runs/rqd_top_placed.png.
 
 **The design is not signed off.** The tile is routed and its full sign-off
-run gives SIGNOFF PASS (run tile-7, run again on the current files). The top
+run gives SIGNOFF PASS (run tile-8, the tile rebuilt by make from a clean
+build folder on a new machine, with the figures of tile-7). The top
 was rebuilt as run top-12 (runs/top-route.rst): the return fences no longer
 take the strips' whole height, which had piled the output buffer and the row
 input up beside them, the target density is 0.40, the strips and channels
@@ -28,17 +29,20 @@ violations after eight passes (top-10 stalled at 2,966), and it was taken to
 GDS. In its full sign-off run the function, logic and layout checks pass,
 routing and lvs included; slack fails (setup -7.7 ps at SS on one scan
 input into row 2, hold -20.8 ps at FF on 221 endpoints at the top's own scan
-inputs and scan hops). The drc check could not end within the session;
-in the 73 of its 387 windows that it finished, it judged 17,695 items on the
-grid's own vias above M6 (V6.M7.AUX.2, V7.M8.AUX.2) and some 370 other
-items. The top's hand-off LEF and its Liberty at each corner are written.
+inputs and scan hops). The drc check could not end within the session.
+In the 73 of its 387 windows that it finished, it found 17,695 markers on the
+grid's own vias above M6 (V6.M7.AUX.2, V7.M8.AUX.2), which the sign-off
+command 1.6d counts with the rules that stock blocks break and leaves
+unjudged, and 328 items of other rules, all in the strips. Top-12's build
+did not carry over to the new machine, and the top is being rebuilt as run
+top-13 with hold repaired to margins at global routing (runs/top-route.rst).
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Tile setup at SS (0.63 V, 100 C), routed | 0 ps slack at 889 ps | +64.0 ps | tile-7, sign-off run |
-| Tile hold at SS and FF, routed | 0 ps slack | +16.6 ps SS, +1.8 ps FF | tile-7, sign-off run |
+| Tile setup at SS (0.63 V, 100 C), routed | 0 ps slack at 889 ps | +64.0 ps | tile-7 and tile-8, sign-off run |
+| Tile hold at SS and FF, routed | 0 ps slack | +16.6 ps SS, +1.8 ps FF | tile-7 and tile-8, sign-off run |
 | Top setup at SS, function mode | 0 ps slack | -7.7 ps, 1 endpoint, scan_in[22] into tile (2,0) (sign-off run, routed with 0 router violations) | top-12 |
 | Top hold at SS and FF, function mode | 0 ps slack | -25.8 ps SS (8 endpoints), -20.8 ps FF (221 endpoints, 0.33 ns in all), on the top's own scan input ports and scan hops | top-12 sign-off run |
 | Row rate | 16 cycles | 16 | bench workload |
@@ -52,11 +56,11 @@ items. The top's hand-off LEF and its Liberty at each corner are written.
 | Clock skew | within 100 ps across the block | tile 17.3 ps; top strip groups within 31 ps of each other at SS and 12 ps at FF, tiles balanced to them at FF (estimate) | tile-7 sign-off run, top-10 |
 | Adjacent tiles | within 20 ps at FF | 26.7 ps between tiles (0,1) and (1,1), the only pair over; others within 14.6 ps (flat timing, extracted) | top-12 |
 | Static IR drop | 1% tile, 2% top | tile 0.36%; top 1.72% VDD, 1.30% VSS at the bump points of the plan (ir check log) | tile-7, top-12 sign-off run |
-| Scan chains | at most 600 flops each | tile 10 chains of 527 and 528; top 13 chains of 507 to 523; shift simulation passes on the tile's final netlist and on the top's clock tree netlist (173 chains, 91,078 flops) | tile-7, top-10 |
+| Scan chains | at most 600 flops each | tile 10 chains of 527 and 528; top 13 chains of 507 to 523; shift simulation passes on the tile's final netlist, on the top's clock tree netlist of top-10 and on the placed top-13 (173 chains, 91,078 flops) | tile-8, top-10, top-13 |
 | Facing pins on one track | 0 misaligned | 0 of 3,864 pairs on the final top | top-12 |
 | Flat timing and flat skew | met | setup at SS met on tile-to-tile (+243.4), return (+228.9) and feedthrough (+177.2) paths, missed on tile-to-top scan paths (-78.1 ps); hold at FF -21.3 ps on top paths, -10.3 ps on feedthrough paths; block skew 111.1 ps at SS; adjacent tiles 26.7 ps at FF | top-12, flat timing check |
 
-The tile figures come from the RTL of commit 146558e (run tile-7), the top's
+The tile figures come from the RTL of commit 146558e (runs tile-7 and tile-8), the top's
 from the RTL of commit 637ca65 and the flow of commit 60fea44 (run top-12), and the bench figures from 637ca65. The
 top's timing before routing uses placement parasitics and the routed tile's
 views. Each run is in runs/runs.rst, with a record for each run that decided
@@ -68,21 +72,24 @@ Closed: the specification, interface and review table (R1 to R13); the
 reference model and its cases; the full-size RTL of both levels; the
 testbench, whose 12 runs pass at both levels, with 100% line and branch
 coverage, now also in CI, and the mutant bars met (one equivalent mutant
-survives); the tile from RTL to GDS with SIGNOFF PASS; the tile's views for
+survives); the tile from RTL to GDS with SIGNOFF PASS (tile-8); the tile's views for
 the top, one Liberty for each corner written in a session of its own and
 without a driving cell on the clock; the top's 13 scan chains; the top's
 H-tree and balanced strip trees; pin alignment of the placed top; the
-four-state reset simulation; the scan shift simulation of the tile's final
-netlist and of the top's clock tree netlist; the SLVT, hold-buffer and
+four-state reset simulation; the scan shift simulation (Verilator) of the
+tile's final netlist and of the top's clock tree and placed netlists; the
+SLVT, hold-buffer and
 utilization check of the tile, and the SLVT and hold-buffer check of the
 top (0.59% and 5.04%); the top's detailed routing (0 violations), routing,
 lvs and ir checks, and pin alignment of the final top (run top-12).
 
-Open: the top's drc check and the rest of its sign-off run (clocks,
-constrained, exceptions, levels, goals, faults, record had not reported);
-the grid's vias above M6, which the kit's deck judges cut by cut
-(V6.M7.AUX.2 and V7.M8.AUX.2 over the whole die in top-10's drc check,
-runs/top-route.rst); setup on the function-mode scan path into tile row 2
+Open: the top's rebuild (top-13) and its full sign-off run, whose drc check
+had not ended on top-12 and judged GCUT.AUX.1, M4.W.5, M2.A.1, M3.W.1,
+V1.M2.EN.2 and M1.A.1 items in the strips (clocks, constrained, exceptions,
+levels, goals, faults and record had not reported); the top's detailed
+routing time (3 hours 48 minutes in top-12, with its later passes on one
+thread), which with the tile's 2 hours leaves no room for the top's sign-off
+in a working session on a new machine; setup on the function-mode scan path into tile row 2
 (-7.7 ps in sign-off, -78.1 ps in flat timing) and hold on the top's own
 scan inputs and hops (-20.8 ps at FF, 221 endpoints); flat hold at FF on top
 (-21.3 ps), tile-to-top (-17.2 ps) and feedthrough paths (-10.3 ps), the
