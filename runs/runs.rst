@@ -270,5 +270,17 @@ count, and a dash means the run stopped before routing.
      - 4,139
      - \-
      - top-route.rst
+   * - top-13
+     - rqd_top
+     - 637ca65
+     - detailed routing (tile chains' west scan ports, hold repaired to margins at global route with a buffer cap); rebuilt on tile-8
+     - +2.6 (global route)
+     - 0
+     - -5.7 (global route)
+     - 0 (global route)
+     - \-
+     - 4,276
+     - \-
+     - top-route.rst
 
 Bench and mutant runs are recorded in bench.rst.

@@ -267,3 +267,58 @@ From pass 3 on the router ran on one thread for most of each pass. The
 violation table after pass 2 (745) was all on M1 to M6: metal spacing 227,
 end-of-line keep-out 156, recheck 218, shorts 69, end-of-line 35, cut
 spacing 40.
+
+Top-13
+------
+
+Top-12's build did not carry over to a new machine. Top-13 rebuilt the top
+from synthesis on the rebuilt tile (tile-8) at 7 threads, with the scan
+ports of tile chains whose pins lie in a tile's west half moved to the
+channel west of the column, and with a new hold repair at global routing.
+Synthesis, floorplan, placement and scan stitching ran on views of the
+placed tile while the tile was being routed; the tile's abstract from its
+final database is the same file, byte for byte, and the clock tree step and
+everything after it ran on the final tile's Liberty. Pin alignment of the
+globally placed top: 0 of 3,864 pairs misaligned.
+
+The clock tree step (``Clock:`` lines) balanced as in top-11 and top-12::
+
+  balanced at FF, tiles 347.2 ps, north_free 347.0 ps, south_free 350.9 ps, south_gated 347.0 ps, north_gated 346.2 ps
+  tile pins from 424.9 to 433.4 ps at SS, from 241.0 to 246.9 ps at FF
+  groups at SS, north_free 630.4 ps, south_free 623.5 ps, south_gated 615.4 ps, north_gated 636.9 ps
+
+Its hold repair found 3,837 endpoints (-84.7 ps worst, on the row input's
+entries behind the row ports, -30.0 ns in all) and inserted 4,891 HB1xp67
+buffers, where top-12 had inserted 2,623 and top-11 5,296.
+
+Global routing now reads the SDC again on the clock's global routes and
+repairs hold to margins: 4 ps everywhere, 25 ps on the top's own scan
+inputs and 12 ps on the tiles' scan and bus ports, by minimum port delays
+set for the repair only (flow/rqd_top/post_grt.tcl). The first try never
+ended::
+
+  [INFO RSZ-0046] Found 2637 endpoints with hold violations.
+          0 |   0 |    0 | ... | -31.075 | -4261.538 | u_output_buffer/g_data[8].entry[3]$_DFF_P_/SI
+       1100 |   1 | 1232 | ... |  -8.842 |   -58.378 | u_output_buffer/g_data[8].entry[3]$_DFF_P_/SI
+       1370 |   1 | 1502 | ... |  -8.842 |   -58.039 | u_output_buffer/g_data[8].entry[3]$_DFF_P_/SI
+
+From its 1,150th iteration on it inserted a buffer at each iteration with
+no change in slack, and it was stopped. The worst endpoint there is the
+scan input of chain 164 against its 25 ps margin, which meets by 16.2 ps
+against the SDC's own budget. The repair is now capped at 3% of the
+instances. It then stops with the error RSZ-0060, which ended the stage
+once, and the stage now goes on from there. The capped repair inserted
+1,246 buffers, the same ones as the first try up to that count.
+
+After global routing (estimate): no overflow, setup +2.6 ps (flow mode),
+hold -5.7 ps on 32 endpoints, every one an output buffer scan hop between
+registers under different clock gates. The worst::
+
+  launch  u_output_buffer/g_data[59].entry[8]  clock 366.3 ps (FF, early)
+  capture u_output_buffer/g_data[15].entry[9]  clock 432.4 ps (FF, late)
+  clock reconvergence pessimism -31.9 ps, hold time 6.4 ps, slack -5.7 ps
+
+The capture register's clock gate hangs 23.5 ps of wire from its leaf
+buffer. The cell share check on the globally routed database reads 6,132
+hold buffers, 357.6 of 4,275.8 um2 of cell area, 8.36%, over the limit of
+8%. Detailed routing started at 14 threads at 02:12.
