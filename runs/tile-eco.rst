@@ -50,3 +50,26 @@ with +1.8 ps of hold at FF, and flat timing will show whether that margin is
 enough. A later attempt should raise the function-mode hold margin in the
 flow itself, before detailed routing, instead of patching the routed
 database.
+
+Hold ECO on tile-8's final database
+-----------------------------------
+
+A hold ECO script was tried again on a copy of tile-8's 6_final.odb, one
+thread, beside the top's routing: extraction, ``remove_fillers``,
+``global_route -start_incremental``, ``repair_timing -hold`` with HB1xp67
+freed and a 4 ps margin, legalization of the new cells only, the wires of
+their nets taken up, ``global_route -end_incremental`` and
+``detailed_route``. The margin found 50 endpoints and the repair inserted
+16 buffers (32 nets to route, whose wires the resizer had already dropped).
+Incremental global routing stopped as before::
+
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+With ``-allow_congestion`` it rerouted the 16 nets (GRT-0115, a warning),
+and detailed routing then loaded guides for every net of the tile
+(133,854 vertical wires in track assignment) and began to route the whole
+tile again, which at one thread would have taken hours. It was stopped.
+The router keeps no existing wire here, so an ECO on a routed database has
+to hand it only the changed nets, for example by holding every other net
+as special wiring in a scratch database and splicing the new routes back.
+That script has not been written, and no ECO stage is in the flow.
