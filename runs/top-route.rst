@@ -322,3 +322,18 @@ The capture register's clock gate hangs 23.5 ps of wire from its leaf
 buffer. The cell share check on the globally routed database reads 6,132
 hold buffers, 357.6 of 4,275.8 um2 of cell area, 8.36%, over the limit of
 8%. Detailed routing started at 14 threads at 02:12.
+
+The late clock of tile (0,1), 26.7 ps behind tile (1,1) at FF in top-12's
+flat timing, already shows in top-13's global routes. The latest arrival
+at each tile's clock pin (slow corner, global route parasitics, one
+openroad session on 5_1_grt.odb)::
+
+  row 0:  426.5  438.0  428.8  428.6 ps
+  row 1:  436.1  436.0  435.1  434.8 ps
+  row 2:  438.3  438.1  437.3  437.0 ps
+  row 3:  444.1  444.0  443.2  442.9 ps
+
+Tiles (0,0) and (0,1) hang on one buffer, clk_tiles_0_west, whose line
+runs through the north strip beside the row input, and (0,1) reads 11.5 ps
+later than its neighbour. In rows 1 to 3 the two tiles on a buffer lie
+within 0.5 ps. The tree has not been changed for it.
