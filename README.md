@@ -34,8 +34,13 @@ In the 73 of its 387 windows that it finished, it found 17,695 markers on the
 grid's own vias above M6 (V6.M7.AUX.2, V7.M8.AUX.2), which the sign-off
 command 1.6d counts with the rules that stock blocks break and leaves
 unjudged, and 328 items of other rules, all in the strips. Top-12's build
-did not carry over to the new machine, and the top is being rebuilt as run
+did not carry over to the new machine, and the top was rebuilt as run
 top-13 with hold repaired to margins at global routing (runs/top-route.rst).
+After its global routing setup reads +2.6 ps and hold -5.7 ps on 32 output
+buffer scan hops (estimates), and the hold buffers take 8.36% of the top's
+cell area, over the limit of 8%. Its detailed routing was still running
+when these records were written, so top-13 has no routed database, GDS or
+sign-off run yet, and the figures below for the routed top are top-12's.
 
 ## Targets and results
 
@@ -52,7 +57,7 @@ top-13 with hold repaired to margins at global routing (runs/top-route.rst).
 | Top size (planned about 21,000 cells) | 1.5 x 22,000 | 20,763 cells in synthesis | top-3 |
 | Tile starting utilization | 58% | 58.3% | tile-7, cell share check |
 | SLVT share | at most 32% at each level | tile 0.47%; top 0.59% | tile-7, top-12 |
-| Hold buffers | under 8% of cell area | tile 6.15%; top 5.04% (3,579 HB1xp67, 208.7 of 4,138.5 um2) | tile-7, top-12 (cell share check) |
+| Hold buffers | under 8% of cell area | tile 6.15%; top 5.04% (3,579 HB1xp67, 208.7 of 4,138.5 um2) on the routed top-12, 8.36% (6,132 HB1xp67) on top-13 after global routing | tile-8, top-12, top-13 (cell share check) |
 | Clock skew | within 100 ps across the block | tile 17.3 ps; top strip groups within 31 ps of each other at SS and 12 ps at FF, tiles balanced to them at FF (estimate) | tile-7 sign-off run, top-10 |
 | Adjacent tiles | within 20 ps at FF | 26.7 ps between tiles (0,1) and (1,1), the only pair over; others within 14.6 ps (flat timing, extracted) | top-12 |
 | Static IR drop | 1% tile, 2% top | tile 0.36%; top 1.72% VDD, 1.30% VSS at the bump points of the plan (ir check log) | tile-7, top-12 sign-off run |
