@@ -99,9 +99,11 @@ in a working session on a new machine; setup on the function-mode scan path into
 scan inputs and hops (-20.8 ps at FF, 221 endpoints); flat hold at FF on top
 (-21.3 ps), tile-to-top (-17.2 ps) and feedthrough paths (-10.3 ps), the
 block skew at SS (111.1 ps) and tile (0,1)'s clock, 26.7 ps after tile
-(1,1)'s at FF; the top's scan shift simulation on its final netlist. A hold ECO on a routed database was tried
-on a copy of the tile and stopped at incremental global routing
-(runs/top-timing.rst). Each open own check is listed in signoff/pending
+(1,1)'s at FF; the top's scan shift simulation on its final netlist. The hold-buffer share of top-13 (8.36%), most
+of it from the clock tree step's repair of scan hops between the output
+buffer's clock gates. A hold ECO on a routed database was tried twice on
+a copy of the tile, and the router then routes every net again
+(runs/tile-eco.rst), so the flow has no ECO stage. Each open own check is listed in signoff/pending
 with the figures of the run that last measured it.
 
 RTL freeze: the RTL was frozen at commit 9015061 and changed once since,
