@@ -337,3 +337,25 @@ Tiles (0,0) and (0,1) hang on one buffer, clk_tiles_0_west, whose line
 runs through the north strip beside the row input, and (0,1) reads 11.5 ps
 later than its neighbour. In rows 1 to 3 the two tiles on a buffer lie
 within 0.5 ps. The tree has not been changed for it.
+
+Top-13's detailed routing runs at 14 threads, now with the router's report
+after every pass::
+
+  [INFO DRT-0199]   Number of violations = 10833.   (pass 0, 43 minutes; top-12: 10,704)
+  [INFO DRT-0199]   Number of violations = 1538.    (pass 1, 66 minutes; top-12: 1,499)
+
+The report after pass 1 (``5_route_drc.rpt-1.rpt``), counted by own script::
+
+  Recheck 439, Lef58EolKeepOut 408, Metal Spacing 405, Short 113, Lef58SpacingEndOfLine 89, Lef58CutSpacingTable 84
+  by layer: M2 558, M3 553, M4 285, V3 47, M1 31, V4 30, M5 17, M6 9, others 8
+  50 um squares: (300, 0) 593, (350, 0) 413, (100, 400) 136, (50, 400) 123, (400, 0) 78, (250, 0) 72
+  10 um squares: (340, 30) 251, (350, 30) 90, (340, 20) 72, (100, 430) 66
+  nets named: output buffer 545, its gated clock roots (clknet_0_u_output_buffer...) 219, row input 124
+
+Two thirds of the violations lie over the output buffer (x 300 to 400 um,
+y 0 to 50 um), and one in five of them touches a root net of the output
+buffer's gated clock trees. The tree builder gives each tree's root net a
+non-default rule of double spacing, and the output buffer has 64 of those
+trees side by side in its densest bins. For the next run, the trees behind
+the strips' clock gates can be built without that rule, and the output
+buffer's cells can be spread by placement padding. Neither has been tried.
