@@ -355,7 +355,7 @@ The report after pass 1 (``5_route_drc.rpt-1.rpt``), counted by own script::
 Two thirds of the violations lie over the output buffer (x 300 to 400 um,
 y 0 to 50 um), and one in five of them touches a root net of the output
 buffer's gated clock trees. The tree builder gives each tree's root net a
-non-default rule of double spacing, and the output buffer has 64 of those
+non-default rule of double spacing, and the south strip has 72 of those
 trees side by side in its densest bins. For the next run, the trees behind
 the strips' clock gates can be built without that rule, and the output
 buffer's cells can be spread by placement padding. Neither has been tried.
