@@ -1,0 +1,118 @@
+Hold buffers of the top, runs top-13 and top-14
+================================================
+
+Run top-13 ended global routing with 6,132 hold buffers, 8.36% of the top's
+cell area against a share of under 8% (signoff/pending, ``top_shares``).
+This record reads where they went, tries two fixes on top-13's own clock
+tree database and carries the one that served into run top-14.
+
+Where the buffers are
+---------------------
+
+Read from top-13's ``5_1_grt.odb`` by a short odb script (the sinks of every
+instance named ``hold<number>``)::
+
+  hold buffers 6132
+  SDFHx1_ASAP7_75t_L/SI 4062    (the last buffer of a string ends on a scan input)
+  SDFHx1_ASAP7_75t_L/D    190
+  BUFx2_ASAP7_75t_L/A     162   (port buffers)
+  hold                   1716   (a buffer that feeds another one)
+
+So two thirds end on scan inputs, and 1,716 sit in strings of two or more.
+The top has 6,742 scan registers on 89 clock nets: 1,062 on the free clock,
+and the registers of 72 output-buffer and 16 row-input clock gates (64 and
+67 registers each). The chains are stitched by location, and placement lays
+the output buffer out bit by bit, so the 72 gates' registers lie mixed: of
+6,729 scan hops, 5,740 go from one clock net to another.
+
+The worst hold path after global routing shows why such a hop is short at
+all (``rqd_top_5_1_grt_hold.rpt``, FF)::
+
+  clkbuf_0_clk_tap_south_gated_net/Y   249.4 (launch)   281.3 (capture)
+  u_output_buffer/g_data[59].u_gate/u_icg/GCLK   297.6
+  u_output_buffer/g_data[15].u_gate/u_icg/GCLK                  345.7
+  g_data[59].entry[8]/CLK  366.3    g_data[15].entry[9]/CLK     432.4
+  QN 29.8, hold11667 13.1 -> SI at 409.3
+  clock uncertainty 8.0, clock reconvergence pessimism -31.9, library hold time 6.4
+  slack -5.7
+
+The launching and capturing registers part at the first buffer of the
+gated tap, and from there each side has 115 to 150 ps of clock path, on
+which the constraints' 5% derate (the specification's OCV, early on the
+launch, late on the capture) counts against the hop: about 13 ps, on top of the 8 ps of hold
+uncertainty, against a clock-to-output of 30 ps. Two registers of one gate
+part much lower down, within the gate's own tree.
+
+Arrivals at FF, read by sta on the same database with the clock wires
+estimated as M5 as in the clock tree step: the 72 output-buffer gates'
+registers have means from 332.6 to 354.4 ps (15 ps of spread at the gates'
+clock pins, 12 ps in the trees below them), the row input's 16 gates 340.2
+to 354.0 ps, and the free clock's registers 331.7 to 386.8 ps. Of the hops
+without a buffer, most have a skew within 5 ps; hops whose capturing register
+was 5 to 15 ps late carried two buffers on average, and about 900 of the
+6,132 buffers paid for that skew.
+
+Trial 1: clock gates balanced against each other
+------------------------------------------------
+
+A step in the clock tree script (after the strips' trees, before the taps
+are balanced against the tiles) put a chain of BUFx2 cells ahead of each
+early gate's clock pin, up to the latest gate of its tap, in three passes.
+It ran on top-13's placed database, one thread, with the rest of the clock
+tree step unchanged::
+
+  Clock: gates pass 0, gates under south_gated from 332.8 to 354.7 ps at FF
+  Clock: gates pass 0, gates under north_gated from 274.3 to 288.1 ps at FF
+  Clock: gates balanced, gates under south_gated from 363.8 to 376.5 ps at FF
+  Clock: gates balanced, gates under north_gated from 299.8 to 302.8 ps at FF
+  [INFO RSZ-0046] Found 4062 endpoints with hold violations.   (top-13: 3837)
+  [INFO RSZ-0032] Inserted 4819 hold buffers.                  (top-13: 4891)
+
+The south gates' spread did not close below 12.7 ps, since each pass moved
+the latest gates as well, and the cells lengthened the very clock paths
+that the derate counts against. The hold repair took 72 fewer buffers. The
+step was dropped and is not in the flow.
+
+Trial 2: hold buffers graded by the miss
+----------------------------------------
+
+With HB1xp67 (0.058 um2, about 10 ps at FF) alone, a miss of 10 to 20 ps
+takes a string of two or three. The repair was run again on top-13's
+balanced tree (``4_1_cts_balanced.odb``, the clock tree step's database
+before its repair, one thread): first with a larger buffer freed and the
+margin lowered by a step, then with HB1xp67 to the margin itself. Setup was
+repaired first, as in the flow, and every variant ended at hold -0.0 ps and
+setup 0.0 ps (placement parasitics):
+
+=========================================== ======= ===========
+Steps                                       buffers area (um2)
+=========================================== ======= ===========
+HB1xp67 alone (top-13's clock tree step)    4,891   285.3
+HB2xp67 to -8 ps, then HB1xp67              3,975   254.6
+HB2xp67 to -10 ps, then HB1xp67             3,976   248.0
+HB2xp67 to -13 ps, then HB1xp67             4,161   252.5
+HB3xp67 to -20, HB2xp67 to -10, HB1xp67     3,825   241.1
+=========================================== ======= ===========
+
+The three steps took 15% less area than HB1xp67 alone. They are now
+flow/rqd_top/repair_hold.tcl, used by the clock tree step and by the repair
+at global routing (whose margin of 4 ps gives steps to -16, -6 and 4 ps).
+
+Run top-14 (clock tree and global routing)
+------------------------------------------
+
+Top-14 is top-13 from its scan-stitched placement with the graded repair,
+run at one thread beside top-13's detailed routing. The clock tree step
+balanced exactly as top-13's, and its repair read::
+
+  Hold: repair with HB3xp67_ASAP7_75t_L to -20 ps
+  [INFO RSZ-0046] Found 209 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 266 hold buffers.
+  Hold: repair with HB2xp67_ASAP7_75t_L to -10 ps
+  [INFO RSZ-0046] Found 830 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 830 hold buffers.
+  Hold: repair with HB1xp67_ASAP7_75t_L to 0 ps
+  [INFO RSZ-0046] Found 2849 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 2847 hold buffers.
+  Summary: top cells 23994 4145.4 um2 (top-13: 24942, 4180.9 um2)
+  Summary: setup WNS 10.9 ps (top-13: 10.8), hold worst -0.3 ps (top-13: -0.5)
