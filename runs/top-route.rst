@@ -336,7 +336,15 @@ openroad session on 5_1_grt.odb)::
 Tiles (0,0) and (0,1) hang on one buffer, clk_tiles_0_west, whose line
 runs through the north strip beside the row input, and (0,1) reads 11.5 ps
 later than its neighbour. In rows 1 to 3 the two tiles on a buffer lie
-within 0.5 ps. The tree has not been changed for it.
+within 0.5 ps. The net's global route (``route.guide`` of top-13) shows
+the difference: the branch to tile (0,0) leaves the buffer (106.0, 427.5 um)
+west on M4 for 50 um and drops on M5 to the pin, while the branch to tile
+(0,1) climbs on M3 to y 436.6 um, runs east on M2 and M3 in short pieces to
+x 121 um, and only there takes M4 for the last 38 um. Between x 95 and 165
+um and y 420 and 440 um the north strip holds the row input's clock gate
+trees (56 BUFx12 and 46 BUFx8 cells, read from the same database), and the
+branch goes round them on the lower metals. The tree has not been changed
+for it.
 
 Top-13's detailed routing runs at 14 threads, now with the router's report
 after every pass::
