@@ -116,3 +116,27 @@ balanced exactly as top-13's, and its repair read::
   [INFO RSZ-0032] Inserted 2847 hold buffers.
   Summary: top cells 23994 4145.4 um2 (top-13: 24942, 4180.9 um2)
   Summary: setup WNS 10.9 ps (top-13: 10.8), hold worst -0.3 ps (top-13: -0.5)
+
+Its global routing stage (54 minutes at one thread) repaired hold at the 4 ps
+margin in the same three steps; the last stopped at the 3% buffer cap as in
+top-13::
+
+  Hold: repair with HB3xp67_ASAP7_75t_L to -16 ps      5 endpoints,    5 buffers
+  Hold: repair with HB2xp67_ASAP7_75t_L to -6 ps     181 endpoints,  181 buffers
+  Hold: repair with HB1xp67_ASAP7_75t_L to 4 ps     2481 endpoints, 1223 buffers (RSZ-0060)
+  Hold: 54 endpoints under 0 ps after the repair at global route
+  [INFO GRT-0096] Total overflow 0, usage 7.66% (top-13: 7.67%)
+  Summary: setup WNS 3.6 ps (top-13: 2.6), hold worst -9.4 ps (top-13: -5.7 on 32 endpoints)
+
+The worst hold endpoints are now three of the south return register's
+data inputs (g_return[2].u_south, -9.4 to -5.8 ps) and output-buffer scan
+hops (-8.3 ps and less). The cell share check on this database
+(checks/cell_shares.sh)::
+
+  FIGURE logic_area_um2 4253.4
+  FIGURE hold_buffers 5348
+  FIGURE hold_area_um2 334.5
+  FIGURE hold_area_share_pct 7.86      (top-13: 8.36, 6,132 buffers, 357.6 um2)
+
+Top-14 has not been routed: top-13's detailed routing held the other
+fourteen cores. It is the next run of the top, from this global routing.
