@@ -282,5 +282,17 @@ count, and a dash means the run stopped before routing.
      - 4,276
      - \-
      - top-route.rst
+   * - top-14
+     - rqd_top
+     - 637ca65
+     - global routing, 1 thread (top-13's placement; hold repair in three steps, HB3xp67, HB2xp67, HB1xp67)
+     - +3.6 (global route)
+     - 0
+     - -9.4 (global route, 54 endpoints)
+     - 0 (global route)
+     - \-
+     - 4,253
+     - \-
+     - top-hold.rst
 
 Bench and mutant runs are recorded in bench.rst.
