@@ -57,7 +57,7 @@ sign-off run yet, and the figures below for the routed top are top-12's.
 | Top size (planned about 21,000 cells) | 1.5 x 22,000 | 20,763 cells in synthesis | top-3 |
 | Tile starting utilization | 58% | 58.3% | tile-7, cell share check |
 | SLVT share | at most 32% at each level | tile 0.47%; top 0.59% | tile-7, top-12 |
-| Hold buffers | under 8% of cell area | tile 6.15%; top 5.04% (3,579 HB1xp67, 208.7 of 4,138.5 um2) on the routed top-12, 8.36% (6,132 HB1xp67) on top-13 after global routing | tile-8, top-12, top-13 (cell share check) |
+| Hold buffers | under 8% of cell area | tile 6.15%; top 5.04% (3,579 HB1xp67, 208.7 of 4,138.5 um2) on the routed top-12, 8.36% (6,132 HB1xp67) on top-13 and 7.86% (5,348 HB1xp67 to HB3xp67) on top-14, both after global routing | tile-8, top-12, top-13, top-14 (cell share check) |
 | Clock skew | within 100 ps across the block | tile 17.3 ps; top strip groups within 31 ps of each other at SS and 12 ps at FF, tiles balanced to them at FF (estimate) | tile-7 sign-off run, top-10 |
 | Adjacent tiles | within 20 ps at FF | 26.7 ps between tiles (0,1) and (1,1), the only pair over; others within 14.6 ps (flat timing, extracted) | top-12 |
 | Static IR drop | 1% tile, 2% top | tile 0.36%; top 1.72% VDD, 1.30% VSS at the bump points of the plan (ir check log) | tile-7, top-12 sign-off run |
@@ -101,7 +101,11 @@ scan inputs and hops (-20.8 ps at FF, 221 endpoints); flat hold at FF on top
 block skew at SS (111.1 ps) and tile (0,1)'s clock, 26.7 ps after tile
 (1,1)'s at FF; the top's scan shift simulation on its final netlist. The hold-buffer share of top-13 (8.36%), most
 of it from the clock tree step's repair of scan hops between the output
-buffer's clock gates. A hold ECO on a routed database was tried twice on
+buffer's clock gates, where the 5% derate on the gated clock paths below
+their common buffer costs about 13 ps a hop (runs/top-hold.rst); the hold
+repair now grades its buffers by the miss (HB3xp67, HB2xp67, then
+HB1xp67), and run top-14, top-13 with that repair, reads 7.86% after global
+routing but has not been routed. A hold ECO on a routed database was tried twice on
 a copy of the tile, and the router then routes every net again
 (runs/tile-eco.rst), so the flow has no ECO stage. Each open own check is listed in signoff/pending
 with the figures of the run that last measured it.
