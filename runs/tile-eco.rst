@@ -73,3 +73,26 @@ The router keeps no existing wire here, so an ECO on a routed database has
 to hand it only the changed nets, for example by holding every other net
 as special wiring in a scratch database and splicing the new routes back.
 That script has not been written, and no ECO stage is in the flow.
+
+Router probe: guides only on the nets to route
+----------------------------------------------
+
+Whether the router keeps the wires of nets that have no guides was probed
+on tile-8's 6_final.odb, one thread, with no cell changed: the wires of 20
+two-pin signal nets were taken up, the guides of the other 34,204 nets
+were cleared (``clearGuides``), and ``detailed_route`` ran with at most
+five passes::
+
+  [INFO DRT-0157] Number of guides:     82
+  [INFO DRT-0199]   Number of violations = 523.     (pass 0, 2 hours 26 minutes)
+  Viol/Layer          M1     M2     M3
+  Metal Spacing      185    336      1
+  Total wire length = 132169 um.
+
+The router read only the 20 nets' guides and kept every other wire (the
+total wire length is the whole tile's), but its first pass still visited
+every part of the die, and it reported 523 metal spacing items on M1 and
+M2, which the routed tile did not have. The probe was stopped after that
+pass, so whether later passes clear them, and where they lie, was not
+read. An ECO stage on this route would take about a full pass of the
+router's time per round (on one thread; the flow routes the tile at 8).
