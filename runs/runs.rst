@@ -273,12 +273,12 @@ count, and a dash means the run stopped before routing.
    * - top-13
      - rqd_top
      - 637ca65
-     - detailed routing (tile chains' west scan ports, hold repaired to margins at global route with a buffer cap); rebuilt on tile-8
-     - +2.6 (global route)
+     - GDS (tile chains' west scan ports, hold repaired to margins at global route with a buffer cap; rebuilt on tile-8); detailed routing clean after 9 passes (10,833, 1,538, 1,126, 119, 37, 14, 1, 1, 0)
+     - +2.67 (flow final report, extracted)
      - 0
-     - -5.7 (global route)
+     - -14.35 (flow final report, FF, 412 violations)
      - 0 (global route)
-     - \-
+     - 0
      - 4,276
      - \-
      - top-route.rst

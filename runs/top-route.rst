@@ -352,6 +352,37 @@ after every pass::
   [INFO DRT-0199]   Number of violations = 10833.   (pass 0, 43 minutes; top-12: 10,704)
   [INFO DRT-0199]   Number of violations = 1538.    (pass 1, 66 minutes; top-12: 1,499)
 
+Top-13's build was still on the machine in the next session, and detailed
+routing was started again from its ``5_1_grt.odb`` at 14 threads (the first
+try had not ended with the session). It repeated the first try's passes
+exactly and ended clean after nine passes, in 5 hours 11 minutes (peak
+19.6 GB; one more core ran the trials of runs/top-hold.rst beside it)::
+
+  [INFO DRT-0199]   Number of violations = 10833.   (pass 0)
+  [INFO DRT-0199]   Number of violations = 1538.    (pass 1)
+  [INFO DRT-0199]   Number of violations = 1126.    (pass 2, top-12: 745)
+  [INFO DRT-0199]   Number of violations = 119.     (pass 3)
+  [INFO DRT-0199]   Number of violations = 37.      (pass 4)
+  [INFO DRT-0199]   Number of violations = 14.      (pass 5)
+  [INFO DRT-0199]   Number of violations = 1.       (passes 6 and 7)
+  [INFO DRT-0199]   Number of violations = 0.       (pass 8)
+
+The 37 left after pass 4 were all over the output buffer (x 270 to 390 um):
+end-of-line keep-out 15, metal spacing 11, shorts 6, cut spacing 3,
+end-of-line spacing 2. Fill, the final report and the GDS merge followed
+(6_final.gds). The flow's final report (``6_finish.rpt``, both corners,
+extracted): setup worst slack +2.67 ps, no setup violation; 412 hold
+violations, the worst -14.35 ps at FF from scan_in[164] to
+u_output_buffer/g_data[8].entry[3] (the port path on which the hold repair
+at global routing stalled); no slew, capacitance or fanout violation. The
+picture runs/rqd_top_routed.png is now this run's routing view
+(final_routing.webp.png of the final report).
+
+Own checks on the final database (called as ``make own-checks`` calls
+them): pin alignment 0 of 3,864 pairs misaligned; cell shares 8.36% hold
+buffers (6,132 HB1xp67, 357.6 of 4,275.8 um2), over the limit of 8%, the
+same figure as after global routing, and 0.46% SLVT.
+
 The report after pass 1 (``5_route_drc.rpt-1.rpt``), counted by own script::
 
   Recheck 439, Lef58EolKeepOut 408, Metal Spacing 405, Short 113, Lef58SpacingEndOfLine 89, Lef58CutSpacingTable 84
