@@ -10,7 +10,7 @@ array, and the top control, `rqd_top`.
 
 ![routed top](runs/rqd_top_routed.png)
 
-The picture is the routed top of run top-12 (423.792 x 444.960 um), the
+The picture is the routed top of run top-13 (423.792 x 444.960 um), the
 routing view that the flow's final report writes: the 16 tiles (light blue),
 the north strip with the row input and drain sequencer, the south strip with
 the output buffer at its east end, and the channels. The placed top of run
@@ -18,29 +18,23 @@ top-10 is in runs/rqd_top_placed.png.
 
 **The design is not signed off.** The tile is routed and its full sign-off
 run gives SIGNOFF PASS (run tile-8, the tile rebuilt by make from a clean
-build folder on a new machine, with the figures of tile-7). The top
-was rebuilt as run top-12 (runs/top-route.rst): the return fences no longer
-take the strips' whole height, which had piled the output buffer and the row
-input up beside them, the target density is 0.40, the strips and channels
-carry M5 and M6 straps so that the rails reach M7 by the tile's via stack,
-the north strip's clock taps have a feed buffer of their own, and hold repair
-may use the kit's HB1xp67 hold buffer. Its detailed routing finished with 0
-violations after eight passes (top-10 stalled at 2,966), and it was taken to
-GDS. In its full sign-off run the function, logic and layout checks pass,
-routing and lvs included; slack fails (setup -7.7 ps at SS on one scan
-input into row 2, hold -20.8 ps at FF on 221 endpoints at the top's own scan
-inputs and scan hops). The drc check could not end within the session.
-In the 73 of its 387 windows that it finished, it found 17,695 markers on the
-grid's own vias above M6 (V6.M7.AUX.2, V7.M8.AUX.2), which the sign-off
-command 1.6d counts with the rules that stock blocks break and leaves
-unjudged, and 328 items of other rules, all in the strips. Top-12's build
-did not carry over to the new machine, and the top was rebuilt as run
-top-13 with hold repaired to margins at global routing (runs/top-route.rst).
-After its global routing setup reads +2.6 ps and hold -5.7 ps on 32 output
-buffer scan hops (estimates), and the hold buffers take 8.36% of the top's
-cell area, over the limit of 8%. Its detailed routing was still running
-when these records were written, so top-13 has no routed database, GDS or
-sign-off run yet, and the figures below for the routed top are top-12's.
+build folder on a new machine, with the figures of tile-7). The top was
+rebuilt on tile-8 as run top-13 (runs/top-route.rst), with the tile chains'
+scan ports on the side of their pins and hold repaired to margins at global
+routing. Its detailed routing ended with 0 violations after nine passes (5
+hours 11 minutes at 14 threads), and it was taken to GDS. In its full
+sign-off run (build/signoff/rqd_top, figures in runs/signoff.csv) setup
+now meets in both modes at every corner, and hold misses by 14.5 ps at FF
+on 406 endpoints, from the top's own scan input scan_in[164] and on the
+output buffer's scan hops; the results of its drc check are in
+runs/top-route.rst. The flat timing of the assembled block meets the block
+skew (80.7 ps at SS) and the skew between adjacent tiles (13.1 ps at FF) and
+every tile-to-tile path, and misses hold at FF on top, tile-to-top,
+feedthrough and return paths (-23.1 ps worst) and setup on two paths. The
+hold buffers take 8.36% of the top's cell area, over the limit of 8%; run
+top-14, top-13 with a hold repair that grades its buffers by the miss,
+reads 7.86% after global routing and is the next top to route
+(runs/top-hold.rst).
 
 ## Targets and results
 
@@ -48,25 +42,25 @@ sign-off run yet, and the figures below for the routed top are top-12's.
 |---|---|---|---|
 | Tile setup at SS (0.63 V, 100 C), routed | 0 ps slack at 889 ps | +64.0 ps | tile-7 and tile-8, sign-off run |
 | Tile hold at SS and FF, routed | 0 ps slack | +16.6 ps SS, +1.8 ps FF | tile-7 and tile-8, sign-off run |
-| Top setup at SS, function mode | 0 ps slack | -7.7 ps, 1 endpoint, scan_in[22] into tile (2,0) (sign-off run, routed with 0 router violations) | top-12 |
-| Top hold at SS and FF, function mode | 0 ps slack | -25.8 ps SS (8 endpoints), -20.8 ps FF (221 endpoints, 0.33 ns in all), on the top's own scan input ports and scan hops | top-12 sign-off run |
+| Top setup at SS, function mode | 0 ps slack | met in both modes at every corner (sign-off run, routed with 0 router violations) | top-13 |
+| Top hold at SS and FF, function mode | 0 ps slack | SS met; -14.5 ps at FF (406 endpoints, 0.83 ns in all) and -8.2 ps at TT (4), on the top's own scan input scan_in[164] and output-buffer scan hops | top-13 sign-off run |
 | Row rate | 16 cycles | 16 | bench workload |
 | 64-column, 72-row block | 2,300 cycles | 2,269 | bench workload |
 | Flush to column 0's header | 95 cycles | 91 | bench workload |
 | Tile size (planned about 30,000 cells) | 1.5 x 56,000 | 30,011 cells in synthesis | tile-7 sign-off run |
 | Top size (planned about 21,000 cells) | 1.5 x 22,000 | 20,763 cells in synthesis | top-3 |
 | Tile starting utilization | 58% | 58.3% | tile-7, cell share check |
-| SLVT share | at most 32% at each level | tile 0.47%; top 0.59% | tile-7, top-12 |
-| Hold buffers | under 8% of cell area | tile 6.15%; top 5.04% (3,579 HB1xp67, 208.7 of 4,138.5 um2) on the routed top-12, 8.36% (6,132 HB1xp67) on top-13 and 7.86% (5,348 HB1xp67 to HB3xp67) on top-14, both after global routing | tile-8, top-12, top-13, top-14 (cell share check) |
-| Clock skew | within 100 ps across the block | tile 17.3 ps; top strip groups within 31 ps of each other at SS and 12 ps at FF, tiles balanced to them at FF (estimate) | tile-7 sign-off run, top-10 |
-| Adjacent tiles | within 20 ps at FF | 26.7 ps between tiles (0,1) and (1,1), the only pair over; others within 14.6 ps (flat timing, extracted) | top-12 |
+| SLVT share | at most 32% at each level | tile 0.47%; top 0.44% | tile-7, top-13 |
+| Hold buffers | under 8% of cell area | tile 6.15%; top 8.36% (6,132 HB1xp67, 357.6 of 4,275.8 um2) on the routed top-13; 7.86% (5,348 HB1xp67 to HB3xp67) on top-14 after global routing | tile-8, top-13, top-14 (cell share check) |
+| Clock skew | within 100 ps across the block | tile 17.3 ps; block 80.7 ps at SS, 66.2 ps at FF (flat timing, extracted) | tile-7 sign-off run, top-13 |
+| Adjacent tiles | within 20 ps at FF | 13.1 ps worst, tiles (0,1) and (1,1) (flat timing, extracted); 19.2 ps at SS | top-13 |
 | Static IR drop | 1% tile, 2% top | tile 0.36%; top 1.72% VDD, 1.30% VSS at the bump points of the plan (ir check log) | tile-7, top-12 sign-off run |
 | Scan chains | at most 600 flops each | tile 10 chains of 527 and 528; top 13 chains of 507 to 523; shift simulation passes on the tile's final netlist, on the top's clock tree netlist of top-10 and on the placed top-13 (173 chains, 91,078 flops) | tile-8, top-10, top-13 |
-| Facing pins on one track | 0 misaligned | 0 of 3,864 pairs on the final top | top-12 |
-| Flat timing and flat skew | met | setup at SS met on tile-to-tile (+243.4), return (+228.9) and feedthrough (+177.2) paths, missed on tile-to-top scan paths (-78.1 ps); hold at FF -21.3 ps on top paths, -10.3 ps on feedthrough paths; block skew 111.1 ps at SS; adjacent tiles 26.7 ps at FF | top-12, flat timing check |
+| Facing pins on one track | 0 misaligned | 0 of 3,864 pairs on the final top | top-13 |
+| Flat timing and flat skew | met | setup at SS met on tile-to-tile (+254.4), return (+247.5) and feedthrough (+174.5) paths, missed on one tile-to-top (-15.1 ps) and one top path (-3.4 ps); hold at SS met; hold at FF -23.1 ps on top paths (392), -11.2 tile-to-top, -9.0 feedthrough, -7.6 return, tile-to-tile +37.2; skew met | top-13, flat timing check |
 
 The tile figures come from the RTL of commit 146558e (runs tile-7 and tile-8), the top's
-from the RTL of commit 637ca65 and the flow of commit 60fea44 (run top-12), and the bench figures from 637ca65. The
+from the RTL of commit 637ca65 and the flow of commit fddd53c (run top-13), and the bench figures from 637ca65. The
 top's timing before routing uses placement parasitics and the routed tile's
 views. Each run is in runs/runs.rst, with a record for each run that decided
 something.
@@ -77,38 +71,38 @@ Closed: the specification, interface and review table (R1 to R13); the
 reference model and its cases; the full-size RTL of both levels; the
 testbench, whose 12 runs pass at both levels, with 100% line and branch
 coverage, now also in CI, and the mutant bars met (one equivalent mutant
-survives); the tile from RTL to GDS with SIGNOFF PASS (tile-8); the tile's views for
-the top, one Liberty for each corner written in a session of its own and
-without a driving cell on the clock; the top's 13 scan chains; the top's
-H-tree and balanced strip trees; pin alignment of the placed top; the
-four-state reset simulation; the scan shift simulation (Verilator) of the
-tile's final netlist and of the top's clock tree and placed netlists; the
-SLVT, hold-buffer and
-utilization check of the tile, and the SLVT and hold-buffer check of the
-top (0.59% and 5.04%); the top's detailed routing (0 violations), routing,
-lvs and ir checks, and pin alignment of the final top (run top-12).
+survives); the tile from RTL to GDS with SIGNOFF PASS (tile-8); the tile's
+views for the top, one Liberty for each corner written in a session of its
+own and without a driving cell on the clock; the top's 13 scan chains; the
+top's H-tree and balanced strip trees; the four-state reset simulation; the
+scan shift simulation (Verilator) of the tile's final netlist and of the
+top's clock tree and placed netlists; the SLVT, hold-buffer and utilization
+check of the tile and the SLVT check of the top (0.44%); run top-13: detailed
+routing with 0 violations, GDS, pin alignment of the final top (0 of 3,864
+misaligned), setup in sign-off at every corner and mode, the block skew
+(80.7 ps at SS) and the skew between adjacent tiles (13.1 ps at FF) in flat
+timing.
 
-Open: the top's rebuild (top-13) and its full sign-off run, whose drc check
-had not ended on top-12 and judged GCUT.AUX.1, M4.W.5, M2.A.1, M3.W.1,
-V1.M2.EN.2 and M1.A.1 items in the strips (clocks, constrained, exceptions,
-levels, goals, faults and record had not reported); the top's detailed
-routing time (3 hours 48 minutes in top-12, with its later passes on one
-thread), which with the tile's 2 hours leaves no room for the top's sign-off
-in a working session on a new machine; setup on the function-mode scan path into tile row 2
-(-7.7 ps in sign-off, -78.1 ps in flat timing) and hold on the top's own
-scan inputs and hops (-20.8 ps at FF, 221 endpoints); flat hold at FF on top
-(-21.3 ps), tile-to-top (-17.2 ps) and feedthrough paths (-10.3 ps), the
-block skew at SS (111.1 ps) and tile (0,1)'s clock, 26.7 ps after tile
-(1,1)'s at FF; the top's scan shift simulation on its final netlist. The hold-buffer share of top-13 (8.36%), most
-of it from the clock tree step's repair of scan hops between the output
+Open: hold on the routed top, -14.5 ps at FF on 406 endpoints in sign-off
+(the top's own scan input scan_in[164] and output-buffer scan hops), and in
+flat timing at FF on top (-23.1 ps), tile-to-top (-11.2), feedthrough (-9.0)
+and return (-7.6) paths; flat setup at SS on one tile-to-top path (-15.1 ps)
+and one top path (-3.4 ps); the top's hold-buffer share (8.36% on top-13),
+most of it from the clock tree step's repair of scan hops between the output
 buffer's clock gates, where the 5% derate on the gated clock paths below
-their common buffer costs about 13 ps a hop (runs/top-hold.rst); the hold
-repair now grades its buffers by the miss (HB3xp67, HB2xp67, then
-HB1xp67), and run top-14, top-13 with that repair, reads 7.86% after global
-routing but has not been routed. A hold ECO on a routed database was tried twice on
-a copy of the tile, and the router then routes every net again
-(runs/tile-eco.rst), so the flow has no ECO stage. Each open own check is listed in signoff/pending
-with the figures of the run that last measured it.
+their common buffer costs about 13 ps a hop (runs/top-hold.rst): the hold
+repair now grades its buffers by the miss (HB3xp67, HB2xp67, then HB1xp67),
+and run top-14, top-13 with that repair, reads 7.86% after global routing
+but has not been routed; tile (0,1)'s clock branch, which detours round the
+row input's clock trees on M2 and M3 (6 ps after its neighbour at FF); the
+top's detailed routing time (5 hours 11 minutes in top-13), which with the
+tile's 2 hours leaves no room for the top's sign-off in a working session
+on a new machine. A hold ECO on a routed database has been tried on copies
+of the tile (runs/tile-eco.rst): the router keeps the wires of nets without
+guides, but sweeps the whole die in each pass and left spacing items that
+were not read further, so the flow has no ECO stage yet. Each open own check
+is listed in signoff/pending with the figures of the run that last
+measured it.
 
 RTL freeze: the RTL was frozen at commit 9015061 and changed once since,
 at commit 637ca65, for a reason from a report: the single reset register
