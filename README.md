@@ -55,7 +55,7 @@ reads 7.86% after global routing and is the next top to route
 | Clock skew | within 100 ps across the block | tile 17.3 ps; block 80.7 ps at SS, 66.2 ps at FF (flat timing, extracted) | tile-7 sign-off run, top-13 |
 | Adjacent tiles | within 20 ps at FF | 13.1 ps worst, tiles (0,1) and (1,1) (flat timing, extracted); 19.2 ps at SS | top-13 |
 | Static IR drop | 1% tile, 2% top | tile 0.36%; top 1.72% VDD, 1.30% VSS at the bump points of the plan (ir check log) | tile-7, top-12 sign-off run |
-| Scan chains | at most 600 flops each | tile 10 chains of 527 and 528; top 13 chains of 507 to 523; shift simulation passes on the tile's final netlist, on the top's clock tree netlist of top-10 and on the placed top-13 (173 chains, 91,078 flops) | tile-8, top-10, top-13 |
+| Scan chains | at most 600 flops each | tile 10 chains of 527 and 528; top 13 chains of 507 to 523; the shift simulation passes on the tile's final netlist and on the final top-13 netlist with the tile's (173 chains, 91,078 flops, 6 minutes in Verilator) | tile-8, top-13 |
 | Facing pins on one track | 0 misaligned | 0 of 3,864 pairs on the final top | top-13 |
 | Flat timing and flat skew | met | setup at SS met on tile-to-tile (+254.4), return (+247.5) and feedthrough (+174.5) paths, missed on one tile-to-top (-15.1 ps) and one top path (-3.4 ps); hold at SS met; hold at FF -23.1 ps on top paths (392), -11.2 tile-to-top, -9.0 feedthrough, -7.6 return, tile-to-tile +37.2; skew met | top-13, flat timing check |
 
@@ -76,7 +76,7 @@ views for the top, one Liberty for each corner written in a session of its
 own and without a driving cell on the clock; the top's 13 scan chains; the
 top's H-tree and balanced strip trees; the four-state reset simulation; the
 scan shift simulation (Verilator) of the tile's final netlist and of the
-top's clock tree and placed netlists; the SLVT, hold-buffer and utilization
+final top-13 netlist with the tiles' (173 chains, 91,078 flops); the SLVT, hold-buffer and utilization
 check of the tile and the SLVT check of the top (0.44%); run top-13: detailed
 routing with 0 violations, GDS, pin alignment of the final top (0 of 3,864
 misaligned), setup in sign-off at every corner and mode, the block skew
