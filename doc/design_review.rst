@@ -6,7 +6,8 @@ Each row is a failing case that was shown on the plan, with the fix now in the
 "Specification" document and the bench run (``+test=NAME``) or flow run that
 checks it. The result column gives what has run so far. Bench runs are on
 commit 9e078ef, and flow runs carry the names of the "Runs" table. Both
-levels have been routed (the tile in run tile-7, the top in run top-12), and
+levels have been routed (the tile in runs tile-7 and tile-8, the top in runs
+top-12 and top-13), and
 a result from an earlier, placed run is marked as an estimate. R13 was found
 at the top's first synthesis, R14 at its global routing.
 
@@ -76,7 +77,10 @@ at the top's first synthesis, R14 at its global routing.
        the south register -45.4 to -54.4 ps. In flat timing of the routed
        top-12 (both final netlists and their parasitics) the return paths
        have +228.9 ps of setup at SS and +1.1 ps of hold at FF, and the
-       tile-to-tile paths +243.4 and +37.9 ps.
+       tile-to-tile paths +243.4 and +37.9 ps. In flat timing of the routed
+       top-13 the return paths have +247.5 ps of setup at SS and -7.6 ps of
+       hold at FF (8 endpoints), which is open, and the tile-to-tile paths
+       +254.4 and +37.2 ps.
    * - R5
      - At L = 48 a slot takes 14 cycles and the credit loop about 101, so 7
        symbol credits stall the drain. The second return register lengthens
@@ -118,7 +122,10 @@ at the top's first synthesis, R14 at its global routing.
        FF and tile (0, 3) to ``pbus_out`` +33.9 ps. In top-12's sign-off
        run these paths meet at every corner and electrical passes. Flat
        timing of top-12 gives the feedthrough paths +177.2 ps of setup at SS
-       but -10.3 ps of hold at FF (197 endpoints), which is open.
+       but -10.3 ps of hold at FF (197 endpoints). In top-13's sign-off run
+       these paths meet at every corner; its flat timing gives the
+       feedthrough paths +174.5 ps of setup at SS and -9.0 ps of hold at FF
+       (87 endpoints), which is open.
    * - R8
      - With 5 um margins and a 30 um south strip, tile (3, 0) lands at
        (5, 35) um, which is 8 nm off the top's M4 and M5 tracks and off its
@@ -130,8 +137,8 @@ at the top's first synthesis, R14 at its global routing.
      - pin alignment script on the placed top, in CI
      - Passes on the placed top (top-3, top-5): 3,864 pairs, 0 misaligned,
        and runs in CI on the globally placed top. Tile origins are on a pitch
-       of 105.840 x 92.880 um. On the routed top-12, 0 of 3,864 pairs are
-       misaligned.
+       of 105.840 x 92.880 um. On the routed top-12 and top-13, 0 of 3,864
+       pairs are misaligned.
    * - R9
      - The tile's flop count left out the preselect, factor and inverse
        registers (about 320), so the tile has about 4,980 flops and 9 chains
@@ -145,7 +152,9 @@ at the top's first synthesis, R14 at its global routing.
        scan check passes on them. The scan shift simulation of the tile's
        final netlist passes (5,271 flops on 10 chains). On the top's clock
        tree netlist of top-10 all 173 chains shift (91,078 flops). The run
-       on top-12's final netlist did not end within its time.
+       on top-12's final netlist (Icarus) did not end within its time; on
+       top-13's final netlist (Verilator) all 173 chains shift and the
+       simulation passes.
    * - R10
      - Short blocks (L = 4) with ``out_ready`` low and two flushes in
        flight. The second block status beat finds the single status place
@@ -186,8 +195,8 @@ at the top's first synthesis, R14 at its global routing.
        stitched top
      - Top-6 stitched 13 chains: 3 of 507 flops in the north strip and 10
        of 522 in the south strip, and top-10 13 chains of 507 to 523. The
-       scan shift simulation passes on top-10's clock tree netlist and has
-       not ended on a final top netlist.
+       scan shift simulation passes on top-10's clock tree netlist and on
+       top-13's final netlist (13 top chains, 173 in all).
    * - R14
      - The plan has one reset register, in the north strip, for the whole
        partition. Its net reaches all 16 tiles and the corners of the south
