@@ -274,9 +274,9 @@ count, and a dash means the run stopped before routing.
      - rqd_top
      - 637ca65
      - GDS (tile chains' west scan ports, hold repaired to margins at global route with a buffer cap; rebuilt on tile-8); detailed routing clean after 9 passes (10,833, 1,538, 1,126, 119, 37, 14, 1, 1, 0)
-     - +2.67 (flow final report, extracted)
+     - +0.6 (sign-off, extracted)
      - 0
-     - -14.35 (flow final report, FF, 412 violations)
+     - -14.5 (sign-off, FF, 406 endpoints)
      - 0 (global route)
      - 0
      - 4,276

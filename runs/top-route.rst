@@ -398,3 +398,31 @@ non-default rule of double spacing, and the south strip has 72 of those
 trees side by side in its densest bins. For the next run, the trees behind
 the strips' clock gates can be built without that rule, and the output
 buffer's cells can be spread by placement padding. Neither has been tried.
+
+Top-13's sign-off run
+---------------------
+
+``signoff run signoff/rqd_top.toml -j 12 --record`` on top-13's final
+database, in full (73 minutes for drc, 1 hour 13 minutes in all)::
+
+  PASS  lock, size, design, structure, placement, equiv, grid, bench, parasitics,
+        electrical, crossings, corners, macros, coverage, gatesim, power,
+        exceptions, clocks, constrained, sdc, rtl, ir, mutants, routing, lvs,
+        levels, goals
+  N/A   rebuilt, frozen, antenna (the kit has no antenna rules), faults, record
+  OPEN  slack  hold/func/FF: -0.014503 ns, scan_in[164] to u_output_buffer/g_data[8].entry[3]$_DFF_P_/SI;
+               406 of 17267 endpoints miss, by 0.827 ns in all
+               hold/func/TT: -0.008245 ns, same path; 4 endpoints
+               hold/shift/FF and TT: the same paths (404 and 4 endpoints)
+  FAIL  drc    3 of 4 items passed, 4356 s
+               fail pending/*: nothing fails under the pending row rqd_top:drc: remove the row
+               note: the deck ran on 387 of the die's 1935 windows; --seed draws others
+               note: 203449 markers lie in 16 rules that stock blocks break too, and are not judged
+  SIGNOFF FAIL rqd_top (not signed off): 27 passed; failed: drc; open: slack
+
+Setup meets in both modes at every corner (worst +0.6 ps). Every judged
+drc rule passes in the 387 windows drawn, so the GCUT.AUX.1, M4.W.5, M2.A.1,
+M3.W.1, V1.M2.EN.2 and M1.A.1 items of top-12 are gone; the run failed only
+because the pending row for drc still stood. That row has been removed, so
+the same database now stands at hold alone (SIGNOFF OPEN, by the pending
+list); the run has not been repeated after the removal.
