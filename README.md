@@ -26,8 +26,10 @@ hours 11 minutes at 14 threads), and it was taken to GDS. In its full
 sign-off run (build/signoff/rqd_top, figures in runs/signoff.csv) setup
 now meets in both modes at every corner, and hold misses by 14.5 ps at FF
 on 406 endpoints, from the top's own scan input scan_in[164] and on the
-output buffer's scan hops; the results of its drc check are in
-runs/top-route.rst. The flat timing of the assembled block meets the block
+output buffer's scan hops. Every judged drc rule passes in its 387
+windows, as do lvs, routing, electrical and ir; the run's verdict was FAIL
+only on the stale pending row for drc, since removed, so the top now stands
+open on hold alone (runs/top-route.rst). The flat timing of the assembled block meets the block
 skew (80.7 ps at SS) and the skew between adjacent tiles (13.1 ps at FF) and
 every tile-to-tile path, and misses hold at FF on top, tile-to-top,
 feedthrough and return paths (-23.1 ps worst) and setup on two paths. The
@@ -74,7 +76,8 @@ coverage, now also in CI, and the mutant bars met (one equivalent mutant
 survives); the tile from RTL to GDS with SIGNOFF PASS (tile-8); the tile's
 views for the top, one Liberty for each corner written in a session of its
 own and without a driving cell on the clock; the top's 13 scan chains; the
-top's H-tree and balanced strip trees; the four-state reset simulation; the
+top's H-tree and balanced strip trees; the top's drc, lvs, routing,
+electrical and ir checks (top-13); the four-state reset simulation; the
 scan shift simulation (Verilator) of the tile's final netlist and of the
 final top-13 netlist with the tiles' (173 chains, 91,078 flops); the SLVT, hold-buffer and utilization
 check of the tile and the SLVT check of the top (0.44%); run top-13: detailed
