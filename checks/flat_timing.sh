@@ -47,7 +47,8 @@ tile_netlist=$out/inputs/tile.v
 tile_spef=$out/inputs/tile.spef
 
 # libraries
-# The platform's lists, as the top's flow reads them: LVT and SLVT, SEQ included.
+# The platform's lists, as the top's flow reads them: LVT, SLVT and RVT (the
+# hold ECO's cells), SEQ included.
 lib_list() {
   make --no-print-directory -C "$flow" DESIGN_CONFIG="$root/flow/rqd_top/config.mk" "print-$1" 2>/dev/null \
     | sed -n "s/^$1: //p"
@@ -55,7 +56,7 @@ lib_list() {
 ss_libs=$(lib_list WC_NLDM_LIB_FILES)
 ff_libs=$(lib_list BC_NLDM_LIB_FILES)
 for libs in "$ss_libs" "$ff_libs"; do
-  for kind in _LVT_ _SLVT_ _SEQ_LVT_ _SEQ_SLVT_; do
+  for kind in _LVT_ _SLVT_ _RVT_ _SEQ_LVT_ _SEQ_SLVT_ _SEQ_RVT_; do
     grep -q -- "$kind" <<< "$libs" || fail "the flow's library list lacks ${kind//_/ } cells: '$libs'"
   done
   for lib in $libs; do

@@ -24,10 +24,12 @@ done
 
 # cell models
 libs=$FLOW_HOME/platforms/asap7/lib/NLDM
-models=$out/cells.v
+# LVT and SLVT from the flow, RVT from the top's hold ECO
+vts="LVT SLVT RVT"
+models=$out/cells_${vts// /_}.v
 if [ ! -f "$models" ]; then
   reads=""
-  for vt in LVT SLVT; do
+  for vt in $vts; do
     for group in AO INVBUF OA SIMPLE; do
       file=$(ls "$libs"/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib* | head -n 1)
       case $file in

@@ -9,8 +9,9 @@ FLOW_THREADS := 8
 # The platform sets DONT_USE_CELLS itself, so the list is passed on make's
 # command line. DFFHQx4 has no scan twin, and SDF* stays barred because the
 # scan flops are placed by scan_swap.tcl. Synthesis also bars SLVT, which only
-# timing repair may use.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# timing repair may use. RVT is barred too: the top loads it for its hold ECO
+# alone, which frees it (flow/rqd_top/eco_hold.tcl).
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 
 # The flow's own make runs its goals one after another (-j 1): under the

@@ -68,7 +68,7 @@ TOP_RTL := $(addprefix rtl/, rqd_pkg.sv rqd_clock_gate.sv rqd_reset_sync.sv rqd_
 TOP_SCRIPTS := $(addprefix flow/rqd_top/, geometry.tcl die.tcl tiles.tcl pins.tcl regions.tcl \
   pdn.tcl bumps.tcl)
 
-.PHONY: top-synth top-floorplan top-gp top-place top-scan top-cts top-grt top-route top-final top-gds top-check top-pins top-timing top-image top-ci
+.PHONY: top-synth top-floorplan top-gp top-place top-scan top-cts top-grt top-droute top-route top-final top-gds top-check top-pins top-timing top-image top-ci
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -77,6 +77,7 @@ top-place: $(TOP_RESULTS)/3_5_place_dp.odb
 top-scan: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-droute: $(TOP_RESULTS)/5_3_fillcell.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 top-gds: $(TOP_RESULTS)/6_final.gds
@@ -119,9 +120,18 @@ STAMP_INPUTS_top_grt = flow/rqd_top/post_grt.tcl flow/rqd_top/repair_hold.tcl
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,top_grt)
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_1_grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell
-	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_route do-5_route.sdc
+
+# Hold ECO on the routed top: cells on short paths swapped to RVT, with no
+# wire or position changed (eco_hold.tcl). Its database stands for the
+# flow's 5_route.odb.
+STAMP_INPUTS_top_eco = flow/rqd_top/eco_hold.tcl constraints/rqd_top.sdc
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(call stamp,top_eco)
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' run \
+	  RUN_SCRIPT=$(CURDIR)/flow/rqd_top/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(TOP_RESULTS)/5_4_eco.odb $@
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_route.sdc
 
 STAMP_INPUTS_top_final = flow/rqd_top/final_rc.tcl
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(call stamp,top_final)

@@ -44,3 +44,18 @@ export RQD_GRT_HOLD_BUFFER_PERCENT = 3
 # (in place of every fifth), so that the place of each pass's violations can
 # be read while the router runs.
 export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1
+
+# hold ECO on the routed top (eco_hold.tcl)
+# Run top-13's routed top read hold -14.4 ps at FF on 412 endpoints once
+# extracted, where global routing's estimate had read -5.7 ps on 32. The ECO
+# swaps cells to RVT until each endpoint has RQD_ECO_HOLD_MARGIN ps on the
+# extracted parasitics (sign-off read within 0.2 ps of them on top-13), and
+# the ports RQD_ECO_PORT_HOLD_MARGIN, which covers flat timing's later
+# reference for the port budgets (8.7 ps on the top's scan inputs in run
+# top-13, and -11.2 ps on the tiles' scan inputs). A swap stands only where
+# the cell's outputs keep RQD_ECO_SETUP_FLOOR ps of setup slack; the flow's
+# final report read setup 2 ps better than sign-off on top-13.
+export RQD_ECO_HOLD_MARGIN = 3
+export RQD_ECO_PORT_HOLD_MARGIN = 12
+export RQD_ECO_SETUP_FLOOR = 5
+export RQD_ECO_ROUNDS = 3

@@ -39,8 +39,10 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export CORNER = WC
 export ADDER_MAP_FILE =
 
-# LVT for every cell from synthesis, SLVT for timing repair only.
-export ASAP7_USE_VT = LVT SLVT
+# LVT for every cell from synthesis, SLVT for timing repair only. RVT cells
+# (same footprints and pins, longer delays) are loaded for the hold ECO on the
+# routed top and barred from every other step (DONT_USE in flow.mk).
+export ASAP7_USE_VT = LVT SLVT RVT
 
 # corners
 export CORNERS = slow fast
