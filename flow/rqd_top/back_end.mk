@@ -49,13 +49,15 @@ export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1
 # Run top-13's routed top read hold -14.4 ps at FF on 412 endpoints once
 # extracted, where global routing's estimate had read -5.7 ps on 32. The ECO
 # swaps cells to RVT until each endpoint has RQD_ECO_HOLD_MARGIN ps on the
-# extracted parasitics (sign-off read within 0.2 ps of them on top-13), and
-# the ports RQD_ECO_PORT_HOLD_MARGIN, which covers flat timing's later
-# reference for the port budgets (8.7 ps on the top's scan inputs in run
-# top-13, and -11.2 ps on the tiles' scan inputs). A swap stands only where
-# the cell's outputs keep RQD_ECO_SETUP_FLOOR ps of setup slack; the flow's
-# final report read setup 2 ps better than sign-off on top-13.
+# extracted parasitics, read in a session of the fast corner alone (which
+# equalled sign-off on top-15's worst path), and the ports
+# RQD_ECO_PORT_HOLD_MARGIN, which covers flat timing's later reference for
+# the port budgets (8.7 ps on the top's scan inputs in run top-13, and
+# -11.2 ps on the tiles' scan inputs). A swap needs RQD_ECO_SETUP_GUARD ps
+# of setup slack at the slow corner on its guarded pins, and the setup
+# phase mends every endpoint under RQD_ECO_SETUP_MARGIN ps.
 export RQD_ECO_HOLD_MARGIN = 3
 export RQD_ECO_PORT_HOLD_MARGIN = 12
-export RQD_ECO_SETUP_FLOOR = 5
+export RQD_ECO_SETUP_GUARD = 25
+export RQD_ECO_SETUP_MARGIN = 2
 export RQD_ECO_ROUNDS = 3

@@ -48,6 +48,8 @@ export ASAP7_USE_VT = LVT SLVT RVT
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RQD_VIEWS)/rqd_tile_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RQD_VIEWS)/rqd_tile_fast.lib
+# the typical corner, for the hold ECO's session of that corner alone
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(RQD_VIEWS)/rqd_tile_typical.lib
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(RQD_ROOT)/flow/rqd_top/die.tcl
