@@ -7,7 +7,7 @@ Each row is a failing case that was shown on the plan, with the fix now in the
 checks it. The result column gives what has run so far. Bench runs are on
 commit 9e078ef, and flow runs carry the names of the "Runs" table. Both
 levels have been routed (the tile in runs tile-7 and tile-8, the top in runs
-top-12 and top-13), and
+top-12 and top-13, and top-15 is top-13 after its hold ECO), and
 a result from an earlier, placed run is marked as an estimate. R13 was found
 at the top's first synthesis, R14 at its global routing.
 
@@ -79,8 +79,10 @@ at the top's first synthesis, R14 at its global routing.
        have +228.9 ps of setup at SS and +1.1 ps of hold at FF, and the
        tile-to-tile paths +243.4 and +37.9 ps. In flat timing of the routed
        top-13 the return paths have +247.5 ps of setup at SS and -7.6 ps of
-       hold at FF (8 endpoints), which is open, and the tile-to-tile paths
-       +254.4 and +37.2 ps.
+       hold at FF (8 endpoints), and the tile-to-tile paths +254.4 and
+       +37.2 ps. After the top's hold ECO (run top-15) the return paths have
+       +238.2 ps of setup at SS and +3.0 ps of hold at FF, and the
+       tile-to-tile paths +254.4 and +37.2 ps, all met.
    * - R5
      - At L = 48 a slot takes 14 cycles and the credit loop about 101, so 7
        symbol credits stall the drain. The second return register lengthens
@@ -125,7 +127,11 @@ at the top's first synthesis, R14 at its global routing.
        but -10.3 ps of hold at FF (197 endpoints). In top-13's sign-off run
        these paths meet at every corner; its flat timing gives the
        feedthrough paths +174.5 ps of setup at SS and -9.0 ps of hold at FF
-       (87 endpoints), which is open.
+       (87 endpoints). After the top's hold ECO (run top-15, whose sign-off
+       run meets hold at every corner) flat timing gives them +176.9 ps and
+       -7.7 ps (78 endpoints, from ``pbus_in``, whose budget flat timing
+       counts from the mean clock arrival of the whole partition), which is
+       open.
    * - R8
      - With 5 um margins and a 30 um south strip, tile (3, 0) lands at
        (5, 35) um, which is 8 nm off the top's M4 and M5 tracks and off its
@@ -196,7 +202,7 @@ at the top's first synthesis, R14 at its global routing.
      - Top-6 stitched 13 chains: 3 of 507 flops in the north strip and 10
        of 522 in the south strip, and top-10 13 chains of 507 to 523. The
        scan shift simulation passes on top-10's clock tree netlist and on
-       top-13's final netlist (13 top chains, 173 in all).
+       the final netlists of top-13 and top-15 (13 top chains, 173 in all).
    * - R14
      - The plan has one reset register, in the north strip, for the whole
        partition. Its net reaches all 16 tiles and the corners of the south

@@ -9,12 +9,14 @@ views. Behaviour at the ports is given in the "Interface" document, and the
 design in the "Specification" document.
 
 ``make handoff`` collects the views below in build/handoff from the final
-databases of both levels. The tile's are built (run tile-7). The top's need
-its final database, which the routing of run top-10 has not yet produced, so
-none of the top's views has been handed over. The top's Liberty and LEF
-rules were tried on its globally routed database only. The outline, the
-strips and the port places come from run top-10. Figures without a run are
-the plan's.
+databases of both levels. The tile's come from run tile-8. The top's were
+written from the final database of run top-15 (top-13's routed database
+after the hold ECO) by the scripts of the hand-off rules, called one by one
+rather than through make, since make would first rebuild the top with the
+current flow; the abstract and the three Liberty views (one session a
+corner) were written without an error. The outline, the strips and the port
+places come from run top-10 and have not changed since. Figures without a
+run are the plan's.
 
 Views
 -----

@@ -294,5 +294,41 @@ count, and a dash means the run stopped before routing.
      - 4,253
      - \-
      - top-hold.rst
+   * - eco-1
+     - rqd_top
+     - 637ca65
+     - hold ECO on top-13's routed database: 1,480 hold buffers, their 2,958 nets routed again with the other nets' guides cleared; stopped halfway through the router's first pass
+     - +0.8 (extracted, before)
+     - 0
+     - -14.7 (extracted, before, 412 endpoints)
+     - \-
+     - 431,125 (first pass, half done)
+     - \-
+     - \-
+     - top-eco.rst
+   * - eco-2
+     - rqd_top
+     - 637ca65
+     - hold ECO on top-13's routed database by threshold-voltage swap (2,013 swaps) in one session with both corners, database written after extraction; final stage, GDS; sign-off run stopped in drc
+     - -0.3 (sign-off)
+     - -0.3
+     - -3.4 (sign-off, FF, 5 endpoints)
+     - \-
+     - 0 (router); sign-off routing check 17,019 M2 minimum-area items, patches lost
+     - 4,276
+     - \-
+     - top-eco.rst
+   * - top-15
+     - rqd_top
+     - 637ca65
+     - GDS: top-13's routed database through the ECO stage in six phases of one corner each (1,801 cells end in RVT and 21 more in SLVT, 20 of them clock buffers), final stage, GDS, hand-off views; full sign-off run
+     - +5.9 (sign-off, extracted)
+     - 0
+     - +2.6 (sign-off, FF); +6.3 TT, +7.4 SS
+     - 0 (global route, top-13)
+     - 0
+     - 4,276
+     - \-
+     - top-eco.rst
 
 Bench and mutant runs are recorded in bench.rst.

@@ -22,11 +22,11 @@ rqd_top,core_area_um2,187273
 rqd_top,die_area_um2,188570
 rqd_top,excepted_endpoints,8
 rqd_top,exceptions,4
-rqd_top,hold_slack_ns,-0.014503
+rqd_top,hold_slack_ns,0.002562
 rqd_top,max_delays_ns,0.3
 rqd_top,period_ns,0.889
-rqd_top,power_mw,145.41
-rqd_top,setup_slack_ns,0.000595
+rqd_top,power_mw,145.381
+rqd_top,setup_slack_ns,0.005887
 rqd_top,synth_cells,16101
 rqd_top,timed_endpoints,36172
 rqd_top,wire_length_um,390846
