@@ -196,3 +196,24 @@ included, where the top's own timing counts them from the top's registers;
 the ECO's 12 ps port margin covered part of that difference. The hand-off
 views of the top (abstract, Liberty at SS, TT and FF, one session a corner)
 were written from top-15's final database by the hand-off rules' scripts.
+
+Probe: a wider port margin
+--------------------------
+
+Flat timing's feedthrough paths (``pbus_in`` to the bus registers of tiles
+(r, 0)) are the one flat miss on a path kind that the requirements name
+(-7.7 ps at FF). The ECO phases were run again on a copy of top-13's
+``5_3_fillcell.odb`` with ``RQD_ECO_PORT_HOLD_MARGIN=21`` (2 threads, 6
+minutes)::
+
+  ECO: 1421 endpoints under 3 ps
+  ECO: 1934 swaps in this phase; 81 endpoints left under 3 ps with port margins
+  ECO:   g_row[0].g_col[0].u_tile/bus_in[5]     -3.3 ps   (with the 21 ps margin)
+  ECO: after this phase (fast corner), hold worst 2.6 ps, 0 endpoints under 0
+  ECO: result (slow corner), setup worst 5.9 ps, 0 endpoints under 0
+
+The worst bus input of tile (0,0) rose from at least +15 ps (margin 12) to
++17.7 ps in the top's own timing, and then had no cell left to swap on its
+path, so flat timing would still read it some 5 ps short. The probe was
+not taken to the final stage; the flow keeps the 12 ps margin. Closing
+these paths needs delay that a swap cannot give (a buffer, and so a route).
