@@ -54,6 +54,13 @@ The Liberty views are timing models of the routed block, one file a corner.
 The chip should take the clock insertion delay and the port arcs from them
 and not from the estimates in this document.
 
+The top's netlist uses cells of three threshold voltages of the ASAP7
+library: LVT for most cells, SLVT where timing repair chose it, and RVT on
+short paths, where the hold ECO on the routed top swapped them in (1,801
+cells in run top-15; same footprints and pins as the LVT cells). A flat
+analysis or simulation of the netlist needs the libraries and models of all
+three. The tile's netlist uses LVT and SLVT only.
+
 Supply and layers
 -----------------
 

@@ -217,3 +217,21 @@ The worst bus input of tile (0,0) rose from at least +15 ps (margin 12) to
 path, so flat timing would still read it some 5 ps short. The probe was
 not taken to the final stage; the flow keeps the 12 ps margin. Closing
 these paths needs delay that a swap cannot give (a buffer, and so a route).
+
+Probe: the west tiles' clock earlier
+------------------------------------
+
+An earlier clock at tiles (r, 0) would lengthen the feedthrough hold paths
+as flat timing reads them. On top-15's final database with sign-off's FF
+parasitics (a session of the fast corner alone), the four buffers of each
+row's west branch (``clk_delay_tiles_r_west_0`` to ``_2`` and
+``clk_tiles_r_west``) were swapped to SLVT::
+
+  PROBE before hold 2.56 n 0 setup(FF) 125.67 t00=200.5 t01=206.0 t10=194.5 t11=195.7 ...
+  PROBE after hold 2.56 n 0 setup(FF) 121.03 t00=195.3 t01=200.7 t10=189.9 t11=191.0 ...
+
+(tNM: clock arrival at tile (N, M)'s clk pin, ps). The branch serves
+columns 0 and 1 alike, so both moved by about 5 ps; since flat timing's port
+reference is the mean arrival of the partition's registers, of which the
+west half moved, the feedthrough paths would gain only about half of that.
+Not adopted.
