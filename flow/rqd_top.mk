@@ -101,12 +101,15 @@ $(TOP_RESULTS)/3_5_place_dp.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(call stamp,to
 
 STAMP_INPUTS_top_place = flow/rqd_top/pre_legalize.tcl flow/rqd_top/summary.tcl
 
-# The top's own chains are stitched like the tile's, on the detailed placement.
-STAMP_INPUTS_top_scan = flow/common/scan_stitch.tcl flow/rqd_top/back_end.mk
+# The top's own chains are stitched like the tile's, on the detailed placement,
+# and then put in order of clock net (scan_order.tcl).
+STAMP_INPUTS_top_scan = flow/common/scan_stitch.tcl flow/rqd_top/scan_order.tcl flow/rqd_top/back_end.mk
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_5_place_dp.odb $(call stamp,top_scan)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/scan_stitch.tcl RUN_LOG_NAME_STEM=3_6_scan_stitch \
 	  RQD_STITCH_IN=$(TOP_RESULTS)/3_5_place_dp.odb RQD_STITCH_OUT=$(TOP_RESULTS)/3_6_scan_stitch.odb
-	cp $(TOP_RESULTS)/3_6_scan_stitch.odb $@
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rqd_top/scan_order.tcl RUN_LOG_NAME_STEM=3_7_scan_order \
+	  RQD_ORDER_IN=$(TOP_RESULTS)/3_6_scan_stitch.odb RQD_ORDER_OUT=$(TOP_RESULTS)/3_7_scan_order.odb
+	cp $(TOP_RESULTS)/3_7_scan_order.odb $@
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_place.sdc
 
 # The top's clock tree step is its own script, in place of the flow's.

@@ -7,6 +7,14 @@ export RQD_SCAN_CHAINS = 13
 export RQD_SCAN_FIRST = 160
 export RQD_SCAN_SPLIT = 1
 
+# After the stitch, scan_order.tcl orders each of the top's chains anew by
+# nearest neighbour, counting a hop to another clock net this many um
+# longer. In the top's south strip a clock gate's flops lie about 7 um apart
+# inside a chain's slice. On run top-13's stitched placement, 10 um took the
+# hops between clock nets from 5,740 to 2,059 for 28.5 mm of chain wire
+# (12.9 mm before), and 20 um to 973 for 42.4 mm.
+export RQD_SCAN_NET_PENALTY = 10
+
 # clock tree
 # clock_tree.tcl replaces the flow's step. It draws the H-tree, builds the
 # strips' trees from these buffers, and repairs timing after it.
@@ -25,12 +33,18 @@ export PRE_FINAL_REPORT_TCL = $(RQD_ROOT)/flow/rqd_top/final_rc.tcl
 # (0.33 ns in all, about 1.5 ps each) and -25.8 ps at SS on the top's own scan
 # inputs into the north strip, and flat timing read hold at FF 10 to 17 ps
 # shorter than the tile's Liberty on the passing-bus ports (-10.3 ps) and on
-# the tiles' scan ports (-17.2 ps). The repair there now aims 4 ps past zero,
-# 25 ps past it on the top's own scan inputs and 12 ps on the tiles' scan and
-# bus ports.
+# the tiles' scan ports (-17.2 ps). The repair there aims 4 ps past zero.
+# With 25 ps on the top's own scan inputs and 12 ps on the tiles' scan and
+# bus ports, flat timing of run top-15 still read hold at FF -7.7 ps on
+# pbus_in (78 endpoints), -7.5 ps on the tiles' scan inputs and -4.6 ps on
+# scan_in[164]: the input margins are 10 and 5 ps wider now, and the
+# outputs, which met, keep 12 ps.
 export RQD_GRT_HOLD_MARGIN = 4
-export RQD_GRT_SCAN_IN_HOLD_MARGIN = 25
-export RQD_GRT_PORT_HOLD_MARGIN = 12
+export RQD_GRT_SCAN_IN_HOLD_MARGIN = 30
+export RQD_GRT_PORT_HOLD_MARGIN = 22
+export RQD_GRT_OUTPUT_HOLD_MARGIN = 12
+# setup margin on the tiles' scan inputs at global route (post_grt.tcl)
+export RQD_GRT_SCAN_SETUP_MARGIN = 25
 
 # In run top-13 that repair brought hold from -4,262 ps in all to -58 ps with
 # its first 1,230 buffers, then inserted a buffer at each of its next 300
@@ -53,11 +67,15 @@ export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1
 # equalled sign-off on top-15's worst path), and the ports
 # RQD_ECO_PORT_HOLD_MARGIN, which covers flat timing's later reference for
 # the port budgets (8.7 ps on the top's scan inputs in run top-13, and
-# -11.2 ps on the tiles' scan inputs). A swap needs RQD_ECO_SETUP_GUARD ps
+# -11.2 ps on the tiles' scan inputs); the outputs keep
+# RQD_ECO_OUTPUT_HOLD_MARGIN. With 12 ps on every port, flat timing of run
+# top-15 read the inputs 7.7 ps short, so the inputs now take the margin of
+# global routing. A swap needs RQD_ECO_SETUP_GUARD ps
 # of setup slack at the slow corner on its guarded pins, and the setup
 # phase mends every endpoint under RQD_ECO_SETUP_MARGIN ps.
 export RQD_ECO_HOLD_MARGIN = 3
-export RQD_ECO_PORT_HOLD_MARGIN = 12
+export RQD_ECO_PORT_HOLD_MARGIN = 22
+export RQD_ECO_OUTPUT_HOLD_MARGIN = 12
 export RQD_ECO_SETUP_GUARD = 25
 export RQD_ECO_SETUP_MARGIN = 2
 export RQD_ECO_ROUNDS = 3

@@ -79,12 +79,14 @@ proc eco_constraints {} {
 # partition, the tiles' included, and read the top's own scan inputs 8.7 ps
 # shorter than sign-off (-23.1 against -14.4 ps on scan_in[164]), the
 # tiles' scan inputs at -11.2 ps and the passing bus at -9.0 ps. Minimum
-# port delays of minus RQD_ECO_PORT_HOLD_MARGIN stand for that.
+# port delays of minus RQD_ECO_PORT_HOLD_MARGIN (inputs) and
+# RQD_ECO_OUTPUT_HOLD_MARGIN (outputs) stand for that.
 proc port_margins {} {
   set reference [at_mean_arrival clk]
-  set port_margin [expr {-$::env(RQD_ECO_PORT_HOLD_MARGIN)}]
-  set_input_delay {*}$reference -min $port_margin [get_ports {scan_in* pbus_in*}]
-  set_output_delay {*}$reference -min $port_margin [get_ports {scan_out* pbus_out*}]
+  set input_margin [expr {-$::env(RQD_ECO_PORT_HOLD_MARGIN)}]
+  set output_margin [expr {-$::env(RQD_ECO_OUTPUT_HOLD_MARGIN)}]
+  set_input_delay {*}$reference -min $input_margin [get_ports {scan_in* pbus_in*}]
+  set_output_delay {*}$reference -min $output_margin [get_ports {scan_out* pbus_out*}]
 }
 
 # RVT cells. A database built before the RVT abstract joined the flow's LEF

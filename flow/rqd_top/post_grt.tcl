@@ -19,6 +19,26 @@ set_false_path -from [get_ports scan_en]
 
 repair_design_helper
 
+# The tiles' scan inputs cross the channels to the inner tiles. Flat timing
+# of run top-15 read two of them 17.5 ps short of setup at SS (scan_in[62]
+# and scan_in[26] into row 2, about 150 ps on the top's wire to the tile pin)
+# where the top's own sign-off, on the tile's Liberty, read them met; the
+# setup repair here therefore sees their budget RQD_GRT_SCAN_SETUP_MARGIN ps
+# longer, until the SDC is read again after the hold repair.
+if {![info exists scan_budget]} {
+  error "post_grt: the SDC set no scan_budget"
+}
+set tile_scan_in {}
+for {set bit 0} {$bit < $::env(RQD_SCAN_FIRST)} {incr bit} {
+  set port [get_ports "scan_in\[$bit\]"]
+  if {[llength $port] != 1} {
+    error "post_grt: no port scan_in\[$bit\]"
+  }
+  lappend tile_scan_in $port
+}
+set_input_delay {*}[at_mean_arrival clk] -max \
+  [expr {$scan_budget + $::env(RQD_GRT_SCAN_SETUP_MARGIN)}] $tile_scan_in
+
 # Setup repair here spent over 900 passes on the north chains' scan_out
 # paths in run top-8 (-238 ps) without gain. Those ports now stand on the
 # north edge, and the pass count is bounded all the same.
@@ -29,7 +49,8 @@ repair_timing_helper -setup -max_passes 300
 # for this repair only: the top's own scan inputs, whose registers sign-off
 # reads up to 26 ps short, and the scan and passing-bus ports of the tiles,
 # whose paths flat timing reads 10 to 17 ps shorter than the tile's Liberty
-# does (run top-12). The SDC is read again after the repair.
+# does (run top-12), inputs and outputs each with a margin of their own.
+# The SDC is read again after the repair.
 source $::env(RQD_ROOT)/flow/rqd_top/repair_hold.tcl
 set top_scan_in {}
 for {set bit $::env(RQD_SCAN_FIRST)} \
@@ -40,18 +61,16 @@ for {set bit $::env(RQD_SCAN_FIRST)} \
   }
   lappend top_scan_in $port
 }
-set tile_scan_in {}
-foreach port [get_ports scan_in*] {
-  if {$port ni $top_scan_in} {
-    lappend tile_scan_in $port
-  }
+if {[llength $tile_scan_in] + [llength $top_scan_in] != [llength [get_ports scan_in*]]} {
+  error "post_grt: the scan inputs are not all tile or top chains"
 }
 set reference [at_mean_arrival clk]
-set port_margin [expr {-$::env(RQD_GRT_PORT_HOLD_MARGIN)}]
+set input_margin [expr {-$::env(RQD_GRT_PORT_HOLD_MARGIN)}]
+set output_margin [expr {-$::env(RQD_GRT_OUTPUT_HOLD_MARGIN)}]
 set_input_delay {*}$reference -min [expr {-$::env(RQD_GRT_SCAN_IN_HOLD_MARGIN)}] $top_scan_in
-set_input_delay {*}$reference -min $port_margin $tile_scan_in
-set_input_delay {*}$reference -min $port_margin [get_ports pbus_in*]
-set_output_delay {*}$reference -min $port_margin [get_ports {scan_out* pbus_out*}]
+set_input_delay {*}$reference -min $input_margin $tile_scan_in
+set_input_delay {*}$reference -min $input_margin [get_ports pbus_in*]
+set_output_delay {*}$reference -min $output_margin [get_ports {scan_out* pbus_out*}]
 # The repair stops with RSZ-0060 at its buffer cap, and the flow goes on from
 # there with the buffers it has inserted.
 if {[catch {rqd_repair_hold $::env(RQD_GRT_HOLD_MARGIN) \
