@@ -140,3 +140,51 @@ hops (-8.3 ps and less). The cell share check on this database
 
 Top-14 has not been routed: top-13's detailed routing held the other
 fourteen cores. It is the next run of the top, from this global routing.
+
+Run top-16: the top's chains in order of clock net
+--------------------------------------------------
+
+The buffers above are the price of the chains' order, not of the tree: a
+hop between two registers of one clock gate shares all but the last levels
+of clock path, and a hop between two gates does not. Top-16 is the first
+run of the top built by make alone (``make signoff`` from the scan stage
+on, the tile up to date), with a step after the stitch,
+flow/rqd_top/scan_order.tcl: each chain keeps its flops, its ends and its
+ports, and is ordered again by nearest neighbour from its input buffer,
+a hop to another clock net counting 10 um longer (RQD_SCAN_NET_PENALTY,
+about the spacing of one gate's flops inside a chain's slice). On top-13's
+stitched database 10 um gave 2,059 hops between clock nets for 28.5 mm of
+chain wire, 20 um 973 for 42.4 mm, and an order by whole clock nets 728
+for 74.3 mm (12.9 mm as stitched); 10 um was taken for the least wire in
+the congested south strip. Top-16's own log (``3_7_scan_order.log``)::
+
+  Scan order: 6742 flops in 13 chains, 2187 clock net changes (5759 before),
+  28055 um of chain wire (12962 before, Manhattan)
+
+The clock tree step then repaired hold in the same three steps as top-14,
+on the same tree::
+
+  Hold: repair with HB3xp67_ASAP7_75t_L to -20 ps      89 endpoints,   90 buffers   (top-14: 266)
+  Hold: repair with HB2xp67_ASAP7_75t_L to -10 ps     110 endpoints,  110 buffers   (top-14: 830)
+  Hold: repair with HB1xp67_ASAP7_75t_L to 0 ps       932 endpoints,  932 buffers   (top-14: 2,847)
+  Summary: top cells 21199 3959.8 um2 (top-14: 23994, 4145.4 um2), setup WNS 0.7 ps, hold worst -0.5 ps
+
+Global routing repaired hold with the input ports' margins widened (22 ps
+on the tiles' scan inputs and the passing bus, 30 ps on the top's own scan
+inputs, 12 ps on the outputs, from top-15's flat timing) and the tiles'
+scan inputs seen 25 ps longer for setup::
+
+  Hold: repair with HB3xp67_ASAP7_75t_L to -16 ps     170 endpoints,  171 buffers
+  Hold: repair with HB2xp67_ASAP7_75t_L to -6 ps      388 endpoints,  388 buffers
+  Hold: repair with HB1xp67_ASAP7_75t_L to 4 ps      1249 endpoints, 1150 buffers (RSZ-0060)
+  Hold: 0 endpoints under 0 ps after the repair at global route
+  [INFO GRT-0096] Total overflow 0, usage 8.06% (top-13: 7.67%), 461.5 mm (top-13: 442.8 mm)
+  Summary: top cells 22976 4091.9 um2, setup WNS -2.4 ps (1 endpoint), hold worst +1.1 ps
+
+The last step stopped at its cap again, so some port paths stand short of
+their margins here; the hold ECO after routing takes them up. The cell share
+check on the global-routing database (checks/cell_shares.sh)::
+
+  FIGURE hold_buffers 2840
+  FIGURE hold_area_um2 180.5
+  FIGURE hold_area_share_pct 4.41      (top-14: 7.86, top-13: 8.36)
