@@ -330,5 +330,17 @@ count, and a dash means the run stopped before routing.
      - 4,276
      - \-
      - top-eco.rst
+   * - top-16
+     - rqd_top
+     - 637ca65
+     - global routing by ``make signoff`` (chains in order of clock net, wider input hold margins); detailed routing running when this row was written
+     - -2.4 (global route)
+     - -2.4
+     - +1.1 (global route)
+     - 0 (global route)
+     - \-
+     - 4,092
+     - \-
+     - top-hold.rst
 
 Bench and mutant runs are recorded in bench.rst.
