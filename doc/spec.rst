@@ -1085,7 +1085,11 @@ Scan
 Every flop except the two of the reset synchronizer is a scan flop (ASAP7
 ``SDFH``, which has only a QN output, so the chains invert). The flops are
 swapped for scan flops at the floorplan, and the chains are stitched by
-location after placement, each inside one tile or the top. The limit is 600
+location after placement, each inside one tile or the top. In the top each
+chain is then ordered again so that the flops of one clock net follow one
+another where they lie near (flow/rqd_top/scan_order.tcl): a hop between two
+clock gates' registers needs hold buffers that a hop inside one gate's
+registers does not (run record of the top's hold buffers). The limit is 600
 flops a chain, and we plan for at most 540 to keep margin.
 
 .. list-table::
