@@ -81,11 +81,15 @@ ci-top: ci-tile
 # signoff/pending lists it.
 .PHONY: signoff own-checks
 
+# The sign-off runs come after both flows and have the machine to themselves:
+# run top-15's took 66 minutes in drc at 12 jobs.
+SIGNOFF_JOBS := 12
+
 signoff:
 	$(MAKE) tile-gds
 	$(MAKE) top-gds
-	$(SIGNOFF) run signoff/rqd_tile.toml -j 4 --out build/signoff/rqd_tile
-	$(SIGNOFF) run signoff/rqd_top.toml -j 4 --out build/signoff/rqd_top
+	$(SIGNOFF) run signoff/rqd_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/rqd_tile
+	$(SIGNOFF) run signoff/rqd_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/rqd_top
 	$(MAKE) -k own-checks
 	$(MAKE) handoff
 
