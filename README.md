@@ -30,9 +30,15 @@ flat timing of the assembled block, on paths from the ports only (hold at
 FF -7.7 ps from pbus_in, setup at SS -17.5 ps from scan_in[62]), and the
 top's hold-buffer share (8.36% against under 8%). Top-15 was built by the
 flow's scripts called stage by stage on top-13's databases, not by make
-from a clean checkout: the flow's clock tree and global routing steps have
-changed since top-13 (hold repair in three steps, run top-14), so make
-would rebuild the top from its clock tree, and that build has not been run.
+from a clean checkout. Run top-16 is the top built by ``make signoff`` from
+its synthesis on (the tile's stages up to date), with two flow changes
+answering those misses: the top's chains put in order of clock net after
+the stitch (flow/rqd_top/scan_order.tcl), and wider hold margins on the
+input ports and a setup margin on the tiles' scan inputs at global
+routing. It reached global routing with 0 overflow, setup -2.4 ps at one
+endpoint and hold +1.1 ps (estimates), and hold buffers at 4.41% of the
+top's cell area (runs/top-hold.rst); its detailed routing had not ended
+when these figures were written, so top-15 stays the signed-off top.
 
 ## Targets and results
 
@@ -49,7 +55,7 @@ would rebuild the top from its clock tree, and that build has not been run.
 | Top size (planned about 21,000 cells) | 1.5 x 22,000 | 20,763 cells in synthesis | top-3 |
 | Tile starting utilization | 58% | 58.3% | tile-7, cell share check |
 | SLVT share | at most 32% at each level | tile 0.47%; top 0.52% | tile-7, top-15 |
-| Hold buffers | under 8% of cell area | tile 6.15%; top 8.36% (6,132 HB1xp67, 357.6 of 4,275.8 um2) on the routed top-13 and top-15 (the ECO adds no cell); 7.86% (5,348 HB1xp67 to HB3xp67) on top-14 after global routing | tile-8, top-15, top-14 (cell share check) |
+| Hold buffers | under 8% of cell area | tile 6.15%; top 8.36% (6,132 HB1xp67, 357.6 of 4,275.8 um2) on the routed top-13 and top-15 (the ECO adds no cell); 7.86% (5,348 HB1xp67 to HB3xp67) on top-14 and 4.41% (2,840, chains in order of clock net) on top-16, both after global routing | tile-8, top-15, top-14, top-16 (cell share check) |
 | Clock skew | within 100 ps across the block | tile 17.3 ps; block 80.7 ps at SS, 66.2 ps at FF (flat timing, extracted) | tile-7 sign-off run, top-15 |
 | Adjacent tiles | within 20 ps at FF | 13.1 ps worst, tiles (0,1) and (1,1) (flat timing, extracted); 19.2 ps at SS | top-15 |
 | Static IR drop | 1% tile, 2% top | tile 0.36%; top 1.72% VDD, 1.30% VSS at the bump points of the plan (ir check log) | tile-7, top-15 sign-off run |
@@ -94,12 +100,11 @@ whole partition and the top's own timing from the top's registers; the
 top's hold-buffer share (8.36% on top-13 and top-15), most of it from the
 clock tree step's repair of scan hops between the output buffer's clock
 gates, where the 5% derate on the gated clock paths below their common
-buffer costs about 13 ps a hop (runs/top-hold.rst): the hold repair now
-grades its buffers by the miss (HB3xp67, HB2xp67, then HB1xp67), and run
-top-14, top-13 with that repair, reads 7.86% after global routing but has
-not been routed; a build of the top by make from a clean checkout with the
-current flow (top-14's clock tree and global routing, detailed routing, the
-ECO stage), which has not been run; tile (0,1)'s clock branch, which
+buffer costs about 13 ps a hop (runs/top-hold.rst): with the hold repair
+graded by the miss and the chains in order of clock net, run top-16 reads
+4.41% after global routing, and is not yet routed; the build of the top by
+make (run top-16), whose detailed routing, ECO, final stage, sign-off run
+and own checks had not ended when this was written; tile (0,1)'s clock branch, which
 detours round the row input's clock trees on M2 and M3 (6 ps after its
 neighbour at FF); the top's detailed routing time (5 hours 11 minutes in
 top-13), which with the tile's 2 hours leaves no room for the top's
