@@ -82,25 +82,40 @@ ci-top: ci-tile
 .PHONY: signoff own-checks
 
 # The sign-off runs come after both flows and have the machine to themselves:
-# run top-15's took 66 minutes in drc at 12 jobs.
+# run top-15's took 66 minutes in drc at 12 jobs. Each writes its figures
+# to runs/signoff.csv.
 SIGNOFF_JOBS := 12
 
 signoff:
 	$(MAKE) tile-gds
 	$(MAKE) top-gds
-	$(SIGNOFF) run signoff/rqd_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/rqd_tile
-	$(SIGNOFF) run signoff/rqd_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/rqd_top
+	$(SIGNOFF) run signoff/rqd_tile.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/rqd_tile
+	$(SIGNOFF) run signoff/rqd_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/rqd_top
 	$(MAKE) -k own-checks
 	$(MAKE) handoff
 
-own-checks: $(VIEWS_DIR)/rqd_tile.v $(VIEWS_DIR)/rqd_tile.spef
+# One target a check, so that 'make -k' runs every check after a miss and
+# still fails.
+OWN_CHECKS := reset_x tile_scan_shift top_scan_shift tile_shares top_shares tile_targets \
+  pin_alignment flat_timing
+.PHONY: $(addprefix own-,$(OWN_CHECKS))
+own-checks: $(addprefix own-,$(OWN_CHECKS))
+
+own-reset_x:
 	checks/own_check.sh reset_x checks/reset_x.sh
+own-tile_scan_shift: $(VIEWS_DIR)/rqd_tile.v
 	checks/own_check.sh tile_scan_shift checks/scan_shift.sh tile $(VIEWS_DIR)/rqd_tile.v build/checks/scan_tile
+own-top_scan_shift: $(VIEWS_DIR)/rqd_tile.v
 	checks/own_check.sh top_scan_shift checks/scan_shift.sh top $(TOP_RESULTS)/6_final.v build/checks/scan_top \
 	  $(VIEWS_DIR)/rqd_tile.v
+own-tile_shares:
 	checks/own_check.sh tile_shares checks/cell_shares.sh rqd_tile $(TILE_RESULTS)/6_final.odb
+own-top_shares:
 	checks/own_check.sh top_shares checks/cell_shares.sh rqd_top $(TOP_RESULTS)/6_final.odb
+own-tile_targets:
 	checks/own_check.sh tile_targets $(MAKE) --no-print-directory tile-targets-final
+own-pin_alignment:
 	checks/own_check.sh pin_alignment $(MAKE) --no-print-directory top-pins-final
+own-flat_timing: $(VIEWS_DIR)/rqd_tile.v $(VIEWS_DIR)/rqd_tile.spef
 	checks/own_check.sh flat_timing checks/flat_timing.sh $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
 	  $(VIEWS_DIR)/rqd_tile.v $(VIEWS_DIR)/rqd_tile.spef build/checks/flat
