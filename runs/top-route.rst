@@ -426,3 +426,88 @@ M3.W.1, V1.M2.EN.2 and M1.A.1 items of top-12 are gone; the run failed only
 because the pending row for drc still stood. That row has been removed, so
 the same database now stands at hold alone (SIGNOFF OPEN, by the pending
 list); the run has not been repeated after the removal.
+
+Run top-16: detailed routing in 3 hours 18 minutes
+--------------------------------------------------
+
+Top-16 (the top built by ``make signoff``, chains in order of clock net,
+2,840 hold buffers at global routing against top-13's 6,132; see the record
+of the top's hold buffers) routed clean in five passes at 14 threads, from
+the flow's own log::
+
+  pass   violations   elapsed    (top-13)
+  0        11,661     0:44:42    10,833   0:52:30
+  1         1,506     0:56:40     1,538   1:17:19
+  2         1,005     0:34:13     1,126   0:54:29
+  3            41     0:26:06       119   0:36:27
+  4             0     0:35:46        37   0:28:11   (top-13 needed four more)
+  [INFO DRT-0267] cpu time = 25:21:42, elapsed time = 03:17:30   (top-13: 05:06:45)
+
+The router's violations after each pass still lie in two places, read
+from its reports (25 um bins): the output buffer at the east end of the
+south strip (x 300 to 400 um, y 25 to 50 um: 324, 172 and 148 of the 1,506
+after pass 1) and the row input in the north strip (x 75 to 125 um, y 425
+um: 136 and 90). A count of cells on top-16's global-routing database by
+25 um windows (one thread, a short odb script) gives the reason::
+
+  window (325,25)-(350,50): 1522 cells, 46.3% of the area, 13.0 pins/um2 (u_output_buffer 1136, hold 138)
+  window (350,25)-(375,50): 1528 cells, 44.0% of the area, 13.0 pins/um2
+  window (300,25)-(325,50): 1341 cells, 44.6% of the area, 12.0 pins/um2
+  window (200,25)-(225,50):    8 cells,  0.2% of the area
+  window (75,425)-(100,440): 1121 cells, 49.6% of the area, 17.0 pins/um2 (u_row_input 947)
+
+The south strip as a whole is at 11.7%: the placer packs the output buffer
+beside its out_* ports at the target density of 0.40. The router's passes
+after the second are spent in those few windows with one or two threads
+busy. Spreading those two modules (placement padding on their cells) is
+the next step for routing time; it has not been tried.
+
+Top-16 after routing: ECO, sign-off timing, own checks
+------------------------------------------------------
+
+The ECO stage (its own log, ``5_4_eco_*``) read setup +20.2 ps at SS on the
+extracted top and hold -12.5 ps at FF on 49 endpoints (-15.2 ps on 66 with
+the port margins); 283 cells went to RVT or SLVT, and it ended at hold
++3.0 ps at FF, +6.7 ps at TT and setup +20.1 ps at SS, with four tile scan
+inputs of tile (0,2) up to 3.1 ps short of their 22 ps port margin. The
+sign-off command's timing on the final top (``signoff run
+signoff/rqd_top.toml -j 12``, its timing reports)::
+
+  func  SS setup +20.1 ps  hold +14.4 ps      shift  SS setup +296.7 ps  hold +14.4 ps
+  func  TT setup +107.2    hold  +6.7         shift  TT setup +298.4     hold  +6.7
+  func  FF setup +142.1    hold  +3.0         shift  FF setup +298.1     hold  +3.0
+
+The project's own checks on the final netlists (``make own-checks``, whose
+recipe stopped after top_shares passed while still listed in
+signoff/pending; the row was removed and the last three checks run by
+checks/own_check.sh directly): reset_x, tile and top scan shift (173
+chains, 91,078 flops), tile shares and targets, pin alignment (0 of 3,864
+misaligned) pass; the top's hold buffers read 4.41% (2,840 cells,
+180.5 of 4,091.9 um2). Flat timing (build/checks/flat/report.txt)::
+
+  hold FF: tile-to-tile +38.9, return +1.6, feedthrough +11.8, tile-to-top +7.8, top +3.0, inside a tile +0.9 ps
+  hold SS: worst +14.5 ps
+  setup SS: tile-to-tile +227.8, return +220.6, feedthrough +129.5, top +7.8, tile-to-top -10.0 ps (2 endpoints)
+  skew: block 116.8 ps at SS (limit 100), 70.7 at FF; adjacent tiles 48.3 ps at SS, 39.6 at FF (limit 20)
+
+So the wider input margins closed every hold path of top-15's flat timing
+(feedthrough -7.7, tile-to-top -7.5 and top -4.6 ps before). The two setup
+misses are scan_in[106] and scan_in[26] into row 2, each a port, about
+60 ps of wire to a BUFx12f repeater and 150 ps more to the tile pin: the
+25 ps setup margin at global routing did not lead the repair to split that
+wire.
+
+The skew is new. Row 0's tiles are late (clock pins at SS: tile (0,0)
+373.4 ps, (0,1) 381.8, (0,2) 345.4, (0,3) 342.4, against 335 to 337 in
+row 1), where in top-15 the row was within 7 ps (360.7 to 367.3). In the
+flat hold report at FF, the stage from clk_row_0 to the row-0 west branch's
+first delay buffer (clk_delay_tiles_0_west_0, BUFx4, 0.7 fF load) reads
+60.8 ps, against 33.1 ps in top-15, and the branch has two delay buffers
+where top-15's had three. The clock buffers stand where they stood in
+top-13 (read from both final databases): clk_row_0 at (211.46, 427.68) um
+and the delay buffer at (105.89, 427.41), so that net runs 105 um along
+the north strip's row y = 427 um, through the row input's crowded window
+(49.6% of the area, 17 pins/um2). Its routed layers and detours have not
+been read. The scan order lengthens the north strip's three chains
+(3_7_scan_order.log), which adds wire in that window; whether that pushed
+the clock net down or round is the open question for the next run.
