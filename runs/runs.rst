@@ -333,14 +333,14 @@ count, and a dash means the run stopped before routing.
    * - top-16
      - rqd_top
      - 637ca65
-     - global routing by ``make signoff`` (chains in order of clock net, wider input hold margins); detailed routing running when this row was written
-     - -2.4 (global route)
-     - -2.4
-     - +1.1 (global route)
+     - GDS by ``make signoff`` (chains in order of clock net, wider input hold margins); detailed routing clean after five passes (11,661, 1,506, 1,005, 41, 0) in 3 h 18 min; ECO (283 swaps); sign-off run at 12 jobs
+     - +20.1 (sign-off, extracted)
+     - 0
+     - +3.0 (sign-off, FF); +6.7 TT, +14.4 SS
      - 0 (global route)
-     - \-
+     - 0
      - 4,092
      - \-
-     - top-hold.rst
+     - top-hold.rst, top-route.rst
 
 Bench and mutant runs are recorded in bench.rst.

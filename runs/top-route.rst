@@ -508,6 +508,7 @@ top-13 (read from both final databases): clk_row_0 at (211.46, 427.68) um
 and the delay buffer at (105.89, 427.41), so that net runs 105 um along
 the north strip's row y = 427 um, through the row input's crowded window
 (49.6% of the area, 17 pins/um2). Its routed layers and detours have not
-been read. The scan order lengthens the north strip's three chains
-(3_7_scan_order.log), which adds wire in that window; whether that pushed
+been read. The scan order lengthens the north strip's three chains from
+3,028 to 5,711 um of chain wire (3_7_scan_order.log), which adds wire in
+that window; whether that pushed
 the clock net down or round is the open question for the next run.
