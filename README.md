@@ -10,12 +10,11 @@ array, and the top control, `rqd_top`.
 
 ![routed top](runs/rqd_top_routed.png)
 
-The picture is the routed top of run top-13 (423.792 x 444.960 um), the
+The picture is the routed top of run top-16 (423.792 x 444.960 um), the
 routing view that the flow's final report writes: the 16 tiles (light blue),
 the north strip with the row input and drain sequencer, the south strip with
-the output buffer at its east end, and the channels. Run top-15, the top
-that is signed off, is the same layout: its hold ECO changed no wire and no
-cell position. The placed top of run top-10 is in runs/rqd_top_placed.png.
+the output buffer at its east end, and the channels. The placed top of run
+top-10 is in runs/rqd_top_placed.png.
 
 **Sign-off.** Both levels pass the sign-off command in full: the tile as run
 tile-8 and the top as run top-15 (build/signoff/rqd_top, figures in
@@ -30,15 +29,22 @@ flat timing of the assembled block, on paths from the ports only (hold at
 FF -7.7 ps from pbus_in, setup at SS -17.5 ps from scan_in[62]), and the
 top's hold-buffer share (8.36% against under 8%). Top-15 was built by the
 flow's scripts called stage by stage on top-13's databases, not by make
-from a clean checkout. Run top-16 is the top built by ``make signoff`` from
-its synthesis on (the tile's stages up to date), with two flow changes
-answering those misses: the top's chains put in order of clock net after
-the stitch (flow/rqd_top/scan_order.tcl), and wider hold margins on the
-input ports and a setup margin on the tiles' scan inputs at global
-routing. It reached global routing with 0 overflow, setup -2.4 ps at one
-endpoint and hold +1.1 ps (estimates), and hold buffers at 4.41% of the
-top's cell area (runs/top-hold.rst); its detailed routing had not ended
-when these figures were written, so top-15 stays the signed-off top.
+from a clean checkout.
+
+**Run top-16** is the top built by ``make signoff`` from its synthesis on
+(the tile's stages up to date), with two flow changes that answer those
+misses: the top's chains put in order of clock net after the stitch
+(flow/rqd_top/scan_order.tcl), and wider hold margins on the input ports
+with a setup margin on the tiles' scan inputs at global routing. It routed
+clean in five passes in 3 hours 18 minutes (top-13: nine passes, 5 hours
+7 minutes), and its sign-off run (12 jobs) passed every check up to lvs,
+setup +20.1 ps at SS and hold +3.0 ps at FF; its drc check was still
+running when this was written, so it has no verdict here and top-15 stays
+the signed-off top (runs/top-route.rst). Its hold buffers are 4.41% of the
+top's cell area, and flat timing meets hold on every path kind, but two
+scan inputs miss setup by 10.0 ps and the clock of row 0's tiles arrives
+late: block skew 116.8 ps (limit 100) and adjacent tiles 39.6 ps at FF
+(limit 20), both met in top-15. runs/signoff.csv holds top-15's figures.
 
 ## Targets and results
 
@@ -46,8 +52,8 @@ when these figures were written, so top-15 stays the signed-off top.
 |---|---|---|---|
 | Tile setup at SS (0.63 V, 100 C), routed | 0 ps slack at 889 ps | +64.0 ps | tile-7 and tile-8, sign-off run |
 | Tile hold at SS and FF, routed | 0 ps slack | +16.6 ps SS, +1.8 ps FF | tile-7 and tile-8, sign-off run |
-| Top setup at SS, function mode | 0 ps slack | +5.9 ps at SS, met in both modes at every corner (sign-off run, routed with 0 router violations) | top-15 sign-off run |
-| Top hold at SS and FF, function mode | 0 ps slack | +2.6 ps at FF, +6.3 ps at TT, +7.4 ps at SS, in both modes; top-13 before the ECO read -14.5 ps at FF (406 endpoints) | top-15 sign-off run |
+| Top setup at SS, function mode | 0 ps slack | +5.9 ps at SS, met in both modes at every corner (sign-off run, routed with 0 router violations); top-16 +20.1 ps | top-15 and top-16 sign-off runs |
+| Top hold at SS and FF, function mode | 0 ps slack | +2.6 ps at FF, +6.3 ps at TT, +7.4 ps at SS, in both modes; top-13 before the ECO read -14.5 ps at FF (406 endpoints); top-16 +3.0 ps at FF, +6.7 at TT, +14.4 at SS | top-15 and top-16 sign-off runs |
 | Row rate | 16 cycles | 16 | bench workload |
 | 64-column, 72-row block | 2,300 cycles | 2,269 | bench workload |
 | Flush to column 0's header | 95 cycles | 91 | bench workload |
@@ -55,16 +61,16 @@ when these figures were written, so top-15 stays the signed-off top.
 | Top size (planned about 21,000 cells) | 1.5 x 22,000 | 20,763 cells in synthesis | top-3 |
 | Tile starting utilization | 58% | 58.3% | tile-7, cell share check |
 | SLVT share | at most 32% at each level | tile 0.47%; top 0.52% | tile-7, top-15 |
-| Hold buffers | under 8% of cell area | tile 6.15%; top 8.36% (6,132 HB1xp67, 357.6 of 4,275.8 um2) on the routed top-13 and top-15 (the ECO adds no cell); 7.86% (5,348 HB1xp67 to HB3xp67) on top-14 and 4.41% (2,840, chains in order of clock net) on top-16, both after global routing | tile-8, top-15, top-14, top-16 (cell share check) |
-| Clock skew | within 100 ps across the block | tile 17.3 ps; block 80.7 ps at SS, 66.2 ps at FF (flat timing, extracted) | tile-7 sign-off run, top-15 |
-| Adjacent tiles | within 20 ps at FF | 13.1 ps worst, tiles (0,1) and (1,1) (flat timing, extracted); 19.2 ps at SS | top-15 |
+| Hold buffers | under 8% of cell area | tile 6.15%; top 4.41% on the routed top-16 (2,840 HB1xp67 to HB3xp67, 180.5 of 4,091.9 um2, chains in order of clock net); 8.36% on top-13 and top-15 (6,132 HB1xp67) | tile-8, top-16 (cell share check) |
+| Clock skew | within 100 ps across the block | tile 17.3 ps; block 80.7 ps at SS, 66.2 ps at FF (flat timing, extracted) on top-15; 116.8 ps at SS on top-16 (missed: row 0's tiles late) | tile-7 sign-off run, top-15, top-16 |
+| Adjacent tiles | within 20 ps at FF | 13.1 ps worst, tiles (0,1) and (1,1) (flat timing, extracted), 19.2 ps at SS on top-15; 39.6 ps at FF on top-16 (missed, same tiles) | top-15, top-16 |
 | Static IR drop | 1% tile, 2% top | tile 0.36%; top 1.72% VDD, 1.30% VSS at the bump points of the plan (ir check log) | tile-7, top-15 sign-off run |
-| Scan chains | at most 600 flops each | tile 10 chains of 527 and 528; top 13 chains of 507 to 523; the shift simulation passes on the tile's final netlist and on the final top-15 netlist with the tile's (173 chains, 91,078 flops, in Verilator) | tile-8, top-15 |
-| Facing pins on one track | 0 misaligned | 0 of 3,864 pairs on the final top | top-15 |
-| Flat timing and flat skew | met | setup at SS met on tile-to-tile (+254.4), return (+238.2) and feedthrough (+176.9) paths, missed on two tile-to-top paths (-17.5 ps, from scan_in[62]) and one top path (-0.6 ps, from out_ready); hold at SS met (+3.6 ps); hold at FF met on tile-to-tile (+37.2) and return (+3.0) paths, missed on feedthrough (-7.7 ps, 78 endpoints), tile-to-top (-7.5, 9) and top (-4.6, 1) paths, all from ports; skew met | top-15, flat timing check |
+| Scan chains | at most 600 flops each | tile 10 chains of 527 and 528; top 13 chains of 507 to 523; the shift simulation passes on the tile's final netlist and on the final top-15 and top-16 netlists with the tile's (173 chains, 91,078 flops, in Verilator) | tile-8, top-15, top-16 |
+| Facing pins on one track | 0 misaligned | 0 of 3,864 pairs on the final top | top-15, top-16 |
+| Flat timing and flat skew | met | top-16: hold met at SS (+14.5 ps) and at FF on every path kind (feedthrough +11.8, tile-to-top +7.8, top +3.0 ps); setup at SS met on tile-to-tile (+227.8), return (+220.6), feedthrough (+129.5) and top (+7.8) paths, missed on two tile-to-top paths (-10.0 ps, scan_in[106] and scan_in[26]); skew missed (above). Top-15: hold at FF missed on feedthrough (-7.7 ps), tile-to-top (-7.5) and top (-4.6) paths, setup -17.5 ps from scan_in[62]; skew met | top-16, top-15, flat timing check |
 
 The tile figures come from the RTL of commit 146558e (runs tile-7 and tile-8), the top's
-from the RTL of commit 637ca65, the flow of commit fddd53c to detailed routing (run top-13) and the ECO stage of commit de01023 (run top-15), and the bench figures from 637ca65. The
+from the RTL of commit 637ca65, the flow of commit fddd53c to detailed routing (run top-13) and the ECO stage of commit de01023 (run top-15), or the flow of commit e3a61dc throughout (run top-16, built by make), and the bench figures from 637ca65. The
 top's timing before routing uses placement parasitics and the routed tile's
 views. Each run is in runs/runs.rst, with a record for each run that decided
 something.
@@ -91,24 +97,23 @@ check of the top (0.52%); pin alignment of the final top (0 of 3,864
 misaligned); the block skew (80.7 ps at SS) and the skew between adjacent
 tiles (13.1 ps at FF) in flat timing.
 
-Open: flat timing of the assembled block misses on paths from the ports
-(hold at FF: -7.7 ps from pbus_in on 78 feedthrough endpoints, -7.5 ps from
-the tiles' scan inputs on 9 endpoints, -4.6 ps from scan_in[164]; setup at
-SS: -17.5 ps from scan_in[62] into tile (2,1), -0.6 ps from out_ready),
-where flat timing counts the port budgets from the mean clock arrival of the
-whole partition and the top's own timing from the top's registers; the
-top's hold-buffer share (8.36% on top-13 and top-15), most of it from the
-clock tree step's repair of scan hops between the output buffer's clock
-gates, where the 5% derate on the gated clock paths below their common
-buffer costs about 13 ps a hop (runs/top-hold.rst): with the hold repair
-graded by the miss and the chains in order of clock net, run top-16 reads
-4.41% after global routing, and is not yet routed; the build of the top by
-make (run top-16), whose detailed routing, ECO, final stage, sign-off run
-and own checks had not ended when this was written; tile (0,1)'s clock branch, which
-detours round the row input's clock trees on M2 and M3 (6 ps after its
-neighbour at FF); the top's detailed routing time (5 hours 11 minutes in
-top-13), which with the tile's 2 hours leaves no room for the top's
-sign-off in a working session on a new machine. The flow's final report
+Open: on run top-16, the top built by make, flat timing misses setup at SS
+by 10.0 ps on two scan inputs (scan_in[106] and scan_in[26], about 150 ps
+of wire behind one repeater into row 2), and the clock of row 0's tiles
+arrives late, so that block skew (116.8 ps at SS, limit 100) and the skew
+between adjacent tiles (39.6 ps at FF, limit 20) miss where top-15 met
+them: the net from clk_row_0 to the row-0 west branch reads 60.8 ps at FF
+(33.1 in top-15) along the north strip through the row input's crowded
+window, and its route has not been read (runs/top-route.rst); top-16's
+drc check had not ended when this was written, so top-16 has no sign-off
+verdict here, and its hand-off views were being written; tile (0,1)'s
+clock branch, which detours round the row input's clock trees on M2 and
+M3; the top's detailed routing time (3 hours 18 minutes in top-16), spent
+after the second pass in the output buffer's and the row input's windows
+at 44 to 50% cell density in strips at 10 to 12%, which placement padding
+might spread (not tried). Closed by top-16: the top's hold-buffer share
+(4.41%, from 8.36%), flat hold at every path kind, and a build of the top
+by make. The flow's final report
 reads its timing in one session with the slow and fast corners loaded,
 which read a hold path 6.6 ps longer than sign-off on the ECO's first try
 (runs/top-eco.rst); its timing figures are not used for sign-off. Each open
