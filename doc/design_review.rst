@@ -7,7 +7,7 @@ Each row is a failing case that was shown on the plan, with the fix now in the
 checks it. The result column gives what has run so far. Bench runs are on
 commit 9e078ef, and flow runs carry the names of the "Runs" table. Both
 levels have been routed (the tile in runs tile-7 and tile-8, the top in runs
-top-12 and top-13, and top-15 is top-13 after its hold ECO), and
+top-12, top-13 and top-16, and top-15 is top-13 after its hold ECO), and
 a result from an earlier, placed run is marked as an estimate. R13 was found
 at the top's first synthesis, R14 at its global routing.
 
@@ -82,7 +82,9 @@ at the top's first synthesis, R14 at its global routing.
        hold at FF (8 endpoints), and the tile-to-tile paths +254.4 and
        +37.2 ps. After the top's hold ECO (run top-15) the return paths have
        +238.2 ps of setup at SS and +3.0 ps of hold at FF, and the
-       tile-to-tile paths +254.4 and +37.2 ps, all met.
+       tile-to-tile paths +254.4 and +37.2 ps, all met. In run top-16
+       (built by make) they have +220.6 and +1.6 ps, and the tile-to-tile
+       paths +227.8 and +38.9 ps, all met.
    * - R5
      - At L = 48 a slot takes 14 cycles and the credit loop about 101, so 7
        symbol credits stall the drain. The second return register lengthens
@@ -130,8 +132,11 @@ at the top's first synthesis, R14 at its global routing.
        (87 endpoints). After the top's hold ECO (run top-15, whose sign-off
        run meets hold at every corner) flat timing gives them +176.9 ps and
        -7.7 ps (78 endpoints, from ``pbus_in``, whose budget flat timing
-       counts from the mean clock arrival of the whole partition), which is
-       open.
+       counts from the mean clock arrival of the whole partition). With
+       the input ports' hold margin at global routing and in the ECO
+       widened from 12 to 22 ps (run top-16, built by make), flat timing
+       gives them +129.5 ps of setup at SS and +11.8 ps of hold at FF, met;
+       top-16's sign-off run met hold at every corner (+3.0 ps at FF).
    * - R8
      - With 5 um margins and a 30 um south strip, tile (3, 0) lands at
        (5, 35) um, which is 8 nm off the top's M4 and M5 tracks and off its
@@ -202,7 +207,9 @@ at the top's first synthesis, R14 at its global routing.
      - Top-6 stitched 13 chains: 3 of 507 flops in the north strip and 10
        of 522 in the south strip, and top-10 13 chains of 507 to 523. The
        scan shift simulation passes on top-10's clock tree netlist and on
-       the final netlists of top-13 and top-15 (13 top chains, 173 in all).
+       the final netlists of top-13, top-15 and top-16 (13 top chains, 173
+       in all; in top-16 each top chain is ordered by clock net after the
+       stitch).
    * - R14
      - The plan has one reset register, in the north strip, for the whole
        partition. Its net reaches all 16 tiles and the corners of the south

@@ -10,11 +10,14 @@ design in the "Specification" document.
 
 ``make handoff`` collects the views below in build/handoff from the final
 databases of both levels. The tile's come from run tile-8. The top's were
-written from the final database of run top-15 (top-13's routed database
-after the hold ECO) by the scripts of the hand-off rules, called one by one
-rather than through make, since make would first rebuild the top with the
-current flow; the abstract and the three Liberty views (one session a
-corner) were written without an error. The outline, the strips and the port
+written by ``make handoff`` from the final database of run top-16, the top
+built by make (the abstract and the three Liberty views one session a
+corner); top-16's sign-off run had passed every check up to lvs, with its
+drc check still running, when this was written, and flat timing of top-16
+misses the block skew and the adjacent-tile skew on row 0 (see the
+README). The views of run top-15, which has SIGNOFF PASS and met both
+skews, were written the same way and are replaced by these in
+build/handoff. The outline, the strips and the port
 places come from run top-10 and have not changed since. Figures without a
 run are the plan's.
 
@@ -56,8 +59,9 @@ and not from the estimates in this document.
 
 The top's netlist uses cells of three threshold voltages of the ASAP7
 library: LVT for most cells, SLVT where timing repair chose it, and RVT on
-short paths, where the hold ECO on the routed top swapped them in (1,801
-cells in run top-15; same footprints and pins as the LVT cells). A flat
+short paths, where the hold ECO on the routed top swapped them in (273
+cells in run top-16, 1,801 in run top-15; same footprints and pins as the
+LVT cells). A flat
 analysis or simulation of the netlist needs the libraries and models of all
 three. The tile's netlist uses LVT and SLVT only.
 
