@@ -12,7 +12,7 @@ design in the "Specification" document.
 databases of both levels. The tile's come from run tile-8. The top's were
 written by ``make handoff`` from the final database of run top-16, the top
 built by make (the abstract and the three Liberty views one session a
-corner); top-16's sign-off run had passed every check up to lvs, with its
+corner, all written without an error); top-16's sign-off run had passed every check up to lvs, with its
 drc check still running, when this was written, and flat timing of top-16
 misses the block skew and the adjacent-tile skew on row 0 (see the
 README). The views of run top-15, which has SIGNOFF PASS and met both

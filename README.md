@@ -106,7 +106,7 @@ them: the net from clk_row_0 to the row-0 west branch reads 60.8 ps at FF
 (33.1 in top-15) along the north strip through the row input's crowded
 window, and its route has not been read (runs/top-route.rst); top-16's
 drc check had not ended when this was written, so top-16 has no sign-off
-verdict here, and its hand-off views were being written; tile (0,1)'s
+verdict here (its hand-off views were written by ``make handoff`` without an error); tile (0,1)'s
 clock branch, which detours round the row input's clock trees on M2 and
 M3; the top's detailed routing time (3 hours 18 minutes in top-16), spent
 after the second pass in the output buffer's and the row input's windows
