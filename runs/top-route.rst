@@ -507,8 +507,19 @@ where top-15's had three. The clock buffers stand where they stood in
 top-13 (read from both final databases): clk_row_0 at (211.46, 427.68) um
 and the delay buffer at (105.89, 427.41), so that net runs 105 um along
 the north strip's row y = 427 um, through the row input's crowded window
-(49.6% of the area, 17 pins/um2). Its routed layers and detours have not
-been read. The scan order lengthens the north strip's three chains from
-3,028 to 5,711 um of chain wire (3_7_scan_order.log), which adds wire in
-that window; whether that pushed
-the clock net down or round is the open question for the next run.
+(49.6% of the area, 17 pins/um2). Its route, summed by layer from the
+two final DEF files (a short script over the net's ROUTED statements)::
+
+  clk_row_0_net  top-16: M2 97.2, M3 3.5, M4 114.5, M5 2.2 um  (217.4 in all)
+                 top-13: M3 1.0, M4 7.4, M5 4.5, M6 204.3 um   (217.2 in all)
+  clk_row_1_net  top-16: M3 0.4, M4 211.7 um
+
+So the net is no longer than before, but nearly half of it lies on M2, the
+most resistive routing layer, where top-13's lay on M6: the flow leaves the
+H-tree's trunk nets to the router above MIN_CLK_ROUTING_LAYER (M4, which
+this net's M2 part does not keep), and their layers change from run to
+run. The scan order lengthens the north strip's three chains from 3,028 to
+5,711 um of chain wire (3_7_scan_order.log), in the same window, which may
+have crowded the layers there; that has not been shown. The fix for the
+next run is to give the trunk nets a layer range of their own (M5 to M7)
+before global routing.

@@ -103,8 +103,9 @@ of wire behind one repeater into row 2), and the clock of row 0's tiles
 arrives late, so that block skew (116.8 ps at SS, limit 100) and the skew
 between adjacent tiles (39.6 ps at FF, limit 20) miss where top-15 met
 them: the net from clk_row_0 to the row-0 west branch reads 60.8 ps at FF
-(33.1 in top-15) along the north strip through the row input's crowded
-window, and its route has not been read (runs/top-route.rst); top-16's
+(33.1 in top-15), since 97 of its 217 um were routed on M2 where
+top-13's lay on M6: the trunk nets need a layer range of their own
+(runs/top-route.rst); top-16's
 drc check had not ended when this was written, so top-16 has no sign-off
 verdict here (its hand-off views were written by ``make handoff`` without an error); tile (0,1)'s
 clock branch, which detours round the row input's clock trees on M2 and
