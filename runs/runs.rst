@@ -333,7 +333,7 @@ count, and a dash means the run stopped before routing.
    * - top-16
      - rqd_top
      - 637ca65
-     - GDS by ``make signoff`` (chains in order of clock net, wider input hold margins); detailed routing clean after five passes (11,661, 1,506, 1,005, 41, 0) in 3 h 18 min; ECO (283 swaps); sign-off run at 12 jobs
+     - GDS by ``make signoff`` (chains in order of clock net, wider input hold margins); detailed routing clean after five passes (11,661, 1,506, 1,005, 41, 0) in 3 h 18 min; ECO (283 swaps); sign-off run at 12 jobs: SIGNOFF FAIL on levels (the tile's run stopped) and record (compared with top-15's figures), 28 checks passed
      - +20.1 (sign-off, extracted)
      - 0
      - +3.0 (sign-off, FF); +6.7 TT, +14.4 SS

@@ -37,10 +37,15 @@ misses: the top's chains put in order of clock net after the stitch
 (flow/rqd_top/scan_order.tcl), and wider hold margins on the input ports
 with a setup margin on the tiles' scan inputs at global routing. It routed
 clean in five passes in 3 hours 18 minutes (top-13: nine passes, 5 hours
-7 minutes), and its sign-off run (12 jobs) passed every check up to lvs,
-setup +20.1 ps at SS and hold +3.0 ps at FF; its drc check was still
-running when this was written, so it has no verdict here and top-15 stays
-the signed-off top (runs/top-route.rst). Its hold buffers are 4.41% of the
+7 minutes), and its sign-off run (12 jobs) ended SIGNOFF FAIL with 28
+checks passed, drc and lvs among them, setup +20.1 ps at SS and hold
++3.0 ps at FF; two checks failed: levels, since the tile's own sign-off run
+of this session was stopped part-way and had emptied its folder, and
+record, whose cell area, wire length and power differ from top-15's figures
+in runs/signoff.csv (the run was started without --record; its power of
+8.2 mW against 145.4 probably lacks the tiles for the same reason, not
+shown). Top-15 stays the signed-off top (runs/top-route.rst); the next
+step is ``make signoff``, which now runs both levels with --record. Its hold buffers are 4.41% of the
 top's cell area, and flat timing meets hold on every path kind, but two
 scan inputs miss setup by 10.0 ps and the clock of row 0's tiles arrives
 late: block skew 116.8 ps (limit 100) and adjacent tiles 39.6 ps at FF
@@ -106,8 +111,8 @@ them: the net from clk_row_0 to the row-0 west branch reads 60.8 ps at FF
 (33.1 in top-15), since 97 of its 217 um were routed on M2 where
 top-13's lay on M6: the trunk nets need a layer range of their own
 (runs/top-route.rst); top-16's
-drc check had not ended when this was written, so top-16 has no sign-off
-verdict here (its hand-off views were written by ``make handoff`` without an error); tile (0,1)'s
+sign-off run fails levels and record for the reasons above (its hand-off
+views were written by ``make handoff`` without an error); tile (0,1)'s
 clock branch, which detours round the row input's clock trees on M2 and
 M3; the top's detailed routing time (3 hours 18 minutes in top-16), spent
 after the second pass in the output buffer's and the row input's windows
