@@ -12,8 +12,9 @@ design in the "Specification" document.
 databases of both levels. The tile's come from run tile-8. The top's were
 written by ``make handoff`` from the final database of run top-16, the top
 built by make (the abstract and the three Liberty views one session a
-corner, all written without an error); top-16's sign-off run had passed every check up to lvs, with its
-drc check still running, when this was written, and flat timing of top-16
+corner, all written without an error); top-16's sign-off run passed 28 checks, drc and lvs among them, and
+failed levels and record for want of the tile's own run of that session
+(see the README), and flat timing of top-16
 misses the block skew and the adjacent-tile skew on row 0 (see the
 README). The views of run top-15, which has SIGNOFF PASS and met both
 skews, were written the same way and are replaced by these in
