@@ -25,3 +25,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: 95.904 x 84.240 um, the tile's cells at 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8079

@@ -63,3 +63,8 @@ max = 2300
 [[goal]]
 figure = "bench_latency_cycles"
 max = 95
+
+# Outline at RTL freeze: 423.792 x 444.960 um, the 4 x 4 tile array with its channels and strips
+[[goal]]
+figure = "die_area_um2"
+max = 188571
