@@ -803,9 +803,20 @@ The trunk runs from the ``clk`` port down the middle vertical channel to a
 root between rows 1 and 2. From there the tree splits to points between rows
 0 and 1 and between rows 2 and 3, then to each row's line, then along the
 line to the channels between columns 0 and 1 and between columns 2 and 3.
-Each of those eight buffers drives the two tile pins beside it. Every tile
-pin is therefore the same distance and the same number of buffers from the
-port. Each tile builds its own tree from its ``clk`` pin.
+Each of those eight buffers drives two pin buffers on the line, one above
+each tile pin beside it, and each pin buffer drives its tile's ``clk`` pin
+through a stub of about 3 um. Every tile pin is therefore the same distance
+and the same number of buffers from the port. Each tile builds its own tree
+from its ``clk`` pin.
+
+Global routing keeps every clock net that drives only buffers on M5 to M7
+(``MIN_CLK_ROUTING_LAYER``); a net with a register or block clock pin on it
+may use any signal layer. Before the pin buffers, the branches to the tile
+pins were such nets, and the router also took 95 um of ``clk_row_0_net`` to
+M2 beside the row input where M4 was full (run top-16): row 0's tiles came
+out late, and block skew read 116.8 ps at SS. With the pin buffers and the
+clock layers at M5 to M7, only the stubs to the tile pins remain on the
+signal layers.
 
 The strips are clocked from four taps: one for the clock gates and one for
 the free-running registers in each of the north and south strips. The taps
@@ -1072,6 +1083,28 @@ the die, but even with the full 100 ps of block skew the path should keep
 roughly 400 ps of slack. In top-3 the slack from the south to the north
 register is +418 to +428 ps at SS with an ideal clock, which matches, and the
 clock skew between the two ends is still to be added by the clock tree run.
+
+Long wires
+~~~~~~~~~~
+
+No data net of the top runs more than 100 um without a repeater. Design
+repair at the clock tree step and at global routing applies this length to
+every data net (``RQD_MAX_WIRE_LENGTH``), so it holds for the scan ports,
+the reset, the returns and the bus strips alike, and in both modes.
+
+The figure comes from the wire's own delay. An unloaded wire of length L has
+an Elmore delay of 0.5 r c L\ :sup:`2`. The flow estimates M3, the layer
+that carries the top's long vertical runs in the channels, at
+r = 36.3 ohm/um and c = 0.154 fF/um (M4: 20.3 ohm/um and 0.189 fF/um), so
+r c = 5.6e-3 ps/um\ :sup:`2`. Holding that delay to 5% of the period (44 ps)
+gives L of at most 125 um on M3 (152 um on M4). The wire also hands a slow
+edge to the next cell: in run top-16, 131 um of M3 and 38 um of M4 from
+``scan_in[106]``'s port buffer to tile (2, 2) read an Elmore delay near
+70 ps but 152.6 ps at SS together with the next cell, and flat timing
+missed setup there by 10.0 ps. The limit therefore keeps the margin that
+design repair keeps under the slew limit (20%): 0.8 x 125 um, taken as
+100 um, which is 28 ps of Elmore delay on M3. Sign-off extraction of run
+top-16 read 31.3 ohm/um on that M3 run, within the flow's estimate.
 
 Cells
 ~~~~~

@@ -113,13 +113,14 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_5_place_dp.odb $(call stamp,top_sca
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_place.sdc
 
 # The top's clock tree step is its own script, in place of the flow's.
-STAMP_INPUTS_top_cts = flow/rqd_top/clock_tree.tcl flow/common/pre_cts.tcl flow/rqd_top/repair_hold.tcl
+STAMP_INPUTS_top_cts = flow/rqd_top/clock_tree.tcl flow/common/pre_cts.tcl flow/rqd_top/repair_hold.tcl \
+  flow/rqd_top/repair_design.tcl
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call stamp,top_cts)
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/rqd_top/clock_tree.tcl \
 	  RUN_LOG_NAME_STEM=4_1_cts
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-4_cts
 
-STAMP_INPUTS_top_grt = flow/rqd_top/post_grt.tcl flow/rqd_top/repair_hold.tcl
+STAMP_INPUTS_top_grt = flow/rqd_top/post_grt.tcl flow/rqd_top/repair_hold.tcl flow/rqd_top/repair_design.tcl
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,top_grt)
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_1_grt
 

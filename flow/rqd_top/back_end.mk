@@ -20,6 +20,11 @@ export RQD_SCAN_NET_PENALTY = 10
 # strips' trees from these buffers, and repairs timing after it.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
+# longest unbuffered wire, in um, for design repair at the clock tree step
+# and at global route (repair_design.tcl; derived in the specification,
+# section "Long wires")
+export RQD_MAX_WIRE_LENGTH = 100
+
 # global route
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(RQD_ROOT)/flow/rqd_top/post_grt.tcl

@@ -106,6 +106,15 @@ set port_y [expr {[dict get $geometry die_y] - [dict get $geometry margin_y] - r
 # trunk and H-tree
 # Delay cells go in later ahead of the tile buffers, or ahead of a strip's
 # tap, whichever is early.
+# Each tile pin has a buffer of its own on the row's line, above the pin
+# (clk_pin_R_C). Global routing keeps a clock net on the clock layers
+# (MIN_CLK_ROUTING_LAYER to MAX_ROUTING_LAYER, M5 to M7) only where no
+# register or block clock pin hangs on it: with the tile pins on the
+# clk_tiles nets, those 106 um branches were routed on M2 to M4, and in run
+# top-16 the router also took 95 um of clk_row_0_net down to M2 beside the
+# row input (block skew 116.8 ps at SS). With the pin buffers, every branch
+# of the H-tree drives buffers only, and only the stubs of about 3 um from
+# the pin buffers to the tile pins are left to the signal layers.
 $clock_net setSigType CLOCK
 set trunk_port [tree_stage clk_trunk_port $tree_master $port_x $port_y $clock_net]
 set trunk_y [expr {($port_y + $root_y) / 2}]
@@ -125,8 +134,11 @@ for {set r 0} {$r < $rows} {incr r} {
     for {set c $first} {$c < $first + 2} {incr c} {
       set tile [dict get $geometry tiles $r,$c]
       set pin [$tile findITerm clk]
+      set pin_box [$pin getBBox]
+      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set pin_net [tree_stage clk_pin_${r}_$c $tree_master $pin_x $line $net]
       $pin disconnect
-      $pin connect $net
+      $pin connect $pin_net
     }
   }
 }
@@ -220,7 +232,8 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 set ::clock_tree_built 1
 source $::env(RQD_SDC)
 estimate_parasitics -placement
-repair_design_helper
+source $::env(RQD_ROOT)/flow/rqd_top/repair_design.tcl
+rqd_repair_design
 source $::env(RQD_ROOT)/flow/rqd_top/pre_legalize.tcl
 detailed_placement
 estimate_parasitics -placement
@@ -410,6 +423,10 @@ puts [format "Clock: tile pins from %.1f to %.1f ps at SS" \
 set arrivals [lmap pin $tile_clock_pins {get_property $pin arrival_min_rise}]
 puts [format "Clock: tile pins from %.1f to %.1f ps at FF" \
   [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+foreach pin $tile_clock_pins {
+  puts [format "Clock: %s at %.1f ps SS, %.1f ps FF (placement estimate)" [get_full_name $pin] \
+    [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
 puts [format "Clock: groups at SS, %s" [join [lmap group $groups {
   set sum 0.0
   foreach pin [dict get $strip_pins $group] {

@@ -67,10 +67,15 @@ export POST_PDN_TCL = $(RQD_ROOT)/flow/rqd_top/bumps.tcl
 export RQD_SCAN_NORTH = 3
 
 # routing layers
-# M8 and M9 carry supply only.
+# M8 and M9 carry supply only. Global routing keeps the clock nets that
+# drive no register or block clock pin (the H-tree and the upper levels of
+# the strips' trees) on M5 to M7. With M4 to M7, run top-16 routed 95 um of
+# clk_row_0_net on M2 beside the row input, where M4 was full; with M5 to
+# M7, every row line of that database routed on M6 with no overflow
+# (runs/top-closure.rst).
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
 
 # placement
 export GPL_TIMING_DRIVEN = 1
@@ -83,8 +88,16 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # the target sits between the two. In run top-10 the output buffer's cells
 # came to 47% of the area of 10 um bins after global placement, and up to 68%
 # after legalization and 87% after the clock tree and hold repair, where the
-# detailed router left most of its violations. The target is lowered to 0.40.
-export PLACE_DENSITY = 0.40
+# detailed router left most of its violations. The target was lowered to
+# 0.40. In run top-16 the output buffer (x 300 to 400 um, y 25 to 50 um) and
+# the row input (x 75 to 125 um, y 425 um) still came to 44 to 50% of the
+# area of 10 um bins after legalization, while the strips average 12%, and
+# the detailed router spent its late passes there (3 h 18 min in all).
+# Placement padding of those modules' cells left global placement unchanged
+# (the placer takes only a global padding); a target of 0.30 took the
+# densest bins of both from 58% and 45% to 41% after global placement, on
+# run top-16's floorplan (runs/top-closure.rst).
+export PLACE_DENSITY = 0.30
 export PRE_DETAIL_PLACE_TCL = $(RQD_ROOT)/flow/rqd_top/pre_legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(RQD_ROOT)/flow/rqd_top/summary.tcl
 

@@ -17,7 +17,8 @@ source $::env(RQD_SDC)
 # so the repair here leaves it out.
 set_false_path -from [get_ports scan_en]
 
-repair_design_helper
+source $::env(RQD_ROOT)/flow/rqd_top/repair_design.tcl
+rqd_repair_design
 
 # The tiles' scan inputs cross the channels to the inner tiles. Flat timing
 # of run top-15 read two of them 17.5 ps short of setup at SS (scan_in[62]
