@@ -79,20 +79,35 @@ ci-top: ci-tile
 # Sign-off: both levels to GDS, the sign-off command on each, then the
 # project's own checks and the hand-off views. A miss fails unless
 # signoff/pending lists it.
-.PHONY: signoff own-checks
+.PHONY: signoff signoff-tile signoff-top own-checks stage-times
 
-# The sign-off runs come after both flows and have the machine to themselves:
-# run top-15's took 66 minutes in drc at 12 jobs. Each writes its figures
-# to runs/signoff.csv.
+# The tile's sign-off run goes beside the top's flow once the tile's views
+# exist: it took 22 minutes at 6 jobs, and the top's stages before detailed
+# routing keep few cores busy. The top's sign-off run reads the tile's run
+# (its levels check), so it starts only after both, and has the machine to
+# itself: run top-15's took 66 minutes in drc at 12 jobs. Each run writes
+# its figures to runs/signoff.csv. The hand-off views are written even when
+# an own check misses, and make still fails then.
+TILE_SIGNOFF_JOBS := 6
 SIGNOFF_JOBS := 12
 
 signoff:
 	$(MAKE) tile-gds
-	$(MAKE) top-gds
-	$(SIGNOFF) run signoff/rqd_tile.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/rqd_tile
+	$(MAKE) tile-views
+	$(MAKE) -k -j 2 signoff-tile top-gds
+	$(MAKE) signoff-top
+	$(MAKE) -k own-checks; status=$$?; $(MAKE) handoff && $(MAKE) stage-times && exit $$status
+
+signoff-tile: $(TILE_RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/rqd_tile.toml -j $(TILE_SIGNOFF_JOBS) --record --out build/signoff/rqd_tile
+
+signoff-top: $(TOP_RESULTS)/6_final.gds
 	$(SIGNOFF) run signoff/rqd_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/rqd_top
-	$(MAKE) -k own-checks
-	$(MAKE) handoff
+
+# wall time of every flow stage and sign-off run that the build holds
+stage-times:
+	$(PYTHON) flow/stage_times.py --build build --out build/stage_times.txt
+	cat build/stage_times.txt
 
 # One target a check, so that 'make -k' runs every check after a miss and
 # still fails.
