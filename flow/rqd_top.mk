@@ -120,7 +120,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call stamp,top_cts)
 	  RUN_LOG_NAME_STEM=4_1_cts
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-4_cts
 
-STAMP_INPUTS_top_grt = flow/rqd_top/post_grt.tcl flow/rqd_top/repair_hold.tcl flow/rqd_top/repair_design.tcl
+STAMP_INPUTS_top_grt = flow/rqd_top/pre_grt.tcl flow/rqd_top/post_grt.tcl flow/rqd_top/repair_hold.tcl \
+  flow/rqd_top/repair_design.tcl
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,top_grt)
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_1_grt
 

@@ -27,6 +27,7 @@ export RQD_MAX_WIRE_LENGTH = 100
 
 # global route
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(RQD_ROOT)/flow/rqd_top/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RQD_ROOT)/flow/rqd_top/post_grt.tcl
 
 # final report
