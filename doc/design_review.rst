@@ -7,9 +7,11 @@ Each row is a failing case that was shown on the plan, with the fix now in the
 checks it. The result column gives what has run so far. Bench runs are on
 commit 9e078ef, and flow runs carry the names of the "Runs" table. Both
 levels have been routed (the tile in runs tile-7 and tile-8, the top in runs
-top-12, top-13 and top-16, and top-15 is top-13 after its hold ECO), and
+top-12, top-13, top-16 and top-17, and top-15 is top-13 after its hold ECO), and
 a result from an earlier, placed run is marked as an estimate. R13 was found
-at the top's first synthesis, R14 at its global routing.
+at the top's first synthesis, R14 at its global routing. Rows C1 to C8 are
+the closure findings read on run top-16's results; run top-17 (the top
+from synthesis with their fixes, built by make) covers them.
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +229,92 @@ at the top's first synthesis, R14 at its global routing.
        path misses setup (13 endpoints miss, all scan paths, worst -83 ps,
        global route estimate), and none misses in the sign-off timing of
        the routed top-10 either.
+   * - C1
+     - The H-tree's branches are left to the router's choice of layer. In
+       run top-16, 95 um of ``clk_row_0_net`` lay on M2 beside the row
+       input (M6 in top-13), row 0's tiles were clocked late, and flat
+       timing read a block skew of 116.8 ps at SS (limit 100) and 39.6 ps
+       between adjacent tiles at FF (limit 20).
+     - misses a stated target
+     - A buffer on the row's line above each tile pin, so that every
+       H-tree branch drives buffers only, and the clock layers at M5 to
+       M7 (specification, section "Clock tree"). Open: with every
+       non-leaf clock net on M5 to M7, the row input's own clock trees
+       fill M6 beside the row-0 line, which then runs 90 um on M4.
+     - flat timing (skew figures), trial global routes on top-16's and
+       top-17's clock tree databases
+     - Top-17: every H-tree branch but one on M5 and M6; block skew 100.5
+       ps at SS and adjacent tiles 28.2 ps at FF, both still missed, from
+       row 0's west branch alone (tiles (0,0) and (0,1) 23 to 28 ps late at
+       FF); rows 1 to 3 lie within 12.7 ps at FF. Open.
+   * - C2
+     - A port buffer drives a wire across the array with no repeater: in
+       run top-16, 131 um of M3 and 38 um of M4 from ``scan_in[106]`` to
+       tile (2, 2), 152.6 ps at SS with the next cell, and flat timing
+       missed setup by 10.0 ps.
+     - misses a stated target
+     - A longest unbuffered wire of 100 um on every data net of the top,
+       derived from the layers' RC and the period (specification, section
+       "Long wires"), applied by design repair at the clock tree step and
+       at global routing.
+     - flat timing (setup at SS, both modes in the sign-off run)
+     - Top-17: flat setup at SS met on every path kind (tile to top
+       +6.5 ps, top +11.9 ps); 1,083 repeaters at the clock tree step.
+   * - C3
+     - Detailed routing of the top took 3 h 18 min (top-16), its late
+       passes in the output buffer and the row input at 44 to 50% cell
+       density in strips at 12%.
+     - rebuild time
+     - Placement target density 0.30 in place of 0.40 (instance padding
+       does not reach the global placer).
+     - detailed routing time of the top, clock slew in the sign-off run
+     - Top-17: 1 h 59 min, 7 passes, 0 violations; densest bins after
+       global routing 51% and 41% (60% and 63% in top-16). Side effect:
+       the output buffer's gated leaf clock nets grew to 55 um half
+       perimeter, and the sign-off run read 100.3 ps of clock slew at TT
+       on 264 of its flops (limit 60). Open.
+   * - C4
+     - A clean ``make signoff`` needs the tile's flow (about 2 h 15 min),
+       the top's flow and two sign-off runs one after another, beyond
+       6 hours.
+     - rebuild time
+     - The tile's sign-off run goes beside the top's flow; each stage's
+       wall time is written by ``make stage-times``.
+     - a clean ``make signoff``
+     - Not run yet. Tile sign-off run 22 min at 6 jobs; top-17 from
+       synthesis to GDS about 3 h 10 min with detailed routing 1 h 59.
+   * - C5
+     - Top-16's sign-off run read 8.2 mW of power where top-15's read
+       145.4 mW.
+     - record
+     - The top's power counts each tile copy with the power of the tile's
+       own sign-off run, which top-16's run did not have (its tile run
+       had been stopped). ``make signoff`` now runs the tile's sign-off
+       first.
+     - the top's sign-off run after the tile's
+     - Top-17's run, after the tile's run of the same session: see the
+       run record (runs/top-closure.rst).
+   * - C6
+     - Top-16's sign-off run failed levels and record: the tile's run was
+       stopped part-way, and the top's ran without ``--record``.
+     - procedure
+     - ``make signoff`` runs the tile's sign-off run, with ``--record``,
+       before the top's, also with ``--record``.
+     - ``make signoff``
+     - Top-17's run passed levels after the tile's run of the same
+       session.
+   * - C7
+     - Tile hold at FF is +1.8 ps, and flat timing read +0.9 ps inside a
+       tile in top-16.
+     - thin margin
+     - None: the tile's database is left alone unless a flat path fails.
+     - flat timing (inside a tile)
+     - Top-17: +1.9 ps inside a tile at FF, met.
+   * - C8
+     - The README said that both levels pass sign-off while no one run of
+       ``make`` has passed both levels with the own checks.
+     - documentation
+     - The README says in its first lines that the block is not signed
+       off, and names the runs behind each figure.
+     - README
+     - Done for top-17.

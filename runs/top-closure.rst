@@ -101,3 +101,192 @@ only where cells crowd, since the strips average 12%, so run top-17 lowers
 ``PLACE_DENSITY`` from 0.40 to 0.30. A target of 0.35 in a south strip of
 half today's height overflowed global routing in run top-7, so the result
 is judged at global routing before detailed routing starts.
+
+Run top-17
+----------
+
+Top-17 is the top built by make from its synthesis on (commit c7e9b16; the
+tile's stages and views were up to date, run tile-8), at 7 threads and 14
+in detailed routing. A comment edited in flow/rqd_top/config.mk while
+global routing ran changed the synthesis stage's content stamp, so the
+next ``make top-gds`` started again from synthesis. It was stopped at
+global placement once its databases up to 3_2_place_iop matched the run's
+own, byte for byte in the flow's sha1 column (synthesis ``98cfb01f``,
+floorplan ``c111057d``), and the later databases of top-17 were dated
+forward in stage order so that make went on from detailed routing. No
+database of the run was built twice with different inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Top-16
+     - Top-17
+   * - Design repair at the clock tree step
+     - (no wire rule)
+     - 1,083 buffers in 1,040 nets; the resizer warns that under 151 um
+       wire delay grows (RSZ-0065)
+   * - Hold buffers, clock tree step and global routing
+     - 1,132 and 1,709
+     - 1,080 and 1,057
+   * - Global routing
+     - 0 overflow, 461,472 um before repair
+     - 0 overflow, 507,177 um before repair
+   * - Densest 10 um bins after global routing, output buffer / row input
+     - 60% / 63%
+     - 51% / 41%
+   * - Global-routing estimate after repair: setup at SS, hold at FF
+     - -2.4 ps, -
+     - +2.7 ps (with the 25 ps margin on the tiles' scan inputs),
+       -11.6 ps on 16 output-buffer scan hops
+   * - Detailed routing (14 threads)
+     - 3 h 21 min, 5 passes (11,661 / 1,506 / 1,005 / 41 / 0)
+     - 1 h 59 min, 7 passes (6,080 / 481 / 229 / 2 / 2 / 2 / 0)
+   * - Routed wire
+     - 411,650 um
+     - 452,533 um
+   * - Hold ECO, extracted, setup at SS / hold at FF before and after
+     - 283 swaps
+     - +24.4 / -8.4 ps before, +25.0 / +3.0 ps after, 677 swaps
+
+The router's late passes sat in the same two windows as before (pass 2:
+178 of 420 items at x 300 to 350 um, y 0 to 50 um; 101 at x 50 to 150 um,
+y 400 to 450 um), and the last two items, on one net at (376.6, 20.5) um
+in M3, were cleared in the stubborn-tiles pass.
+
+The clock nets' guides after global routing (um by layer) put every
+H-tree branch on M5 and M6: the trunk and root on M5 (78, 78 and 185 um),
+the splits on M5, rows 1 to 3 on M6 (213 um each), and the eight
+``clk_tiles`` branches on M6 (106 or 107 um each). The pin buffers' stubs
+are 4 to 6 um on M2, M3 and M5. ``clk_row_0_net`` still has 90 um on M4
+west of x 123 um, beside the row input: with every non-leaf clock net on
+M5 to M7, the row input's gated clock trees (``clknet_*_u_row_input/*``)
+and the chain-head nets now share M6 there with the row line (51 nets on
+M6 in that window), and the router took that stretch of the row line to
+M4, below the clock range.
+
+Flat timing of run top-17
+-------------------------
+
+Flat timing (checks/flat_timing.sh on both final netlists and their
+extracted parasitics, one session a corner) against top-16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top-16
+     - Top-17
+   * - Setup at SS, tile to top (worst path kind)
+     - -10.0 ps (``scan_in[106]``, ``scan_in[26]``)
+     - +6.5 ps
+   * - Setup at SS, tile to tile / return / feedthrough / top / inside a tile
+     - +227.8 / +220.6 / +129.5 / +7.8 / -
+     - +240.6 / +236.9 / +153.6 / +11.9 / +64.0
+   * - Hold at FF, worst path kind
+     - +0.9 ps (inside a tile)
+     - -3.6 ps (tile to top, 1 endpoint)
+   * - Hold at FF, tile to tile / return / feedthrough / top / inside a tile
+     - +38.9 / +1.6 / +11.8 / +3.0 / +0.9
+     - +37.7 / +4.2 / +1.7 / +3.0 / +1.9
+   * - Block skew at SS (limit 100 ps)
+     - 116.8 ps
+     - 100.5 ps (min 500.0 in the top's strips, max 600.5 in tile (0,1))
+   * - Adjacent tiles at FF (limit 20 ps)
+     - 39.6 ps
+     - 28.2 ps, (0,1) and (1,1); also (0,1)-(0,2) 26.1, (0,0)-(1,0) 24.0
+   * - Tile clock pins at FF, min to max
+     - -
+     - 218.7 to 247.3 ps (rows 1 to 3: 218.7 to 231.4)
+   * - Tile clock pins at SS, min to max
+     - -
+     - 346.6 to 382.8 ps (rows 1 to 3: 346.6 to 363.1)
+
+The wire rule closed setup on every path kind. The clock moved the other
+way only on row 0's west branch: its tiles (0,0) and (0,1) get their clock
+pins 242.7 and 247.3 ps after the port at FF, 23 to 28 ps after every
+other tile of the array, which is what fails the adjacent-tile skew, the
+block skew (by 0.5 ps) and the one hold path (``scan_in[45]`` into tile
+(0,1), -3.6 ps). The path report shows where: at FF the stage from
+``clk_row_0`` to the output of ``clk_delay_tiles_0_west_0`` takes 53.6 ps,
+against 32.8 ps for the same stage of row 1; that stage includes
+``clk_row_0_net``, whose west stretch runs 90 um on M4 (above). Rows 1 to
+3 have the east tiles 10 to 11 ps after the west ones at FF (clock pins
+219 to 220 ps west, 225 to 231 ps east). Arrivals on the routed top in a
+session of the fast corner alone (extracted, no derate) place it in the
+wire: in row 1 the east delay cell's input sees the row line 3.8 ps later
+than the west one's (141.5 against 137.7 ps), the east tile buffer's input
+5.3 ps later, and the east pin buffers' inputs 5.4 to 8.3 ps later (181.1
+and 183.6 against 175.3 and 175.7 ps); row 2 reads the same within
+1 ps. The tree is drawn symmetric about the middle channel, so the routes
+of the east halves differ; they were not read further in this session.
+
+Sign-off run of top-17
+----------------------
+
+The sign-off run (``make signoff-top``, 12 jobs, ``--record``) read the
+tile's run of this session (SIGNOFF PASS, 22 minutes at 6 jobs). Its
+verdict and figures are below; it failed clocks on two items that top-16
+passed:
+
+- ``slew/func/TT`` and ``slew/shift/TT``: 100.31 ps at the clock pins of
+  the output buffer's data flops (limit 60 ps at TT), 264 of 6,744 pins
+  over, all in the gated trees of ``u_output_buffer/g_data[*]``. At the
+  target of 0.30 the 64 flops of one data beat spread over 222 x 33 um
+  (151 x 37 um in top-13 at 0.40), and the tree builder, which stops at 8
+  flops a leaf for these 64-sink nets, leaves leaf nets of 55 um half
+  perimeter on average and up to 98 um (4_1_cts_tree.odb).
+- ``port_skew/func/SS/clk``: 44.9 ps (at most 44.45) at
+  ``u_output_buffer/symbol_credit``, clocked 44.9 ps before the mean.
+
+Trial clock tree steps on top-17's placement with
+``-sink_clustering_size 8 -sink_clustering_max_diameter 20`` left the leaf
+nets as they were (626 nets, 8 flops each, the same half perimeters): the
+tree builder logs the setting but builds these nets' H-trees down to 8
+sinks a leaf all the same.
+
+Trials for the next run
+-----------------------
+
+Each trial below ran on a copy of one of top-17's databases, in a session
+of its own at 2 or 3 threads; none changes a committed result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Database
+     - Result
+   * - Strips' clock tree nets marked as signal nets for global routing
+       (clock layers M5 to M7)
+     - 4_cts.odb
+     - no change: ``clk_row_0_net`` M4 90, M5 5, M6 129 um; the row
+       input's clock nets stay on M5 and M6, so the router finds clock
+       nets by timing, not by the net's type
+   * - M6 at full capacity for global routing (adjustment 0 in place of
+       0.25)
+     - 4_cts.odb
+     - ``clk_row_0_net`` M5 3, M6 219 um; every row line and tile branch
+       on M6; no overflow; 501,387 um of wire (507,177 as routed)
+   * - Clock tree with ``-sink_clustering_size 8
+       -sink_clustering_max_diameter 20``
+     - 3_place.odb
+     - output buffer leaf nets unchanged: 626 nets, 8 flops each, half
+       perimeter 54.9 um mean, 72.4 um at 90%, 97.9 um max (top-17: 619,
+       55.3, 72.4, 97.9)
+   * - Clock tree with ``-sink_clustering_size 4
+       -sink_clustering_max_diameter 10 -sink_clustering_levels 2``
+     - 3_place.odb
+     - 667 nets, 7.4 flops each, 51.5 / 72.1 / 97.9 um
+   * - Clock tree with ``-sink_buffer_max_cap_derate`` 0.005 and 0.05
+     - 3_place.odb
+     - unchanged (619 nets, 55.3 / 72.4 / 97.9 um); the tree builder
+       stops every one of these 64-sink nets at 15 sinks a leaf region
+       whatever the setting
+
+The M6 capacity goes into the flow (flow/rqd_top/pre_grt.tcl, run before
+the top's global route). The leaf slew has no fix yet: the trials show
+that the tree builder's settings do not shorten these leaves. What is
+left is the placement target (0.30 against 0.40, which brings back some
+of the detailed routing time), splitting the long leaf nets after the
+tree is built, or a wider wire on them; none has been tried.
