@@ -10,17 +10,14 @@ design in the "Specification" document.
 
 ``make handoff`` collects the views below in build/handoff from the final
 databases of both levels. The tile's come from run tile-8. The top's were
-written by ``make handoff`` from the final database of run top-16, the top
-built by make (the abstract and the three Liberty views one session a
-corner, all written without an error); top-16's sign-off run passed 28 checks, drc and lvs among them, and
-failed levels and record for want of the tile's own run of that session
-(see the README), and flat timing of top-16
-misses the block skew and the adjacent-tile skew on row 0 (see the
-README). The views of run top-15, which has SIGNOFF PASS and met both
-skews, were written the same way and are replaced by these in
-build/handoff. The outline, the strips and the port
-places come from run top-10 and have not changed since. Figures without a
-run are the plan's.
+last written by ``make handoff`` from run top-16; they were not written
+again for run top-17, the latest top (built by make, commit c7e9b16),
+since top-17 is not signed off either: its sign-off run fails the clocks
+check (clock slew at TT in the output buffer) and its flat timing misses
+the block and adjacent-tile skews (see the README). Run top-15 is the last
+top with SIGNOFF PASS. The outline, the strips and the port places come
+from run top-10 and have not changed since. Figures without a run are the
+plan's.
 
 Views
 -----
@@ -222,6 +219,13 @@ Clock
 There is one clock, ``clk``, at 1.125 GHz (889 ps) in function mode and
 200 MHz in scan shift. It enters at the middle of the north edge and drives an
 H-tree inside the block. The block's insertion delay is in its Liberty view.
+
+In flat timing of run top-17 (extracted, 5% derate), the tile clock pins
+see ``clk`` 346.6 to 382.8 ps after the port at SS and 218.7 to 247.3 ps at
+FF, and the registers of the whole block 500.0 to 600.5 ps at SS and 320.0
+to 387.7 ps at FF: a block skew of 100.5 ps at SS (limit 100) and 67.7 ps
+at FF. Tiles (0,0) and (0,1) are the late ones (see the README); the
+adjacent-tile skew is 28.2 ps at FF against a limit of 20.
 
 The chip's tree must balance ``clk`` against the clocks of the row sender,
 the output consumer and the two passing-bus neighbours, so that their
