@@ -342,5 +342,17 @@ count, and a dash means the run stopped before routing.
      - 4,092
      - \-
      - top-hold.rst, top-route.rst
+   * - top-17
+     - rqd_top
+     - 637ca65
+     - GDS by ``make`` from synthesis (commit c7e9b16: buffer at each tile clock pin, clock layers M5 to M7, longest unbuffered wire 100 um, placement target 0.30); detailed routing clean after seven passes (6,080, 481, 229, 2, 2, 2, 0) in 1 h 59 min; ECO (677 swaps); sign-off run at 12 jobs after the tile's: SIGNOFF FAIL on clocks alone (clock slew at TT 100.3 ps in the output buffer, port skew 44.9 ps), 28 checks passed, levels and drc among them; flat timing: setup met, skew and one hold path missed
+     - +25.0 (sign-off, extracted)
+     - 0
+     - +3.0 (sign-off, FF)
+     - 0 (global route)
+     - 0
+     - 4,332
+     - \-
+     - top-closure.rst
 
 Bench and mutant runs are recorded in bench.rst.

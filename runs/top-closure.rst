@@ -227,7 +227,22 @@ Sign-off run of top-17
 The sign-off run (``make signoff-top``, 12 jobs, ``--record``) read the
 tile's run of this session (SIGNOFF PASS, 22 minutes at 6 jobs). Its
 verdict and figures are below; it failed clocks on two items that top-16
-passed:
+passed::
+
+    SIGNOFF FAIL rqd_top (not signed off): 28 passed; failed: clocks;
+      not applicable: frozen, antenna, rebuilt, faults, record
+    setup_slack_ns=0.025013 hold_slack_ns=0.003024 power_mw=145.87
+    cell_area_um2=4332 wire_length_um=4.5253e+05
+    PASS  drc  3 of 3 items passed, 3402 s (387 of 1935 windows)
+    PASS  levels, goals (die area 188,571 um2), ir (VDD 12.1 mV, VSS 9.13 mV)
+
+The power check counts each of the 16 tiles with the 8.579 mW of the
+tile's own run ("each rqd_tile counts with the 8.579 mW of its own run"),
+so the block reads 145.87 mW, of which 8.6 mW are the top's own cells.
+Top-16's run read 8.2 mW because no tile run stood beside it. The run
+wrote its figures to runs/signoff.csv in place of top-15's.
+
+The two items that failed:
 
 - ``slew/func/TT`` and ``slew/shift/TT``: 100.31 ps at the clock pins of
   the output buffer's data flops (limit 60 ps at TT), 264 of 6,744 pins

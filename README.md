@@ -1,135 +1,95 @@
 # Duxbury-RQD decoder partition
 
-Duxbury-RQD is a streaming Gauss-Jordan decoder for RaptorQ (RFC 6330) source
-blocks over GF(256), hardened on ASAP7 for 1.125 GHz (889 ps). Rows arrive on a
-64-bit credit port, pass a chain of 64 pivot stages, one column each, and the
-decoder returns one intermediate symbol per column on a 64-bit valid/ready
-port. The partition is 16 copies of one logic-only tile, `rqd_tile` (four
-pivot stages and a 144-bit slice of the neighbour's passing bus), in a 4 x 4
-array, and the top control, `rqd_top`.
+**Not signed off yet.** No single `make signoff` from a clean checkout has
+yet given SIGNOFF PASS at both levels with every own check passing. The
+tile passes (run tile-8). The last top with SIGNOFF PASS is run top-15,
+built stage by stage by hand, whose flat timing missed hold; the latest
+top, run top-17 (built by make, commit c7e9b16), meets setup and hold in
+its sign-off timing but fails its clocks check (clock slew in the output
+buffer), and its flat timing misses the block and adjacent-tile skews and
+one hold path by 3.6 ps. What is open is listed below and in
+signoff/pending.
 
-![routed top](runs/rqd_top_routed.png)
+Duxbury-RQD is a streaming Gauss-Jordan decoder for RaptorQ (RFC 6330)
+source blocks over GF(256), hardened on ASAP7 for 1.125 GHz (889 ps). Rows
+arrive on a 64-bit credit port, pass a chain of 64 pivot stages, one column
+each, and the decoder returns one intermediate symbol per column on a
+64-bit valid/ready port. The partition is 16 copies of one logic-only tile,
+`rqd_tile` (four pivot stages and a 144-bit slice of the neighbour's
+passing bus), in a 4 x 4 array, and the top control, `rqd_top`.
 
-The picture is the routed top of run top-16 (423.792 x 444.960 um), the
-routing view that the flow's final report writes: the 16 tiles (light blue),
-the north strip with the row input and drain sequencer, the south strip with
-the output buffer at its east end, and the channels. The placed top of run
-top-10 is in runs/rqd_top_placed.png.
+![routed top, run top-17](runs/rqd_top_routed_small.png)
 
-**Sign-off.** Both levels pass the sign-off command in full: the tile as run
-tile-8 and the top as run top-15 (build/signoff/rqd_top, figures in
-runs/signoff.csv), each with SIGNOFF PASS. Top-15 is top-13's routed
-database (0 router violations after nine passes, 5 hours 11 minutes at 14
-threads) through the flow's new ECO stage, which swaps cells on short paths
-to RVT (same footprint and pins, longer delay) with no wire or position
-changed, in sessions of one corner each (runs/top-eco.rst): hold at FF went
-from -14.5 ps on 406 endpoints to +2.6 ps, with setup at SS +5.9 ps. Two of
-the project's own targets are still missed and listed in signoff/pending:
-flat timing of the assembled block, on paths from the ports only (hold at
-FF -7.7 ps from pbus_in, setup at SS -17.5 ps from scan_in[62]), and the
-top's hold-buffer share (8.36% against under 8%). Top-15 was built by the
-flow's scripts called stage by stage on top-13's databases, not by make
-from a clean checkout.
-
-**Run top-16** is the top built by ``make signoff`` from its synthesis on
-(the tile's stages up to date), with two flow changes that answer those
-misses: the top's chains put in order of clock net after the stitch
-(flow/rqd_top/scan_order.tcl), and wider hold margins on the input ports
-with a setup margin on the tiles' scan inputs at global routing. It routed
-clean in five passes in 3 hours 18 minutes (top-13: nine passes, 5 hours
-7 minutes), and its sign-off run (12 jobs) ended SIGNOFF FAIL with 28
-checks passed, drc and lvs among them, setup +20.1 ps at SS and hold
-+3.0 ps at FF; two checks failed: levels, since the tile's own sign-off run
-of this session was stopped part-way and had emptied its folder, and
-record, whose cell area, wire length and power differ from top-15's figures
-in runs/signoff.csv (the run was started without --record; its power of
-8.2 mW against 145.4 probably lacks the tiles for the same reason, not
-shown). Top-15 stays the signed-off top (runs/top-route.rst); the next
-step is ``make signoff``, which now runs both levels with --record. Its hold buffers are 4.41% of the
-top's cell area, and flat timing meets hold on every path kind, but two
-scan inputs miss setup by 10.0 ps and the clock of row 0's tiles arrives
-late: block skew 116.8 ps (limit 100) and adjacent tiles 39.6 ps at FF
-(limit 20), both met in top-15. runs/signoff.csv holds top-15's figures.
+The routed top of run top-17 (423.792 x 444.960 um; the flow's routing
+view, reduced; full size in runs/rqd_top_routed.png): the 16 tiles, the
+north strip with the row input, the south strip with the output buffer,
+and the channels.
 
 ## Targets and results
 
+Runs: tile-8 (the tile, RTL of commit 146558e, SIGNOFF PASS), top-15 (the
+top on top-13's routing through the hold ECO, commit de01023, SIGNOFF
+PASS), top-17 (the top built by make from synthesis, commit c7e9b16, this
+table's top figures unless marked). Sign-off figures come from the
+sign-off command's runs, flat figures from the flat timing check
+(extracted, one session a corner). Each run is in runs/runs.rst.
+
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Tile setup at SS (0.63 V, 100 C), routed | 0 ps slack at 889 ps | +64.0 ps | tile-7 and tile-8, sign-off run |
-| Tile hold at SS and FF, routed | 0 ps slack | +16.6 ps SS, +1.8 ps FF | tile-7 and tile-8, sign-off run |
-| Top setup at SS, function mode | 0 ps slack | +5.9 ps at SS, met in both modes at every corner (sign-off run, routed with 0 router violations); top-16 +20.1 ps | top-15 and top-16 sign-off runs |
-| Top hold at SS and FF, function mode | 0 ps slack | +2.6 ps at FF, +6.3 ps at TT, +7.4 ps at SS, in both modes; top-13 before the ECO read -14.5 ps at FF (406 endpoints); top-16 +3.0 ps at FF, +6.7 at TT, +14.4 at SS | top-15 and top-16 sign-off runs |
+| Tile setup at SS (0.63 V, 100 C) | 0 ps at 889 ps | +64.0 ps | tile-8 |
+| Tile hold at SS and FF | 0 ps | +16.6 ps SS, +1.8 ps FF | tile-8 |
+| Top setup, both modes, every corner | 0 ps | +25.0 ps (SS, function mode) | top-17 |
+| Top hold, both modes, every corner | 0 ps | +3.0 ps (FF) | top-17 |
+| Top clocks check (clock slew at TT, port skew) | 60 ps; 5% of the period | missed: 100.3 ps on 264 output-buffer flops; port skew 44.9 ps against 44.45 | top-17 |
+| Block clock skew (flat) | 100 ps | missed: 100.5 ps at SS (top-15: 80.7) | top-17 |
+| Adjacent tiles (flat) | 20 ps at FF | missed: 28.2 ps, tiles (0,1) and (1,1) (top-15: 13.1) | top-17 |
+| Flat setup at SS | 0 ps | +6.5 ps worst (tile to top), met on every path kind | top-17 |
+| Flat hold at FF | 0 ps | missed: -3.6 ps on one path, scan_in[45] into tile (0,1); +1.7 ps and more on every other path kind | top-17 |
+| Port budgets | the specification's | met in the sign-off timing of both levels (port arcs against the SDC budgets) | tile-8, top-17 |
 | Row rate | 16 cycles | 16 | bench workload |
 | 64-column, 72-row block | 2,300 cycles | 2,269 | bench workload |
 | Flush to column 0's header | 95 cycles | 91 | bench workload |
-| Tile size (planned about 30,000 cells) | 1.5 x 56,000 | 30,011 cells in synthesis | tile-7 sign-off run |
-| Top size (planned about 21,000 cells) | 1.5 x 22,000 | 20,763 cells in synthesis | top-3 |
-| Tile starting utilization | 58% | 58.3% | tile-7, cell share check |
-| SLVT share | at most 32% at each level | tile 0.47%; top 0.52% | tile-7, top-15 |
-| Hold buffers | under 8% of cell area | tile 6.15%; top 4.41% on the routed top-16 (2,840 HB1xp67 to HB3xp67, 180.5 of 4,091.9 um2, chains in order of clock net); 8.36% on top-13 and top-15 (6,132 HB1xp67) | tile-8, top-16 (cell share check) |
-| Clock skew | within 100 ps across the block | tile 17.3 ps; block 80.7 ps at SS, 66.2 ps at FF (flat timing, extracted) on top-15; 116.8 ps at SS on top-16 (missed: row 0's tiles late) | tile-7 sign-off run, top-15, top-16 |
-| Adjacent tiles | within 20 ps at FF | 13.1 ps worst, tiles (0,1) and (1,1) (flat timing, extracted), 19.2 ps at SS on top-15; 39.6 ps at FF on top-16 (missed, same tiles) | top-15, top-16 |
-| Static IR drop | 1% tile, 2% top | tile 0.36%; top 1.72% VDD, 1.30% VSS at the bump points of the plan (ir check log) | tile-7, top-15 sign-off run |
-| Scan chains | at most 600 flops each | tile 10 chains of 527 and 528; top 13 chains of 507 to 523; the shift simulation passes on the tile's final netlist and on the final top-15 and top-16 netlists with the tile's (173 chains, 91,078 flops, in Verilator) | tile-8, top-15, top-16 |
-| Facing pins on one track | 0 misaligned | 0 of 3,864 pairs on the final top | top-15, top-16 |
-| Flat timing and flat skew | met | top-16: hold met at SS (+14.5 ps) and at FF on every path kind (feedthrough +11.8, tile-to-top +7.8, top +3.0 ps); setup at SS met on tile-to-tile (+227.8), return (+220.6), feedthrough (+129.5) and top (+7.8) paths, missed on two tile-to-top paths (-10.0 ps, scan_in[106] and scan_in[26]); skew missed (above). Top-15: hold at FF missed on feedthrough (-7.7 ps), tile-to-top (-7.5) and top (-4.6) paths, setup -17.5 ps from scan_in[62]; skew met | top-16, top-15, flat timing check |
-
-The tile figures come from the RTL of commit 146558e (runs tile-7 and tile-8), the top's
-from the RTL of commit 637ca65, the flow of commit fddd53c to detailed routing (run top-13) and the ECO stage of commit de01023 (run top-15), or the flow of commit e3a61dc throughout (run top-16, built by make), and the bench figures from 637ca65. The
-top's timing before routing uses placement parasitics and the routed tile's
-views. Each run is in runs/runs.rst, with a record for each run that decided
-something.
+| Outline | tile 8,079 um2; top 188,571 um2 | 95.904 x 84.240 um (8,079); 423.792 x 444.960 um (188,571) | tile-8, top-17 |
+| Tile starting utilization | 58% | 58.3% | tile-8 |
+| SLVT share | at most 32% a level | tile 0.47%; top 0.5% | tile-8, top-17 |
+| Hold buffers | under 8% of cell area | tile 6.15%; top 3.82% | tile-8, top-17 |
+| Static IR drop | 1% tile, 2% top | tile 0.36%; top 1.73% VDD, 1.30% VSS (12.1 and 9.1 mV at 0.7 V, the plan's bump points) | tile-8, top-17 |
+| Scan chains | at most 600 flops | 173 chains (tile 10 of 527 and 528; top 13 of 507 to 523); shift simulation passes on the final netlists | tile-8, top-17 |
+| Facing pins on one track | 0 misaligned | 0 of 3,864 | top-17 |
+| Cells per level, as placed | about 30,000 tile, 21,000 top; about 460,000 for the block | tile 29,027 after detailed placement and 34,556 routed; top 18,587 and 24,167; block 483,019 after detailed placement and 577,063 routed (16 tiles and the top, without taps and fill) | tile-8, top-17 |
+| Power, workload activity | - | 145.9 mW for the block: the top's own cells 8.6 mW and each of the 16 tiles 8.58 mW from the tile's own run, all on the bench's workload | tile-8, top-17 |
 
 ## State
 
-Closed: the specification, interface and review table (R1 to R13); the
-reference model and its cases; the full-size RTL of both levels; the
-testbench, whose 12 runs pass at both levels, with 100% line and branch
-coverage, now also in CI, and the mutant bars met (one equivalent mutant
-survives); the tile from RTL to GDS with SIGNOFF PASS (tile-8); the tile's
-views for the top, one Liberty for each corner written in a session of its
-own and without a driving cell on the clock; the top's 13 scan chains; the
-top's H-tree and balanced strip trees; run top-13: detailed routing with 0
-violations and GDS; the hold ECO stage (flow/rqd_top/eco_hold.tcl) and run
-top-15 with SIGNOFF PASS, every check of the sign-off command passing in
-both modes at every corner (setup +5.9 ps at SS, hold +2.6 ps at FF); the
-top's hand-off views from top-15 (GDS, netlist, SPEF, SDC, LEF and Liberty
-at SS, TT and FF, written by the hand-off rules' scripts); the four-state
-reset simulation; the scan shift simulation (Verilator) of the tile's final
-netlist and of the final top-15 netlist with the tiles' (173 chains, 91,078
-flops); the SLVT, hold-buffer and utilization check of the tile and the SLVT
-check of the top (0.52%); pin alignment of the final top (0 of 3,864
-misaligned); the block skew (80.7 ps at SS) and the skew between adjacent
-tiles (13.1 ps at FF) in flat timing.
+Closed: the specification, interface and review table; the reference
+model and its cases; the RTL of both levels (frozen; changed once since,
+for a reason from a report, review row R14); the testbench, whose 12 runs
+pass at both levels with full line and branch coverage, and the mutant
+bars; the tile from RTL to GDS with SIGNOFF PASS (tile-8) and its views;
+the top's H-tree with a buffer at each tile pin and clock layers M5 to M7,
+its 13 scan chains in order of clock net, the longest unbuffered wire of
+100 um (specification, section "Long wires"), and its hold ECO stage; the
+own checks of four-state reset, scan shift, cell shares, tile targets and
+pin alignment on run top-17.
 
-Open: on run top-16, the top built by make, flat timing misses setup at SS
-by 10.0 ps on two scan inputs (scan_in[106] and scan_in[26], about 150 ps
-of wire behind one repeater into row 2), and the clock of row 0's tiles
-arrives late, so that block skew (116.8 ps at SS, limit 100) and the skew
-between adjacent tiles (39.6 ps at FF, limit 20) miss where top-15 met
-them: the net from clk_row_0 to the row-0 west branch reads 60.8 ps at FF
-(33.1 in top-15), since 97 of its 217 um were routed on M2 where
-top-13's lay on M6: the trunk nets need a layer range of their own
-(runs/top-route.rst); top-16's
-sign-off run fails levels and record for the reasons above (its hand-off
-views were written by ``make handoff`` without an error); tile (0,1)'s
-clock branch, which detours round the row input's clock trees on M2 and
-M3; the top's detailed routing time (3 hours 18 minutes in top-16), spent
-after the second pass in the output buffer's and the row input's windows
-at 44 to 50% cell density in strips at 10 to 12%, which placement padding
-might spread (not tried). Closed by top-16: the top's hold-buffer share
-(4.41%, from 8.36%), flat hold at every path kind, and a build of the top
-by make. The flow's final report
-reads its timing in one session with the slow and fast corners loaded,
-which read a hold path 6.6 ps longer than sign-off on the ECO's first try
-(runs/top-eco.rst); its timing figures are not used for sign-off. Each open
-own check is listed in signoff/pending with the figures of the run that
-last measured it.
+Open (run top-17, runs/top-closure.rst):
 
-RTL freeze: the RTL was frozen at commit 9015061 and changed once since,
-at commit 637ca65, for a reason from a report: the single reset register
-missed setup by 274 ps across the die (review row R14). From here an RTL
-change needs a reason from a report, a review or a failing test.
+- Clock slew at TT in the output buffer (100.3 ps, limit 60). The placement
+  target of 0.30, which cut the top's detailed routing from 3 h 21 min to
+  1 h 59 min, spreads the 64 flops of each gated data beat over 222 um,
+  and the tree builder's leaves for these nets stay at 8 flops; the
+  cluster-size, diameter and max-cap settings tried on trial clock tree
+  steps left the leaves unchanged.
+- Row 0's west clock branch: with every non-leaf clock net on M5 to M7,
+  the row input's clock trees fill M6 beside the row-0 line, which runs
+  90 um on M4, so tiles (0,0) and (0,1) are clocked 23 to 28 ps late at
+  FF. This alone fails the adjacent-tile skew, the block skew (by 0.5 ps)
+  and the one flat hold path. Marking the strips' tree nets as signal
+  nets for global routing changed nothing (the router finds clock nets by
+  timing, not by the net's type).
+- The east tiles of rows 1 to 3 are clocked 10 to 11 ps after the west
+  ones at FF; not traced.
+- A clean `make signoff` has not been run; its time is not known.
 
 ## Using it
 
@@ -147,7 +107,8 @@ Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make top-place`, `top-scan`, `top-cts`, `top-grt`, `top-droute`, `top-route`, `top-gds` | the top by stage, on the tile's views; `top-route` is the hold ECO stage on the detailed routing of `top-droute` |
 | `make own-checks` | the project's own checks on the final databases, each under its key in signoff/pending |
 | `make handoff` | GDS, netlist, SPEF, SDC, LEF and Liberty (SS, TT, FF) of both levels in build/handoff |
-| `make signoff` | both levels to GDS, the sign-off run of each, the own checks, then the hand-off views |
+| `make signoff` | both levels to GDS, the tile's sign-off run beside the top's flow, then the top's, the own checks, the hand-off views and a table of every stage's wall time (`make stage-times`); a clean run has not been timed yet |
+| `make signoff-tile`, `signoff-top` | one level's sign-off run, with its figures written to runs/signoff.csv |
 | `make ci` | what CI runs; this is the project's test command |
 
 CI runs `.ci/run`, which installs what it uses and calls `make ci`.
