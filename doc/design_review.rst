@@ -318,3 +318,28 @@ from synthesis with their fixes, built by make) covers them.
        off, and names the runs behind each figure.
      - README
      - Done for top-17.
+   * - V1
+     - The requirements ask for each reset to be tested alone in
+       mid-traffic, with an access in the first cycle after it ends, and
+       at its minimum length from a random start state. The partition has
+       one reset, ``rst_n``, and one clock, so "together" and "in each
+       cycle of a transfer between clocks" have nothing to test.
+     - verification
+     - Named bench runs: ``+test=reset_mid`` (``rst_n`` low for 8 to 16
+       cycles while a row and an output symbol are both under way);
+       ``+test=reset_min`` with two seeds (8 cycles, the minimum, at a
+       random point of a random case, with the row sender driving random
+       beats while ``rst_n`` is low); after every reset the row sender
+       leaves its own reset 0 to 7 cycles after the decoder and checks
+       that the first credit comes at the 11th or 12th edge, that 16
+       follow in consecutive cycles and that none comes before. The row
+       port's first possible access is the cycle after its first credit,
+       and ``reset_mid`` checks that the first beat goes in that cycle;
+       the output consumer holds ``out_ready`` high from the first cycle
+       after reset in every run except where a run lowers it on purpose
+       (``ready_random``, ``ready_low_tail``, ``short_stall``).
+     - ``+test=reset_mid``, ``+test=reset_min``
+     - All pass (the bench of this session's sign-off runs: the tile's on
+       tile-8's database, and top-17's). No
+       run drives ``row_valid`` in the first cycle after reset without a
+       credit, which the interface forbids.

@@ -84,11 +84,13 @@ Open (run top-17, runs/top-closure.rst):
   the row input's clock trees fill M6 beside the row-0 line, which runs
   90 um on M4, so tiles (0,0) and (0,1) are clocked 23 to 28 ps late at
   FF. This alone fails the adjacent-tile skew, the block skew (by 0.5 ps)
-  and the one flat hold path. Marking the strips' tree nets as signal
-  nets for global routing changed nothing (the router finds clock nets by
-  timing, not by the net's type).
+  and the one flat hold path. On top-17's clock tree database, global
+  routing with M6 at its full capacity put the whole row-0 line on M6
+  with no overflow; that setting is now in the flow
+  (flow/rqd_top/pre_grt.tcl) and has not yet run through routing.
 - The east tiles of rows 1 to 3 are clocked 10 to 11 ps after the west
-  ones at FF; not traced.
+  ones at FF; the extra delay is in the east halves' wires, which were not
+  read further.
 - A clean `make signoff` has not been run; its time is not known.
 
 ## Using it
