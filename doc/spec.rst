@@ -816,7 +816,11 @@ pins were such nets, and the router also took 95 um of ``clk_row_0_net`` to
 M2 beside the row input where M4 was full (run top-16): row 0's tiles came
 out late, and block skew read 116.8 ps at SS. With the pin buffers and the
 clock layers at M5 to M7, only the stubs to the tile pins remain on the
-signal layers.
+signal layers. The range also takes the strips' own upper clock nets to
+M5 to M7, and beside the row input they fill M6 over the row-0 line: in
+run top-17 its west stretch still ran 90 um on M4. Global routing
+therefore gives M6, which carries little else in the top, its full track
+capacity (the platform reduces every layer by 25%).
 
 The strips are clocked from four taps: one for the clock gates and one for
 the free-running registers in each of the north and south strips. The taps
