@@ -298,10 +298,17 @@ of its own at 2 or 3 threads; none changes a committed result.
      - unchanged (619 nets, 55.3 / 72.4 / 97.9 um); the tree builder
        stops every one of these 64-sink nets at 15 sinks a leaf region
        whatever the setting
+   * - Clock tree with the design's maximum fanout set to 5 for the tree
+       builder
+     - 3_place.odb
+     - the builder's stop criterion becomes 5 sinks: 1,195 leaf nets, 4.2
+       flops each, 36.9 / 53.8 / 91.7 um; worst clock slew at TT of the
+       output buffer's 4,921 flops on placement parasitics 37.4 ps, none
+       over 60 (top-17's tree on the same estimate: 80.5 ps, 166 over 60;
+       routed and extracted it read 100.3 ps, 264 over)
 
-The M6 capacity goes into the flow (flow/rqd_top/pre_grt.tcl, run before
-the top's global route). The leaf slew has no fix yet: the trials show
-that the tree builder's settings do not shorten these leaves. What is
-left is the placement target (0.30 against 0.40, which brings back some
-of the detailed routing time), splitting the long leaf nets after the
-tree is built, or a wider wire on them; none has been tried.
+Two of these go into the flow: M6 at full capacity for global routing
+(flow/rqd_top/pre_grt.tcl, run before the top's global route), and the
+maximum fanout of 5 for the strips' tree builder (clock_tree.tcl,
+``RQD_CTS_MAX_FANOUT``), lifted again after the trees are built so that
+no other repair sees it. Neither has run through detailed routing.

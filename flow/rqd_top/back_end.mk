@@ -19,6 +19,8 @@ export RQD_SCAN_NET_PENALTY = 10
 # clock_tree.tcl replaces the flow's step. It draws the H-tree, builds the
 # strips' trees from these buffers, and repairs timing after it.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# sinks a leaf of the strips' trees, at most (clock_tree.tcl)
+export RQD_CTS_MAX_FANOUT = 5
 
 # longest unbuffered wire, in um, for design repair at the clock tree step
 # and at global route (repair_design.tcl; derived in the specification,

@@ -210,8 +210,22 @@ while {[llength $pending] > 0} {
   }
 }
 puts "Clock: trees built on [llength $built] nets"
+
+# Leaf size. The tree builder stops each tree at leaves of up to 15 sinks,
+# or of the design's maximum fanout where one is set. The output buffer's
+# gated nets (64 flops each) then got leaves of 8 flops, and at a placement
+# target of 0.30 those flops spread so far that the leaf nets reached 55 um
+# of half perimeter on average: run top-17's sign-off read 100.3 ps of clock
+# slew at TT on 264 of its flops (limit 60). On top-17's placement, a
+# maximum fanout of 5 here gave leaves of 4.2 flops and 36.9 um, and the
+# placement estimate of the worst clock slew at TT of the output buffer's
+# flops fell from 80.5 to 37.4 ps (runs/top-closure.rst). The fanout
+# limit is for the tree builder alone: the SDC sets none, and it is lifted
+# again right after.
+set_max_fanout $::env(RQD_CTS_MAX_FANOUT) [current_design]
 clock_tree_synthesis -clk_nets [join $built " "] -sink_clustering_enable -repair_clock_nets \
   -buf_list $::env(CTS_BUF_LIST)
+set_max_fanout 100000 [current_design]
 
 set tree_cells {}
 foreach inst [$block getInsts] {
