@@ -79,7 +79,10 @@ Open (run top-17, runs/top-closure.rst):
   1 h 59 min, spreads the 64 flops of each gated data beat over 222 um,
   and the tree builder's leaves for these nets stay at 8 flops; the
   cluster-size, diameter and max-cap settings tried on trial clock tree
-  steps left the leaves unchanged.
+  steps left the leaves unchanged. A maximum fanout of 5 for the tree
+  builder took them to 4.2 flops and the placement estimate of the worst
+  slew from 80.5 to 37.4 ps; it is now in the flow and has not yet run
+  through routing.
 - Row 0's west clock branch: with every non-leaf clock net on M5 to M7,
   the row input's clock trees fill M6 beside the row-0 line, which runs
   90 um on M4, so tiles (0,0) and (0,1) are clocked 23 to 28 ps late at
