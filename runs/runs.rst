@@ -354,5 +354,17 @@ count, and a dash means the run stopped before routing.
      - 4,332
      - \-
      - top-closure.rst
+   * - top-18
+     - rqd_top
+     - 637ca65
+     - global route (commit 292b27c: strips' tree builder at a maximum fanout of 5, M6 at full capacity for global routing), stopped there by plan; every H-tree branch on M5 and M6, estimated worst clock slew at TT in the output buffer 37.4 ps
+     - +0.4 (global route estimate)
+     - 0
+     - -4.8 (global route estimate, 2 endpoints)
+     - 0 (global route)
+     - \-
+     - 4,639
+     - \-
+     - top-closure.rst
 
 Bench and mutant runs are recorded in bench.rst.

@@ -312,3 +312,62 @@ Two of these go into the flow: M6 at full capacity for global routing
 maximum fanout of 5 for the strips' tree builder (clock_tree.tcl,
 ``RQD_CTS_MAX_FANOUT``), lifted again after the trees are built so that
 no other repair sees it. Neither has run through detailed routing.
+
+Run top-18, to global routing
+-----------------------------
+
+Top-18 is top-17's placement (the stages up to detailed placement were
+up to date) through scan stitching, the clock tree and global routing at
+commit 292b27c, with both fixes above: the strips' tree builder at a
+maximum fanout of 5, and M6 at full capacity for global routing. It was
+stopped there by plan, as its detailed routing (about 2 hours) would not
+end before this work had to land.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global routing
+     - Top-17
+     - Top-18
+   * - ``clk_row_0_net`` guides
+     - M4 90, M5 5, M6 129 um
+     - M5 2, M6 219 um
+   * - Other H-tree branches
+     - M5 and M6
+     - M5 and M6
+   * - Worst clock slew at TT, output buffer's 4,921 flops (placement
+       parasitics of the global-routing database)
+     - 80.3 ps, 166 over 60
+     - 37.4 ps, none over 60
+   * - Clock tree balance at FF (tiles, strips' groups)
+     - 1 delay cell a tile branch; groups within 5.8 ps
+     - 3 delay cells a tile branch; groups within 5.7 ps (tiles 355.0 ps)
+   * - Hold buffers, clock tree step and global routing
+     - 1,080 and 1,057
+     - 1,380 and 1,568
+   * - Top cells (without taps), area
+     - 24,167, 4,332.0 um2
+     - 25,994, 4,638.8 um2
+   * - Global routing: overflow, wire before repair
+     - 0, 507,177 um
+     - 0, 530,369 um
+   * - Estimate after repair: setup at SS, hold at FF
+     - +2.7 ps, -11.6 ps on 16 endpoints
+     - +0.4 ps, -4.8 ps on 2 endpoints
+   * - Densest 10 um bins, output buffer / row input
+     - 51% / 41%
+     - 49% / 54%
+
+The row-0 line and the output buffer's clock slew are mended at global
+routing; both have yet to be read after detailed routing and extraction,
+where top-17's slew read 25% above this estimate. The smaller leaves cost
+about 1,800 cells (clock buffers and hold buffers) and 300 um2 of the top.
+
+Stage times of run top-17 (14 threads in detailed routing, 7 elsewhere):
+synthesis to the ordered scan chains about 13 minutes, clock tree step
+4 minutes, global routing with its repair 26.2 minutes, detailed routing
+119.2 minutes, hold ECO 7 minutes, final report 6.6 minutes and GDS under
+a minute: about 3 hours from synthesis to GDS. The tile's sign-off run of
+this session took 22 minutes at 6 jobs and the top's 58 minutes at 12
+jobs (drc 3,402 s of it); the own checks took about 20 minutes, flat
+timing 10 of them.
