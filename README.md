@@ -81,8 +81,9 @@ Open (run top-17, runs/top-closure.rst):
   cluster-size, diameter and max-cap settings tried on trial clock tree
   steps left the leaves unchanged. A maximum fanout of 5 for the tree
   builder took them to 4.2 flops and the placement estimate of the worst
-  slew from 80.5 to 37.4 ps; it is now in the flow and has not yet run
-  through routing.
+  slew from 80.5 to 37.4 ps; it is now in the flow, and run top-18 took
+  it to global routing (37.4 ps, none over 60, against 80.3 ps for
+  top-17 on the same estimate), not yet through detailed routing.
 - Row 0's west clock branch: with every non-leaf clock net on M5 to M7,
   the row input's clock trees fill M6 beside the row-0 line, which runs
   90 um on M4, so tiles (0,0) and (0,1) are clocked 23 to 28 ps late at
@@ -90,11 +91,17 @@ Open (run top-17, runs/top-closure.rst):
   and the one flat hold path. On top-17's clock tree database, global
   routing with M6 at its full capacity put the whole row-0 line on M6
   with no overflow; that setting is now in the flow
-  (flow/rqd_top/pre_grt.tcl) and has not yet run through routing.
+  (flow/rqd_top/pre_grt.tcl), and run top-18's global routing put the
+  line on M6 (219 um), not yet through detailed routing.
 - The east tiles of rows 1 to 3 are clocked 10 to 11 ps after the west
   ones at FF; the extra delay is in the east halves' wires, which were not
   read further.
-- A clean `make signoff` has not been run; its time is not known.
+- A clean `make signoff` has not been run. From this session's stage
+  times (tile flow about 2 h 15 min, top flow about 3 h, the two sign-off
+  runs 22 and 58 minutes with the tile's beside the top's flow, own checks
+  about 20 minutes), it would take about 6 h 30 min, over the 6 hours
+  asked for; the tile's detailed routing (1 h 46 min at 8 threads, alone
+  on the machine) is the largest share left untouched.
 
 ## Using it
 
@@ -116,7 +123,8 @@ Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make signoff-tile`, `signoff-top` | one level's sign-off run, with its figures written to runs/signoff.csv |
 | `make ci` | what CI runs; this is the project's test command |
 
-CI runs `.ci/run`, which installs what it uses and calls `make ci`.
+CI runs `.ci/run`, which installs what it uses and calls `make ci`; it
+took 20 minutes on a fresh clone of commit dc765c3 with an empty HOME.
 
 ## Layout of the repository
 
