@@ -99,7 +99,7 @@ Open (run top-17, runs/top-closure.rst):
 - A clean `make signoff` has not been run. From this session's stage
   times (tile flow about 2 h 15 min, top flow about 3 h, the two sign-off
   runs 22 and 58 minutes with the tile's beside the top's flow, own checks
-  about 20 minutes), it would take about 6 h 30 min, over the 6 hours
+  about 20 minutes, hand-off views about 10), it would take about 6 h 40 min, over the 6 hours
   asked for; the tile's detailed routing (1 h 46 min at 8 threads, alone
   on the machine) is the largest share left untouched.
 
