@@ -218,8 +218,14 @@ wire: in row 1 the east delay cell's input sees the row line 3.8 ps later
 than the west one's (141.5 against 137.7 ps), the east tile buffer's input
 5.3 ps later, and the east pin buffers' inputs 5.4 to 8.3 ps later (181.1
 and 183.6 against 175.3 and 175.7 ps); row 2 reads the same within
-1 ps. The tree is drawn symmetric about the middle channel, so the routes
-of the east halves differ; they were not read further in this session.
+1 ps. The routes themselves are symmetric (``6_final.def``): each row line
+runs 105.6 um west and 106.1 um east of its buffer on M6, and each tile
+branch 105.3 to 105.5 um on M6. The extracted capacitance is not: the east
+branches of rows 1 and 2 carry 15.2 fF against 11.1 and 10.7 fF for the
+west ones (``6_final.spef``), so the east halves of the channels give
+these M6 wires more neighbours. A spacing rule of their own on the
+H-tree's nets (the tree builder gives its own root nets double spacing)
+would cut that; it has not been tried.
 
 Sign-off run of top-17
 ----------------------

@@ -94,8 +94,10 @@ Open (run top-17, runs/top-closure.rst):
   (flow/rqd_top/pre_grt.tcl), and run top-18's global routing put the
   line on M6 (219 um), not yet through detailed routing.
 - The east tiles of rows 1 to 3 are clocked 10 to 11 ps after the west
-  ones at FF; the extra delay is in the east halves' wires, which were not
-  read further.
+  ones at FF: the routes are symmetric, but the east branches' extracted
+  capacitance is 15.2 fF against about 11 fF for the west ones (more
+  neighbours in the east channels); a spacing rule on the H-tree's nets
+  has not been tried.
 - A clean `make signoff` has not been run. From this session's stage
   times (tile flow about 2 h 15 min, top flow about 3 h, the two sign-off
   runs 22 and 58 minutes with the tile's beside the top's flow, own checks
