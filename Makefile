@@ -84,10 +84,12 @@ ci-top: ci-tile
 # The tile's sign-off run goes beside the top's flow once the tile's views
 # exist: it took 22 minutes at 6 jobs, and the top's stages before detailed
 # routing keep few cores busy. The top's sign-off run reads the tile's run
-# (its levels check), so it starts only after both, and has the machine to
-# itself: run top-15's took 66 minutes in drc at 12 jobs. Each run writes
-# its figures to runs/signoff.csv. The hand-off views are written even when
-# an own check misses, and make still fails then.
+# (its levels check), so it starts only after both, and runs
+# at 12 jobs: run top-17's took 58 minutes, 57 of them in drc. The own
+# checks go beside it, one at a time (about 20 minutes in run top-17, on
+# one or two cores). Each sign-off run writes its figures to
+# runs/signoff.csv. The hand-off views are written even when a check
+# misses, and make still fails then.
 TILE_SIGNOFF_JOBS := 6
 SIGNOFF_JOBS := 12
 
@@ -95,8 +97,7 @@ signoff:
 	$(MAKE) tile-gds
 	$(MAKE) tile-views
 	$(MAKE) -k -j 2 signoff-tile top-gds
-	$(MAKE) signoff-top
-	$(MAKE) -k own-checks; status=$$?; $(MAKE) handoff && $(MAKE) stage-times && exit $$status
+	$(MAKE) -k -j 2 signoff-top own-checks; status=$$?; $(MAKE) handoff && $(MAKE) stage-times && exit $$status
 
 signoff-tile: $(TILE_RESULTS)/6_final.gds
 	$(SIGNOFF) run signoff/rqd_tile.toml -j $(TILE_SIGNOFF_JOBS) --record --out build/signoff/rqd_tile

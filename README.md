@@ -98,12 +98,13 @@ Open (run top-17, runs/top-closure.rst):
   capacitance is 15.2 fF against about 11 fF for the west ones (more
   neighbours in the east channels); a spacing rule on the H-tree's nets
   has not been tried.
-- A clean `make signoff` has not been run. From this session's stage
-  times (tile flow about 2 h 15 min, top flow about 3 h, the two sign-off
-  runs 22 and 58 minutes with the tile's beside the top's flow, own checks
-  about 20 minutes, hand-off views about 10), it would take about 6 h 40 min, over the 6 hours
-  asked for; the tile's detailed routing (1 h 46 min at 8 threads, alone
-  on the machine) is the largest share left untouched.
+- A clean `make signoff` has not been run. From the stage times of runs
+  tile-8 and top-17 (tile flow about 2 h 15 min, top flow about 3 h, the
+  tile's sign-off run of 22 minutes beside the top's flow, the top's of
+  58 minutes with the own checks beside it, as in this session, and the
+  hand-off views about 10 minutes), it would take about 6 h 25 min, over
+  the 6 hours asked for; the tile's detailed routing (1 h 46 min at 8
+  threads, alone on the machine) is the largest share left untouched.
 
 ## Using it
 
