@@ -3,8 +3,11 @@
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 
-# Runs repeat exactly only at a fixed thread count.
+# Runs repeat exactly only at a fixed thread count. The tile's detailed
+# routing runs alone (the top waits for the tile's views), so it takes
+# nearly every core: at 8 threads it took 106 minutes of run tile-8.
 FLOW_THREADS := 8
+TILE_ROUTE_THREADS := 14
 
 # The platform sets DONT_USE_CELLS itself, so the list is passed on make's
 # command line. DFFHQx4 has no scan twin, and SDF* stays barred because the
@@ -86,7 +89,8 @@ $(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb
 # Detailed routing starts only by hand, once global routing has no overflow
 # and timing there is close to met.
 $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
-	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TILE_ORFS) NUM_CORES=$(TILE_ROUTE_THREADS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell \
+	  do-5_route do-5_route.sdc
 
 $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
 	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

@@ -7,8 +7,9 @@ built stage by stage by hand, whose flat timing missed hold; the latest
 top, run top-17 (built by make, commit c7e9b16), meets setup and hold in
 its sign-off timing but fails its clocks check (clock slew in the output
 buffer), and its flat timing misses the block and adjacent-tile skews and
-one hold path by 3.6 ps. What is open is listed below and in
-signoff/pending.
+one hold path by 3.6 ps. What is open is listed below. signoff/pending
+is empty for the clean run, so that any miss fails it; a miss that stays
+after it goes back there with its reason.
 
 Duxbury-RQD is a streaming Gauss-Jordan decoder for RaptorQ (RFC 6330)
 source blocks over GF(256), hardened on ASAP7 for 1.125 GHz (889 ps). Rows
@@ -103,8 +104,9 @@ Open (run top-17, runs/top-closure.rst):
   tile's sign-off run of 22 minutes beside the top's flow, the top's of
   58 minutes with the own checks beside it, as in this session, and the
   hand-off views about 10 minutes), it would take about 6 h 25 min, over
-  the 6 hours asked for; the tile's detailed routing (1 h 46 min at 8
-  threads, alone on the machine) is the largest share left untouched.
+  the 6 hours asked for. The tile's detailed routing (1 h 46 min at 8
+  threads, alone on the machine) now runs at 14 threads; the first clean
+  run is the first to route the tile so.
 
 ## Using it
 
