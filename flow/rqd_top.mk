@@ -182,18 +182,25 @@ top-timing: $(TOP_RESULTS)/3_place.odb
 	  RQD_CORNER=fast SIGNOFF_MODE=func
 
 # hand-off views
-# Layout, netlist, parasitics and constraints of both levels, the tile's
-# abstract and Liberty as the top was built on them, and the top's own
-# abstract and Liberty, one session for each corner.
+# Layout, netlist and parasitics of both levels, the tile's abstract and
+# Liberty as the top was built on them, the top's own abstract and Liberty,
+# one session for each corner, and the constraints of each level written out
+# for each mode. The kit has one set of extraction rules, so one SPEF serves
+# every corner, as in sign-off. MANIFEST lists the files with the commit.
 HANDOFF_DIR := $(CURDIR)/build/handoff
+HANDOFF_WORK := $(CURDIR)/build/handoff_work
+VIEW_MODES := func shift
 TOP_VIEW_ARGS = VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_DIR=$(HANDOFF_DIR) RQD_VIEWS=$(VIEWS_DIR)
-HANDOFF_TILE := $(addprefix $(HANDOFF_DIR)/rqd_tile, .gds .v .spef .sdc .lef \
-  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
-HANDOFF_TOP := $(addprefix $(HANDOFF_DIR)/rqd_top, .gds .v .spef .sdc .lef \
-  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+HANDOFF_TILE := $(addprefix $(HANDOFF_DIR)/rqd_tile, .gds .v .spef .lef \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+HANDOFF_TOP := $(addprefix $(HANDOFF_DIR)/rqd_top, .gds .v .spef .lef \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
 
 .PHONY: handoff
-handoff: $(HANDOFF_TILE) $(HANDOFF_TOP)
+handoff: $(HANDOFF_DIR)/MANIFEST
+
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_TILE) $(HANDOFF_TOP) flow/views/manifest.py
+	$(PYTHON) flow/views/manifest.py --out $@ $(HANDOFF_TILE) $(HANDOFF_TOP)
 
 $(HANDOFF_DIR)/rqd_tile.%: $(VIEWS_DIR)/rqd_tile.%
 	@mkdir -p $(HANDOFF_DIR)
@@ -203,9 +210,14 @@ $(HANDOFF_DIR)/rqd_tile_%.lib: $(VIEWS_DIR)/rqd_tile_%.lib
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
-	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+$(HANDOFF_DIR)/rqd_tile_%.sdc: $(TILE_FINAL)/6_final.odb constraints/rqd_tile.sdc flow/views/mode_sdc.tcl
+	$(VIEW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views/mode_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$* \
+	  VIEW_DIR=$(HANDOFF_DIR) VIEW_NAME=rqd_tile VIEW_MODE=$*
+
+$(HANDOFF_DIR)/rqd_top_%.sdc: $(TOP_RESULTS)/6_final.odb constraints/rqd_top.sdc flow/views/mode_sdc.tcl \
+  $(TILE_VIEWS)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views/mode_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$* \
+	  $(TOP_VIEW_ARGS) VIEW_NAME=rqd_top VIEW_MODE=$*
 
 $(HANDOFF_DIR)/rqd_top.gds: $(TOP_RESULTS)/6_final.gds
 	@mkdir -p $(HANDOFF_DIR)
@@ -216,10 +228,18 @@ $(HANDOFF_DIR)/rqd_top.v $(HANDOFF_DIR)/rqd_top.spef &: $(TOP_RESULTS)/6_final.g
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/rqd_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/rqd_top.spef
 
-$(HANDOFF_DIR)/rqd_top.lef: $(TOP_RESULTS)/6_final.odb flow/views/top_abstract.tcl
+$(HANDOFF_DIR)/rqd_top.lef: $(TOP_RESULTS)/6_final.odb flow/views/top_abstract.tcl flow/views/top_abstract_obs.py
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views/top_abstract.tcl RUN_LOG_NAME_STEM=handoff_abstract \
-	  $(TOP_VIEW_ARGS)
+	  VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_DIR=$(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF_DIR)
+	$(PYTHON_EXE) flow/views/top_abstract_obs.py --tech $(TECH_LEF_FILE) --macro rqd_top \
+	  $(HANDOFF_WORK)/rqd_top.raw.lef $@
 
 $(HANDOFF_DIR)/rqd_top_%.lib: $(TOP_RESULTS)/6_final.odb $(VIEWS_DIR)/rqd_tile_%.lib flow/views/timing.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views/timing.tcl RUN_LOG_NAME_STEM=handoff_timing_$* \
 	  $(TOP_VIEW_ARGS) VIEW_NAME=rqd_top VIEW_CORNER=$*
+
+# The pin map in the integration notes, from the top's hand-off abstract.
+.PHONY: doc-pin-map
+doc-pin-map: $(HANDOFF_DIR)/rqd_top.lef
+	$(PYTHON) flow/views/pin_map.py --lef $< --out doc/pin_map.rst
