@@ -11,7 +11,10 @@ top-12, top-13, top-16 and top-17, and top-15 is top-13 after its hold ECO), and
 a result from an earlier, placed run is marked as an estimate. R13 was found
 at the top's first synthesis, R14 at its global routing. Rows C1 to C8 are
 the closure findings read on run top-16's results; run top-17 (the top
-from synthesis with their fixes, built by make) covers them.
+from synthesis with their fixes, built by make) covers them. Row C9 was
+found on top-17. Run clean-1 (``make signoff`` from a clean checkout, tile
+run tile-9 and top run top-19) was still routing the top when this table
+was last brought up to date.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +249,11 @@ from synthesis with their fixes, built by make) covers them.
      - Top-17: every H-tree branch but one on M5 and M6; block skew 100.5
        ps at SS and adjacent tiles 28.2 ps at FF, both still missed, from
        row 0's west branch alone (tiles (0,0) and (0,1) 23 to 28 ps late at
-       FF); rows 1 to 3 lie within 12.7 ps at FF. Open.
+       FF); rows 1 to 3 lie within 12.7 ps at FF. Top-18 and top-19
+       (run clean-1) give global routing M6 at its full capacity
+       (flow/rqd_top/pre_grt.tcl): the row-0 line on M6 (219 um), and the
+       16 tile clock pins within 7.1 ps at FF at global routing
+       (estimate). Extracted figures of top-19 not in yet. Open.
    * - C2
      - A port buffer drives a wire across the array with no repeater: in
        run top-16, 131 um of M3 and 38 um of M4 from ``scan_in[106]`` to
@@ -272,7 +279,10 @@ from synthesis with their fixes, built by make) covers them.
        global routing 51% and 41% (60% and 63% in top-16). Side effect:
        the output buffer's gated leaf clock nets grew to 55 um half
        perimeter, and the sign-off run read 100.3 ps of clock slew at TT
-       on 264 of its flops (limit 60). Open.
+       on 264 of its flops (limit 60), fixed in row C9. Top-19 (run
+       clean-1): the first three passes took 49, 68 and 42 min (top-17:
+       33, 41, 22), with more violations on M5 and M6, where global
+       routing now gives M6 its full capacity (row C1). Open.
    * - C4
      - A clean ``make signoff`` needs the tile's flow (about 2 h 15 min),
        the top's flow and two sign-off runs one after another, beyond
@@ -281,8 +291,11 @@ from synthesis with their fixes, built by make) covers them.
      - The tile's sign-off run goes beside the top's flow; each stage's
        wall time is written by ``make stage-times``.
      - a clean ``make signoff``
-     - Not run yet. Tile sign-off run 22 min at 6 jobs; top-17 from
-       synthesis to GDS about 3 h 10 min with detailed routing 1 h 59.
+     - Run clean-1 (commit 71445e7), the first clean run: the tile's
+       detailed routing at 14 threads took 43.9 min (106 at 8, same
+       result), the tile's flow 65 min, its sign-off run 20 min beside
+       the top's flow. The top's detailed routing is slower than
+       top-17's (row C3), so the run will take about 6 h 45 min. Open.
    * - C5
      - Top-16's sign-off run read 8.2 mW of power where top-15's read
        145.4 mW.
@@ -318,6 +331,20 @@ from synthesis with their fixes, built by make) covers them.
        off, and names the runs behind each figure.
      - README
      - Done for top-17.
+   * - C9
+     - Top-17's sign-off run read 100.3 ps of clock slew at TT on 264 of
+       the output buffer's flops (limit 60), whose gated leaf nets held 8
+       flops spread over up to 98 um once placement spread the strip
+       (row C3); the port skew read 44.9 ps against 44.45.
+     - misses a stated target
+     - The strips' clock tree builder works at a maximum fanout of 5
+       (flow/rqd_top/back_end.mk, ``RQD_CTS_MAX_FANOUT``), which took the
+       leaves to 4.2 flops on average.
+     - the clocks check of the top's sign-off run
+     - Top-18 and top-19 at global routing: worst estimated clock slew at
+       TT 37.4 ps in the output buffer (top-17 on the same estimate
+       80.3 ps); port registers within 22 ps of their mean at SS
+       (estimate, on a set of port registers of our own choosing). The sign-off run of top-19 not in yet. Open.
    * - V1
      - The requirements ask for each reset to be tested alone in
        mid-traffic, with an access in the first cycle after it ends, and

@@ -4,116 +4,170 @@ Chip integration
 The decoder partition, ``rqd_top``, is handed to chip integration as one hard
 block of 423.792 x 444.960 um with no macros. Inside it, 16 instances of the
 tile ``rqd_tile`` sit in a 4 x 4 array with the control in strips around it.
-The chip sees only the top's ports, its supply pins on M9 and its timing
-views. Behaviour at the ports is given in the "Interface" document, and the
-design in the "Specification" document.
+The chip sees only the top's ports, its supply pins on M8 and M9 and its
+timing views. Behaviour at the ports is given in the "Interface" document,
+and the design in the "Specification" document.
 
-``make handoff`` collects the views below in build/handoff from the final
-databases of both levels. The tile's come from run tile-8. The top's were
-last written by ``make handoff`` from run top-16; they were not written
-again for run top-17, the latest top (built by make, commit c7e9b16),
-since top-17 is not signed off either: its sign-off run fails the clocks
-check (clock slew at TT in the output buffer) and its flat timing misses
-the block and adjacent-tile skews (see the README). Run top-15 is the last
-top with SIGNOFF PASS. The outline, the strips and the port places come
-from run top-10 and have not changed since. Figures without a run are the
-plan's.
+Status: the block is not signed off yet (see the README). The top's figures
+below are from run top-17 (built by ``make`` from synthesis, commit
+c7e9b16), whose clocks check and flat timing missed; the tile's are from
+run tile-9, the tile of the clean run clean-1, whose database is that of
+tile-8.
 
-Views
------
+Delivered files
+---------------
 
-Both levels are built from a clean checkout by the project's Makefile. The
-chip needs only the top's views. The tile's are handed over as well, because
-the top's netlist and GDS refer to them.
+``make handoff`` writes the views below to build/handoff from the final
+databases of both levels, and ``MANIFEST`` there lists every file with its
+size, SHA-256 and the commit of the checkout that wrote it. The files below
+come from the run that signs the block off, and
+the tile's are the ones that the top's flow and its sign-off run read. The
+rules above have not yet written a hand-off from such a run: the last
+hand-off (tile-8 and top-16) was written by the earlier rules, with one SDC
+for both modes and the top's abstract obstructed on every layer.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - ``rqd_top``
-     - ``rqd_tile``
-   * - GDS
-     - yes, including the tiles
-     - yes
-   * - LEF abstract
-     - yes
-     - yes
-   * - Liberty, SS, TT and FF
-     - yes
-     - yes
-   * - Verilog netlist, after scan insertion
-     - yes, tiles as instances
-     - yes
-   * - SPEF, one extraction that serves every corner
-     - yes
-     - yes
-   * - SDC, one file for the func and shift modes (``SIGNOFF_MODE``)
-     - yes
-     - yes
-
-The Liberty views are timing models of the routed block, one file a corner.
-The chip should take the clock insertion delay and the port arcs from them
-and not from the estimates in this document.
+   * - File
+     - What it is
+   * - ``rqd_top.gds``, ``rqd_tile.gds``
+     - layout; the top's GDS holds the 16 tiles
+   * - ``rqd_top.lef``, ``rqd_tile.lef``
+     - abstract: signal pins, the supply pins, and obstructions over the whole
+       outline on M1 to M7 for the top (M1 to M6 for the tile), clear of the
+       signal pins
+   * - ``rqd_top_slow.lib``, ``_typical``, ``_fast``, and the tile's
+     - timing model at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V,
+       0 C), each written in a tool run of its own from the block's
+       constraints without a driving cell on the clock, on the extracted
+       final database with propagated clocks
+   * - ``rqd_top.v``, ``rqd_tile.v``
+     - final netlist with scan; the top's holds the tiles as instances
+   * - ``rqd_top.spef``, ``rqd_tile.spef``
+     - parasitics of the final database. The kit has one set of extraction
+       rules, so one SPEF serves every corner, as in sign-off
+   * - ``rqd_top_func.sdc``, ``rqd_top_shift.sdc``, and the tile's
+     - constraints of each mode, read on the final database with all three
+       corners and written back resolved: the port budgets name the register
+       whose clock arrival is nearest the block's mean (times in ps,
+       capacitances in fF, the library's units)
 
 The top's netlist uses cells of three threshold voltages of the ASAP7
 library: LVT for most cells, SLVT where timing repair chose it, and RVT on
-short paths, where the hold ECO on the routed top swapped them in (273
-cells in run top-16, 1,801 in run top-15; same footprints and pins as the
-LVT cells). A flat
+short paths, where the hold ECO on the routed top swapped them in. A flat
 analysis or simulation of the netlist needs the libraries and models of all
 three. The tile's netlist uses LVT and SLVT only.
 
-Supply and layers
------------------
+Outline, layers and pins
+------------------------
 
-The block uses M1 to M7 for signals, and M8 and M9 carry only its supply
-straps, so the chip routes no signal over it. VDD and VSS are fed on M9 at the
-chip's bump sites, which the block's IR budget takes as a 50 um grid for each
-net, with VDD at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um
-from the die origin. That is 64 sites of each on this die. Each site lies on a
-1.6 um M9 strap of its own net, and the straps of each net are 50 um apart and
-run to the die edge. The chip's bump plan must match these sites, or the
-block's IR analysis has to be repeated with the real ones. The static drop
-limit of 3% per rail applies to the block from its M9 pins down (1.0% in the
-tiles and 2.0% in the top). Any drop above M9 is the chip's. No IR drop
-analysis has been run yet.
+The block uses M1 to M7 for signals (the tiles M1 to M6), and M8 and M9
+carry only its supply, so the chip routes no signal over it. Every port is a
+pin on the die edge, 0.192 um deep: the row, output, scan, clock, reset and
+scan enable ports on M5 on the north and south edges, each on an M5 track
+with two free tracks between pins, and the passing bus on M4 on the west and
+east edges, each bit at the y of the tile pin that it feeds or leaves, so
+that it crosses the west and east strips straight. The row ports stand above
+tile (0, 0) and the output ports below tile (3, 3), 0.384 um apart. Both
+scan ports of a tile chain stand at the channel beside the tile's column
+(north edge for tile rows 0 and 1, south for rows 2 and 3); those of the
+top's own chains at the middle of the edge beside their strip. ``clk`` is at
+the middle of the north edge, with ``rst_n`` and ``scan_en`` one micron to
+each side.
 
-Tile array
-----------
+The table below is written by ``make doc-pin-map`` from the top's abstract,
+here that of run top-17; the port places have not changed since run top-10.
 
-The array is assembled inside the top and is not the chip's to change. It is
-described here because it fixes where the ports are.
+.. include:: pin_map.rst
+
+Power
+-----
+
+VDD and VSS are pins on M8 (horizontal straps, 1.6 um, alternating every
+12.5 um) and M9 (vertical straps, 1.6 um, one of each supply every 50 um).
+The block's IR analysis takes its supply at the chip's bump sites on M9, a
+50 um grid for each net: VDD at (25 + 50i, 25 + 50j) um, 72 sites, and VSS at
+(50 + 50i, 50 + 50j) um, 64 sites, from the die origin, each on an M9 strap
+of its own net. The chip's bump plan must match these sites, or the block's
+IR analysis has to be repeated with the real ones. The static drop limit of
+3% per rail at 0.7 V is shared between the levels: 2.0% in the top, from the
+M9 pins down to the tile pins, and 1.0% in the tiles. Any drop above M9 is
+the chip's.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Value
-   * - Tile (r, c)
-     - r = 0 in the north row, c = 0 in the west column, all in R0
-   * - ``tile_index``
-     - 4c + r, tied off in the channels
-   * - Chain order
-     - down column 0, then down columns 1, 2 and 3, in index order
-   * - Tile outline
-     - 95.904 x 84.240 um
-   * - Tile origins
-     - tile (r, c) at (5.184 + 105.840c, 60.480 + 92.880(3 - r)) um, on
-       multiples of 0.432 um in x and 2.16 um in y
-   * - Channels
-     - 9.936 um between columns and 8.640 um between rows, holding only
-       repeaters, clock buffers and tie cells
-   * - North strip, 21.600 um
-     - row input, configuration, drain sequencer, reset synchronizer, second
-       register of each return
-   * - South strip, 60.480 um
-     - first register of each return, rank tracker, output formatter and
-       output buffer
-   * - West and east strips, 5.184 um each
-     - port buffers and hold delay of the passing bus
+   * - Figure
+     - Limit
+     - Result
+     - Run
+   * - Static IR drop, top
+     - 2.0% (14 mV)
+     - 1.73% VDD, 1.30% VSS (12.1 and 9.1 mV)
+     - top-17
+   * - Static IR drop, tile
+     - 1.0% (7 mV)
+     - 0.36% (2.5 mV)
+     - tile-9
+   * - Power, the bench's workload (TT)
+     - -
+     - 145.9 mW for the block: the top's own cells 8.6 mW and each tile
+       8.58 mW
+     - top-17, tile-9
 
-Ports
+Clock
 -----
+
+There is one clock, ``clk``, at 1.125 GHz (889 ps) in function mode and
+200 MHz in scan shift. It enters at the middle of the north edge and drives an
+H-tree inside the block, on M5 to M7, with a buffer at each tile clock pin.
+The chip should take the insertion delay from the Liberty views; the figures
+below are the sign-off run's mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Mean clock arrival at the top's registers (sign-off run of top-17)
+     - 516.1 ps
+     - 397.5 ps
+     - 329.5 ps
+   * - Mean clock arrival at a tile's registers from its clock pin (tile-9)
+     - 206.9 ps
+     - 151.7 ps
+     - 120.3 ps
+
+In flat timing of run top-17 (extracted, 5% derate), the registers of the
+whole block see ``clk`` 500.0 to 600.5 ps after the port at SS and 320.0 to
+387.7 ps at FF: a block skew of 100.5 ps at SS (limit 100) and 67.7 ps at
+FF, and 28.2 ps between adjacent tiles at FF (limit 20). Tiles (0,0) and
+(0,1) are the late ones, clocked through 90 um of M4 on row 0's line. Run
+top-19 routes that line on M6; at its global routing (estimated
+parasitics) the 16 tile clock pins lie within 7.1 ps of each other at FF
+(248.4 to 255.5 ps) and 10.2 ps at SS. Its extracted figures are not in yet.
+
+The chip's tree must balance ``clk`` against the clocks of the row sender,
+the output consumer and the two passing-bus neighbours, so that their
+registers see the same mean arrival as the block's. Any difference comes out
+of the port budgets below. The passing-bus ports need the most care, because
+their budgets leave no margin inside the block (see the "Specification"
+document, section "Top budgets").
+
+Port budgets
+------------
+
+A budget is the part of the 889 ps cycle (5 ns in shift mode) that lies
+outside the block, counted from the block's mean clock arrival at its port
+registers. With 27 ps of setup uncertainty, a budget of 355 ps leaves the
+block 507 ps and one of 445 ps leaves it 417 ps. A minimum of 0 means that the
+block's outputs may change right at its own clock arrival and that its inputs
+may do the same: the block holds its own inputs for hold, and the neighbours
+must do the same for theirs. Inputs are timed as driven by a BUFx4 cell and
+outputs with a 4 fF load.
 
 .. list-table::
    :header-rows: 1
@@ -121,201 +175,132 @@ Ports
    * - Port
      - Dir
      - Bits
-     - Edge and place
-     - Max delay (ps)
-     - Min delay (ps)
+     - Max delay outside (ps)
+     - Min (ps)
    * - ``clk``
      - in
      - 1
-     - N, middle
      -
      -
    * - ``rst_n``
      - in
      - 1
-     - N, middle
-     - asynchronous
+     - asynchronous; its wire to the synchronizer's clear pins is held to
+       300 ps
      -
    * - ``row_valid``, ``row_data``, ``row_type``, ``row_last``
      - in
      - 1, 64, 2, 1
-     - N, above tile (0, 0)
      - 355
      - 0
    * - ``row_credit``
      - out
      - 1
-     - N, above tile (0, 0)
      - 355
      - 0
    * - ``out_valid``, ``out_data``, ``out_first``, ``out_last``
      - out
      - 1, 64, 1, 1
-     - S, below tile (3, 3)
      - 355
      - 0
    * - ``out_ready``
      - in
      - 1
-     - S, below tile (3, 3)
      - 355
      - 0
    * - ``pbus_in``
      - in
      - 576
-     - W, bits 144r+143:144r beside tile row r
      - 445
      - 0
    * - ``pbus_out``
      - out
      - 576
-     - E, bits 144r+143:144r beside tile row r
      - 445
      - 0
    * - ``scan_en``
      - in
      - 1
-     - N, middle
-     - held constant
+     - held constant in each mode
      -
-   * - ``scan_in``
-     - in
-     - 173
-     - N for tile rows 0 and 1, S for rows 2 and 3, over the channel east
-       of the chain's tile column
-     - 2,500 (shift), 445 (func)
-     - 0
-   * - ``scan_out``
-     - out
-     - 173
-     - as ``scan_in``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 173, 173
      - 2,500 (shift), 445 (func)
      - 0
 
-A budget is the part of the 889 ps cycle (5 ns in shift mode) that lies
-outside the block, counted from the block's mean clock arrival at its port
-registers. With 27 ps of setup uncertainty, a budget of 355 ps leaves the
-block 507 ps and one of 445 ps leaves it 417 ps. A minimum of 0 means that the
-block's outputs may change right at its own clock arrival and that its inputs
-may do the same. The block holds its own inputs for hold, and the neighbours
-must do the same for theirs.
+What the block assumes of its neighbours:
 
-The row and output ports are on M5, and the passing bus is on M4, each
-``pbus`` bit at the y of the tile pin that it feeds or leaves, so the bus
-crosses the west and east strips straight. Both scan ports of a tile chain
-sit at the channel east of the tile's column (the east strip for column 3),
-on the north edge for tile rows 0 and 1 and on the south edge for rows 2 and
-3. Both ports of each of the top's own chains sit at the middle of the edge
-beside its strip, bits 160 to 162 on the north edge and 163 to 172 on the
-south edge.
-
-In top-3 the ``pbus_in`` paths have +301.4 ps of setup at SS and +12.0 ps of
-hold at FF, and the ``pbus_out`` paths +152.8 and +79.8 ps. These are
-placement estimates with an ideal clock.
-
-Clock
------
-
-There is one clock, ``clk``, at 1.125 GHz (889 ps) in function mode and
-200 MHz in scan shift. It enters at the middle of the north edge and drives an
-H-tree inside the block. The block's insertion delay is in its Liberty view.
-
-In flat timing of run top-17 (extracted, 5% derate), the tile clock pins
-see ``clk`` 346.6 to 382.8 ps after the port at SS and 218.7 to 247.3 ps at
-FF, and the registers of the whole block 500.0 to 600.5 ps at SS and 320.0
-to 387.7 ps at FF: a block skew of 100.5 ps at SS (limit 100) and 67.7 ps
-at FF. Tiles (0,0) and (0,1) are the late ones (see the README); the
-adjacent-tile skew is 28.2 ps at FF against a limit of 20.
-
-The chip's tree must balance ``clk`` against the clocks of the row sender,
-the output consumer and the two passing-bus neighbours, so that their
-registers see the same mean arrival as the block's. Any difference comes out
-of the port budgets above. The passing-bus ports need the most care, because
-their budgets leave no margin inside the block (see the "Specification"
-document, section "Top budgets").
+- Row sender: drives the row port from a register on ``clk`` within its
+  355 ps, returns no beat without a credit (it starts each reset with 0
+  credits and adds one for each cycle of ``row_credit`` high), and is reset
+  by the same ``rst_n``, leaving reset within 8 cycles of the block.
+- Output consumer: a valid/ready receiver. While ``out_valid`` is high and
+  ``out_ready`` low the beat holds; ``out_valid`` does not depend on
+  ``out_ready`` in the same cycle. A consumer that holds ``out_ready`` low
+  stops the drain after 8 symbol frames, and then the row credits stop too.
+- Packet-buffer neighbours: the 576-bit passing bus crosses the block in
+  exactly four cycles, one register in each tile of its row and none in the
+  top. A word presented at ``pbus_in`` before rising edge n is captured by
+  the bus register of tile (r, 0) at edge n, of tile (r, 3) at n + 3, and by
+  the east neighbour's input register at n + 4, which is the four-cycle
+  crossing of the neighbours' schedule. The bus has no reset, keeps running
+  during reset, and is undefined for the first four cycles after power-up.
+  Its registers are on the scan chains, so while ``scan_en`` is high
+  ``pbus_out`` shows chain data and ``pbus_in`` is not sampled.
 
 Reset
 -----
 
-``rst_n`` is asynchronous and active low. The block synchronizes it, so the
-chip may assert and release it without regard to ``clk``.
+``rst_n`` is asynchronous and active low. The block synchronizes it with two
+flops, then one more register in the top and one in each tile, so the chip
+may assert and release it without regard to ``clk``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Requirement on the chip
+   * - Rule
      - Value
    * - Minimum length of ``rst_n`` low
-     - 8 cycles of ``clk``
-   * - Row sender reset
-     - from the same ``rst_n``
-   * - Row sender release
-     - within 8 cycles of the block's
-   * - Row sender credit count after reset
-     - 0
-   * - Clock during reset
-     - running
-
-The first ``row_credit`` is high in the cycle that ends with the 11th rising
-edge of ``clk`` after ``rst_n`` rises (see the "Interface" document, section
-"Credits"). A sender that leaves reset later than 8 cycles after the block
-can miss credits and then runs with fewer than 16. The output consumer needs no reset rule of its own. It drops a frame whose
-``out_first`` is followed by another ``out_first`` before ``out_last``, which
-is how a frame cut by reset shows.
-
-Passing bus
------------
-
-The block carries the packet buffer's 576-bit bus (512 data and 64 sideband
-bits) from its west neighbour to its east neighbour on ``clk``. Each tile row
-carries 144 bits through one register in each of its four tiles, and the top
-adds none, so the crossing takes exactly four cycles.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Rising edge
-     - Register that captures a word presented at ``pbus_in`` before edge n
-   * - n
-     - bus register of tile (r, 0)
-   * - n + 1
-     - tile (r, 1)
-   * - n + 2
-     - tile (r, 2)
-   * - n + 3
-     - tile (r, 3), which drives ``pbus_out`` through the east strip
-   * - n + 4
-     - the east neighbour's input register
-
-For example, a word that the west neighbour launches at edge n - 1 and the
-block captures at edge n is captured by the east neighbour at edge n + 4,
-which matches the four-cycle crossing in the neighbours' schedule.
-
-The bus has no reset, keeps running while ``rst_n`` is low, and is undefined
-for the first four cycles after power-up. Its registers are on the scan
-chains, so while ``scan_en`` is high ``pbus_out`` shows chain data and
-``pbus_in`` is not sampled.
+     - 8 cycles of ``clk``, with the clock running
+   * - Row sender
+     - reset by the same ``rst_n``, released within 8 cycles of the block,
+       credit count 0 after reset
+   * - ``row_credit``, ``out_valid``
+     - low from the second rising edge after ``rst_n`` falls until the credits
+       return; row beats in that time are dropped
+   * - First ``row_credit`` after reset
+     - high in the cycle that ends with the 11th rising edge after ``rst_n``
+       rises (one edge later when the synchronizer resolves late); then 16
+       credits in 16 consecutive cycles
+   * - Output frame cut by reset
+     - the next frame starts with ``out_first`` before the cut frame's
+       ``out_last``; the consumer drops the cut frame
+   * - ``pbus_in`` to ``pbus_out``
+     - no reset; keeps running
 
 Scan
 ----
 
-The block has 173 chains, one ``scan_in`` and one ``scan_out`` bit each, with
-600 flops a chain as the limit. Chain i of tile t is bit 10t + i, and bits
-160 to 172 are the top's own 13 chains. A tile chain holds 527 or 528 flops
-(tile-6), and a top chain 507 to 523 (top-10). The chains run at 200 MHz with
-``scan_en`` high, and ``scan_en`` must be low in function mode. The chains
-invert (the scan flops have only a QN output), so the test patterns must
-allow for it.
+The block has 173 chains, one ``scan_in`` and one ``scan_out`` bit each, at
+most 600 flops a chain. Chain i of the tile with index t = 4c + r is bit
+10t + i; each tile chain holds 527 flops, chain 0 528. Bits 160 to 172 are the
+top's own 13 chains: 160 to 162 hold 507 flops each, 163 holds 523 and 164 to
+172 hold 522. Every flop is on a chain except the two flops of the reset
+synchronizer, 91,078 flops in all. The chains run at 200 MHz with
+``scan_en`` high, and ``scan_en`` must be low in function mode; sign-off
+holds it constant in each mode, so it has no port budget, and the tester
+must leave at least one function period between a change of ``scan_en`` and
+the next clock edge. The chains invert (the scan flops have only a QN
+output), so the test patterns must allow for it. The scan shift simulation
+of the final netlists (the top with the 16 tiles under it) shifts every
+chain (run top-17: 173 chains, 91,078 flops).
 
-``scan_en`` has no port budget, because sign-off holds it constant in each
-mode. The flow builds its tree to settle within one function period of the
-edge that launches it, so the tester must leave at least 889 ps between a
-change of ``scan_en`` and the next clock edge. In top-3 the top's tree still
-misses that by 52.2 ps, and clock tree and routing have not been run on the
-top yet.
+Not signed off
+--------------
 
-The plan had 11 chains in the top. Its first synthesis gave 6,679 flops,
-which would be 607 a chain, so the top was given 13 chains and the port count
-grew from 171 to 173. The scan shift simulation of the top's clock tree
-netlist with the tile's final netlist under it shifts every chain (run
-top-10, 91,078 flops). It has not been run on the top's final netlist.
+Until the clean run's top is read, the open items are run top-17's: the
+clocks check (clock slew at TT 100.3 ps in the output buffer, limit 60;
+port skew 44.9 ps against 44.45) and flat timing (the skews above and one
+hold path at FF, -3.6 ps, ``scan_in[45]`` into tile (0,1)). The README and
+the run records give the fixes in run top-19 and their state.

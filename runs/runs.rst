@@ -1,7 +1,8 @@
 Runs
 ====
 
-One row for every flow run that reached a stage, at 8 threads for the tile,
+One row for every flow run that reached a stage, at 8 threads for the tile
+(14 in tile-9's detailed routing),
 4 for the top up to top-6, 8 for top-7 and top-8, and 7 for top-9 on (14 in
 detailed routing). WNS and TNS are setup at the slow corner (SS, 0.63 V,
 100 C) with 5% OCV and 27 ps of setup uncertainty. Before the clock tree the
@@ -366,5 +367,29 @@ count, and a dash means the run stopped before routing.
      - 4,639
      - \-
      - top-closure.rst
+   * - tile-9
+     - rqd_tile
+     - 637ca65
+     - GDS in run clean-1 (``make signoff`` from a clean checkout of commit 71445e7); detailed routing at 14 threads in 43.9 min, passes 9,500, 1,108, 688, 48, 5, 0 as in tile-8; netlist and Liberty views identical to tile-8's; sign-off run SIGNOFF PASS (20.1 min at 6 jobs)
+     - +64.0
+     - 0
+     - +1.8
+     - 0 (global route)
+     - 0
+     - 4,910
+     - 64.2%
+     - clean-1.rst
+   * - top-19
+     - rqd_top
+     - 637ca65
+     - run clean-1, the flow of top-18 from synthesis on tile-9's views: clock tree and global routing identical to top-18's; detailed routing slower (passes of 49, 68 and 42 min, 10,581, 1,189 and 677 violations after them), in progress when this row was written
+     - +0.4 (global route estimate)
+     - 0
+     - -4.8 (global route estimate, 2 endpoints)
+     - 0 (global route)
+     - \-
+     - 4,639
+     - \-
+     - clean-1.rst
 
 Bench and mutant runs are recorded in bench.rst.

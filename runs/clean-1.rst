@@ -1,0 +1,88 @@
+Run clean-1: make signoff from a clean checkout
+===============================================
+
+Run clean-1 is one ``make signoff`` from a fresh clone of commit 71445e7,
+with build/ a link to an empty folder, started at 07:21:51 UTC on 2026-12-25. This record was
+written while the run was in the top's detailed routing.
+Its tile is run tile-9 and its top run top-19 in the "Runs" table.
+
+What changed before it
+----------------------
+
+Commit 71445e7 routes the tile at 14 threads in place of 8: the tile's
+detailed routing runs alone, since the top waits for the tile's views, and
+it had taken 106 minutes of run tile-8 at 8 threads (7.6 threads busy on
+average, 12.2 GB at most). It also empties signoff/pending, so that any miss
+fails the run. Everything else is the flow of run top-18 (commit 292b27c),
+which had been taken to global routing only.
+
+The tile
+--------
+
+The tile's detailed routing took 43.9 minutes at 14 threads (tile-8: 105.7
+at 8), with the same violation count after each pass (9,500, 1,108, 688, 48,
+5, 0): the router's result does not depend on the thread count here. The
+final netlist and the three Liberty views are byte for byte those of tile-8,
+and the tile's sign-off run gave SIGNOFF PASS in 20.1 minutes at 6 jobs,
+with tile-8's figures (setup +64.0 ps at SS, hold +1.8 ps at FF, IR 0.36%).
+The tile's flow took 65 minutes from synthesis to GDS (tile-8: about
+2 h 15 min).
+
+The top
+-------
+
+With the same tile views, the top reproduced run top-18: its clock tree log
+and global routing database are identical (the database's SHA-1 in the
+flow's log, d52a1aca...). Its global routing: no overflow, setup
++0.4 ps and hold -4.8 ps on 2 endpoints (estimates; the hold ECO after
+detailed routing is the stage for such misses), the row-0 clock line on M6 (219 um), and
+at FF the 16 tile clock pins within 7.1 ps of each other (248.4 to
+255.5 ps, global routing parasitics; top-17 final, extracted: 23 to 28 ps
+between row 0 and the rest).
+
+Detailed routing is slower than top-17's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - top-17 minutes
+     - top-17 violations after
+     - top-19 minutes
+     - top-19 violations after
+   * - 0
+     - 32.8
+     - 8,769
+     - 49.2
+     - 10,581
+   * - 1
+     - 41.3
+     - 797
+     - 68.5
+     - 1,189
+   * - 2
+     - 22.0
+     - 420
+     - 41.9
+     - 677
+
+After pass 0 the router's table (violations by layer) has M6 at 586 metal
+spacing and 309 short violations against 216 and 88 in top-17, and M5 at
+235 and 102 against 71 and 43; M2 to M4 differ little. Two changes since
+top-17 add to M5 and M6: global routing gives M6 its full capacity
+(flow/rqd_top/pre_grt.tcl), which put 32,062 um of wire on M6 against
+18,793, and the strips' tree builder works at a maximum fanout of 5, which
+added about 1,800 clock and hold buffers. The first was meant for row 0's
+clock line alone; giving M6 its full capacity only in a region along that
+line is the next step, tried on top-19's clock tree database at global
+routing first.
+
+Stage times
+-----------
+
+Up to the top's detailed routing (stage_times.py on the run's build):
+tile synthesis to GDS 65.4 minutes (detailed routing 43.9), the tile's
+sign-off run 20.1 minutes beside the top's flow, top synthesis to the
+ordered scan chains 12.7 minutes, clock tree 4.9, global routing with its
+repair 23.7. At this pace the whole run ends about 6 h 45 min after its
+start, over the 6 hours asked for.
