@@ -72,10 +72,34 @@ spacing and 309 short violations against 216 and 88 in top-17, and M5 at
 top-17 add to M5 and M6: global routing gives M6 its full capacity
 (flow/rqd_top/pre_grt.tcl), which put 32,062 um of wire on M6 against
 18,793, and the strips' tree builder works at a maximum fanout of 5, which
-added about 1,800 clock and hold buffers. The first was meant for row 0's
-clock line alone; giving M6 its full capacity only in a region along that
-line is the next step, tried on top-19's clock tree database at global
-routing first.
+added about 1,800 clock and hold buffers, and with them more leaf clock
+nets, which the flow's lowest clock layer (M5) keeps on M5 to M7 too.
+
+The first change was meant for row 0's clock line alone. A trial global
+route on top-19's clock tree database (a session of our own, global
+routing without the flow's repair) gave M6 its full capacity only in a
+band along that line (x 95 to 322 um, y 424 to 431 um) and the usual 25%
+reduction elsewhere: the line stayed on M6 (219 um), with no overflow, but
+M6's demand fell only from 77,866 to 70,682 (top-17: 44,744) and M5's rose
+to 89,611 (top-18: 72,118). So the band alone will not bring the
+router's M5 and M6 load back to top-17's; the leaf clock nets' share of it
+has not been measured yet.
+
+.. list-table:: Global routing demand (the router's units), M5 and M6
+   :header-rows: 1
+
+   * - Run or trial
+     - M5
+     - M6
+   * - top-17 (M6 at 75% of its capacity)
+     - 58,323
+     - 44,744
+   * - top-18 and top-19 (M6 at full capacity)
+     - 72,118
+     - 77,866
+   * - trial: full capacity in the row-0 band only
+     - 89,611
+     - 70,682
 
 Stage times
 -----------

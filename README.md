@@ -81,8 +81,10 @@ Open:
   M6: global routing now gives M6 its full capacity, so that row 0's clock
   line gets a place on it, and the strips hold about 1,800 more clock and
   hold buffers. The whole run will take
-  about 6 h 45 min, over the 6 hours asked for. Giving M6 its full capacity
-  only along the row-0 line, not over the whole die, is the next step
+  about 6 h 45 min, over the 6 hours asked for. A trial global route with
+  M6 at full capacity only in a band along the row-0 line kept the line on
+  M6 but took little off M5 and M6; the leaf clock nets, which the lowest
+  clock layer of M5 also keeps on M5 to M7, are the next thing to measure
   (runs/clean-1.rst).
 - Release 1.0 waits for the signed-off run.
 
