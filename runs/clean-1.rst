@@ -82,8 +82,15 @@ band along that line (x 95 to 322 um, y 424 to 431 um) and the usual 25%
 reduction elsewhere: the line stayed on M6 (219 um), with no overflow, but
 M6's demand fell only from 77,866 to 70,682 (top-17: 44,744) and M5's rose
 to 89,611 (top-18: 72,118). So the band alone will not bring the
-router's M5 and M6 load back to top-17's; the leaf clock nets' share of it
-has not been measured yet.
+router's M5 and M6 load back to top-17's. The clock nets below the H-tree
+carry most of it: summing the global routing guides of the clock nets on
+M5 to M7 (a session of our own on each run's global routing database;
+guide lengths, not wire), the H-tree's own nets hold about 2,700 um in
+both runs, while the strips' other clock nets hold 44,290 um in top-19
+(2,891 clock nets) against 24,278 um in top-17 (1,299). With the lowest
+clock layer of M5 applied to every clock net, the smaller leaves of the
+maximum fanout of 5 doubled that load. Keeping M5 to M7 for the H-tree's
+nets alone is the fix that these figures point to; it has not been tried.
 
 .. list-table:: Global routing demand (the router's units), M5 and M6
    :header-rows: 1

@@ -83,9 +83,11 @@ Open:
   hold buffers. The whole run will take
   about 6 h 45 min, over the 6 hours asked for. A trial global route with
   M6 at full capacity only in a band along the row-0 line kept the line on
-  M6 but took little off M5 and M6; the leaf clock nets, which the lowest
-  clock layer of M5 also keeps on M5 to M7, are the next thing to measure
-  (runs/clean-1.rst).
+  M6 but took little off M5 and M6. The strips' own clock nets, which the
+  lowest clock layer of M5 keeps on M5 to M7 with the H-tree, hold 44,290
+  um of global routing guides there in top-19 against 24,278 in top-17
+  (the H-tree itself about 2,700); keeping M5 to M7 for the H-tree alone is
+  the next step, not yet tried (runs/clean-1.rst).
 - Release 1.0 waits for the signed-off run.
 
 ## Using it
