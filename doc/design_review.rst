@@ -280,9 +280,11 @@ was last brought up to date.
        the output buffer's gated leaf clock nets grew to 55 um half
        perimeter, and the sign-off run read 100.3 ps of clock slew at TT
        on 264 of its flops (limit 60), fixed in row C9. Top-19 (run
-       clean-1): the first three passes took 49, 68 and 42 min (top-17:
-       33, 41, 22), with more violations on M5 and M6, where global
-       routing now gives M6 its full capacity (row C1). Open.
+       clean-1): 3 h 28 min (first three passes 49, 68 and 42 min against
+       33, 41 and 22), with more violations on M5 and M6, where global
+       routing now gives M6 its full capacity (row C1) and the strips'
+       clock nets below the H-tree hold 44,290 um of M5 to M7 guides
+       (24,278 in top-17). Open.
    * - C4
      - A clean ``make signoff`` needs the tile's flow (about 2 h 15 min),
        the top's flow and two sign-off runs one after another, beyond

@@ -3,7 +3,8 @@ Run clean-1: make signoff from a clean checkout
 
 Run clean-1 is one ``make signoff`` from a fresh clone of commit 71445e7,
 with build/ a link to an empty folder, started at 07:21:51 UTC on 2026-12-25. This record was
-written while the run was in the top's detailed routing.
+written while the run was in the top's final stages; what it gives after
+that is not in this record.
 Its tile is run tile-9 and its top run top-19 in the "Runs" table.
 
 What changed before it
@@ -40,7 +41,9 @@ at FF the 16 tile clock pins within 7.1 ps of each other (248.4 to
 255.5 ps, global routing parasitics; top-17 final, extracted: 23 to 28 ps
 between row 0 and the rest).
 
-Detailed routing is slower than top-17's:
+Detailed routing ended clean after 8 passes in 3 h 28 min, slower than
+top-17's 1 h 59 min (the
+flow's log; the router's own totals are in the table):
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +68,16 @@ Detailed routing is slower than top-17's:
      - 420
      - 41.9
      - 677
+   * - 3 and later
+     - 19.9
+     - 14, 2, 2, 0
+     - 45.5
+     - 9, 2, 1, 1, 0
+   * - all passes (the router's total)
+     - 116.0
+     - 0
+     - 205.2
+     - 0
 
 After pass 0 the router's table (violations by layer) has M6 at 586 metal
 spacing and 309 short violations against 216 and 88 in top-17, and M5 at
@@ -108,6 +121,10 @@ nets alone is the fix that these figures point to; it has not been tried.
      - 89,611
      - 70,682
 
+The hold ECO on the routed top made 146 swaps (top-17: 677) and left hold
+at +3.0 ps at FF and +6.7 ps at TT (the ECO's own timing, extracted), setup
++24.7 ps at SS, no endpoint under 0.
+
 Stage times
 -----------
 
@@ -115,5 +132,7 @@ Up to the top's detailed routing (stage_times.py on the run's build):
 tile synthesis to GDS 65.4 minutes (detailed routing 43.9), the tile's
 sign-off run 20.1 minutes beside the top's flow, top synthesis to the
 ordered scan chains 12.7 minutes, clock tree 4.9, global routing with its
-repair 23.7. At this pace the whole run ends about 6 h 45 min after its
-start, over the 6 hours asked for.
+repair 23.7, detailed routing 208.3 by the flow's log (3 h 28 min), the hold ECO about
+8 minutes. The run reached the top's final report 5 h 33 min after its
+start; with the top's sign-off run (58 minutes in top-17) and the hand-off
+views, the whole run takes about 6 h 45 min, over the 6 hours asked for.

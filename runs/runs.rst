@@ -382,12 +382,12 @@ count, and a dash means the run stopped before routing.
    * - top-19
      - rqd_top
      - 637ca65
-     - run clean-1, the flow of top-18 from synthesis on tile-9's views: clock tree and global routing identical to top-18's; detailed routing slower (passes of 49, 68 and 42 min, 10,581, 1,189 and 677 violations after them), in progress when this row was written
-     - +0.4 (global route estimate)
+     - run clean-1, the flow of top-18 from synthesis on tile-9's views: clock tree and global routing identical to top-18's; detailed routing clean after eight passes (10,581, 1,189, 677, 9, 2, 1, 1, 0) in 3 h 28 min; ECO (146 swaps); final stages and sign-off run still going when this row was written
+     - +24.7 (ECO's timing, extracted)
      - 0
-     - -4.8 (global route estimate, 2 endpoints)
+     - +3.0 (ECO's timing, FF)
      - 0 (global route)
-     - \-
+     - 0
      - 4,639
      - \-
      - clean-1.rst

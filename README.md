@@ -4,8 +4,10 @@
 given SIGNOFF PASS at both levels with every own check passing. Run clean-1,
 the first such run (commit 71445e7, started 07:21 UTC on 2026-12-25), gave
 SIGNOFF PASS for the tile (run tile-9, tile flow 65 minutes) and was still
-routing the top (run top-19) when this commit was made: its results, and the
-wall time of the whole run, are not in this README yet. Until they are, the
+finishing the top (run top-19: routed clean, hold ECO done, setup +24.7 ps
+at SS and hold +3.0 ps at FF in the ECO's own timing) when this commit was
+made: its sign-off run, own checks and the wall time of the whole run are
+not in this README yet. Until they are, the
 top's figures below are those of run top-17, whose clocks check and flat
 timing missed; top-19 carries the fixes for both, measured only at global
 routing so far (runs/clean-1.rst, runs/top-closure.rst).
@@ -75,8 +77,9 @@ Open:
   slew 37.4 ps) and route the row-0 line on M6 (tile clock pins within
   7 ps of each other at FF, estimated); the routed result is clean-1's.
 - The time of a clean run. The tile's flow is down to 65 minutes, but the
-  top's detailed routing is slower in top-19 than in top-17: its first three
-  passes took 49, 68 and 42 minutes against 33, 41 and 22. Its first pass
+  top's detailed routing took 3 h 28 min in top-19 against 1 h 59 min in
+  top-17: its first three passes took 49, 68 and 42 minutes against 33, 41
+  and 22. Its first pass
   left 10,581 violations (top-17: 8,769), the added ones mostly on M5 and
   M6: global routing now gives M6 its full capacity, so that row 0's clock
   line gets a place on it, and the strips hold about 1,800 more clock and
@@ -98,7 +101,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the project's test command, which CI runs through `.ci/run`: the lock, bench, coverage and mutants, the reference model's cases, the four-state reset check, both levels through placement with their checks and early sign-off runs; 20 minutes on a fresh clone of commit dc765c3 with an empty HOME |
+| `make ci` | the project's test command, which CI runs through `.ci/run`: the lock, bench, coverage and mutants, the reference model's cases, the four-state reset check, both levels through placement with their checks and early sign-off runs; 20.5 minutes on a fresh clone of commit 0f0ad4e with an empty HOME |
 | `make bench` | the testbench on the RTL at both levels |
 | `make signoff` | both levels from RTL to GDS, the tile's sign-off run beside the top's flow, the top's with the project's own checks beside it, the hand-off views and a table of every stage's wall time |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC (func, shift) of both levels in build/handoff, with a MANIFEST |
