@@ -346,7 +346,9 @@ was last brought up to date.
      - Top-18 and top-19 at global routing: worst estimated clock slew at
        TT 37.4 ps in the output buffer (top-17 on the same estimate
        80.3 ps); port registers within 22 ps of their mean at SS
-       (estimate, on a set of port registers of our own choosing). The sign-off run of top-19 not in yet. Open.
+       (estimate, on a set of port registers of our own choosing).
+       Top-19's sign-off run (clean-1): port skew passes; clock slew at
+       TT 95.8 ps on 3 of 6,744 pins (top-17: 264). Open.
    * - V1
      - The requirements ask for each reset to be tested alone in
        mid-traffic, with an access in the first cycle after it ends, and

@@ -125,6 +125,22 @@ The hold ECO on the routed top made 146 swaps (top-17: 677) and left hold
 at +3.0 ps at FF and +6.7 ps at TT (the ECO's own timing, extracted), setup
 +24.7 ps at SS, no endpoint under 0.
 
+The top's sign-off run started at about 12:51 UTC. When this record was
+written it had passed slack (36 items: setup and hold in both modes at
+every corner), electrical, corners, parasitics, power, exceptions,
+constrained, sdc and the RTL and netlist checks, and failed clocks:
+
+::
+
+  FAIL  clocks       8 of 10 items passed, 574 s
+        fail slew/func/TT: 95.77 ps (at most 60), u_output_buffer/g_data[35].entry[17]$_DFF_P_/CLK; 3 of 6744 pins over
+
+Top-17 had 264 pins over at 100.3 ps, and a port skew of 44.9 ps against
+44.45, which now passes. The maximum fanout of 5 fixed all but three clock
+pins; their leaf nets have not been read yet. The own checks finished by
+then (reset, scan shift at both levels, cell shares, tile targets, pin
+alignment) all passed; flat timing was running.
+
 Stage times
 -----------
 
@@ -133,6 +149,6 @@ tile synthesis to GDS 65.4 minutes (detailed routing 43.9), the tile's
 sign-off run 20.1 minutes beside the top's flow, top synthesis to the
 ordered scan chains 12.7 minutes, clock tree 4.9, global routing with its
 repair 23.7, detailed routing 208.3 by the flow's log (3 h 28 min), the hold ECO about
-8 minutes. The run reached the top's final report 5 h 33 min after its
+8 minutes. The run reached the top's final report 5 h 28 min after its
 start; with the top's sign-off run (58 minutes in top-17) and the hand-off
 views, the whole run takes about 6 h 45 min, over the 6 hours asked for.

@@ -4,10 +4,13 @@
 given SIGNOFF PASS at both levels with every own check passing. Run clean-1,
 the first such run (commit 71445e7, started 07:21 UTC on 2026-12-25), gave
 SIGNOFF PASS for the tile (run tile-9, tile flow 65 minutes) and was still
-finishing the top (run top-19: routed clean, hold ECO done, setup +24.7 ps
-at SS and hold +3.0 ps at FF in the ECO's own timing) when this commit was
-made: its sign-off run, own checks and the wall time of the whole run are
-not in this README yet. Until they are, the
+finishing the top (run top-19) when this commit was made. The top's
+sign-off run had then passed slack (setup and hold at every corner and
+mode), electrical, power and 15 more checks, and failed clocks on 3 of
+6,744 clock pins (slew at TT 95.8 ps against 60, in the output buffer;
+top-17 had 264 over, and its port skew miss is gone); its drc, lvs and
+other checks, the flat timing check and the wall time of the whole run are
+not in this README yet. The clocks miss stands in signoff/pending. Until they are, the
 top's figures below are those of run top-17, whose clocks check and flat
 timing missed; top-19 carries the fixes for both, measured only at global
 routing so far (runs/clean-1.rst, runs/top-closure.rst).
