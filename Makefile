@@ -92,6 +92,13 @@ ci-top: ci-tile
 # misses, and make still fails then.
 TILE_SIGNOFF_JOBS := 6
 SIGNOFF_JOBS := 12
+# 'make release' is 'make signoff' with the sign-off command's release bars,
+# under which an open item fails too.
+SIGNOFF_FLAGS ?=
+
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 signoff:
 	$(MAKE) tile-gds
@@ -100,10 +107,10 @@ signoff:
 	$(MAKE) -k -j 2 signoff-top own-checks; status=$$?; $(MAKE) handoff && $(MAKE) stage-times && exit $$status
 
 signoff-tile: $(TILE_RESULTS)/6_final.gds
-	$(SIGNOFF) run signoff/rqd_tile.toml -j $(TILE_SIGNOFF_JOBS) --record --out build/signoff/rqd_tile
+	$(SIGNOFF) run signoff/rqd_tile.toml -j $(TILE_SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) --out build/signoff/rqd_tile
 
 signoff-top: $(TOP_RESULTS)/6_final.gds
-	$(SIGNOFF) run signoff/rqd_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/rqd_top
+	$(SIGNOFF) run signoff/rqd_top.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) --out build/signoff/rqd_top
 
 # wall time of every flow stage and sign-off run that the build holds
 stage-times:

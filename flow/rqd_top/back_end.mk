@@ -21,6 +21,9 @@ export RQD_SCAN_NET_PENALTY = 10
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # sinks a leaf of the strips' trees, at most (clock_tree.tcl)
 export RQD_CTS_MAX_FANOUT = 5
+# longest leaf, in um of half perimeter with its driver, before it is split
+# in two (clock_tree.tcl)
+export RQD_CTS_LEAF_SPAN = 50
 
 # longest unbuffered wire, in um, for design repair at the clock tree step
 # and at global route (repair_design.tcl; derived in the specification,

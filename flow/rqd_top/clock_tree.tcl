@@ -227,6 +227,103 @@ clock_tree_synthesis -clk_nets [join $built " "] -sink_clustering_enable -repair
   -buf_list $::env(CTS_BUF_LIST)
 set_max_fanout 100000 [current_design]
 
+# Long leaves. For a gated net of the output buffer (64 flops) the tree
+# builder draws a tree of its own whose leaves follow the tree's geometry, not
+# the sinks' clusters, and where a gate's flops lie far apart a leaf of 4 flops
+# spans 70 to 92 um. In run top-19 the leaf of g_data[35] (77.7 um, BUFx8,
+# 22.3 fF of wire once routed) read 95.8 ps of clock slew at TT at its far flop
+# in sign-off (limit 60), and 8 more flops on such leaves read 61 to 72 ps at
+# SS. Every leaf whose sinks and driver span more than RQD_CTS_LEAF_SPAN um
+# (half perimeter) is split in two along its longer side: the far half gets a
+# copy of the leaf's buffer, driven from the same net, and each buffer stands
+# at the centre of its half. Both halves keep the tree's depth.
+proc centre {iterms} {
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set n [llength $iterms]
+  return [list [expr {round($sx / $n)}] [expr {round($sy / $n)}]]
+}
+proc span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+proc place_at {inst point} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {[lindex $point 0] - [$master getWidth] / 2}] \
+    [expr {[lindex $point 1] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+set span_limit [expr {round($::env(RQD_CTS_LEAF_SPAN) * $dbu)}]
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[string match clknet_*leaf* [$net getName]]} {
+    lappend leaf_nets $net
+  }
+}
+set split_count 0
+foreach net $leaf_nets {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 2} {
+    continue
+  }
+  lassign [span [concat $sinks [list $driver]]] dx dy
+  if {$dx + $dy <= $span_limit} {
+    continue
+  }
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set keyed {}
+  foreach iterm $sinks {
+    lappend keyed [list [lindex [centre [list $iterm]] $axis] $iterm]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set near [lmap pair [lrange $keyed 0 [expr {$half - 1}]] {lindex $pair 1}]
+  set far [lmap pair [lrange $keyed $half end] {lindex $pair 1}]
+  set buffer [$driver getInst]
+  set input [[$buffer findITerm A] getNet]
+  if {$input eq "NULL"} {
+    error "leaf buffer [$buffer getName] has no input net"
+  }
+  set name clkbuf_leaf_split_$split_count
+  set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+  if {$copy eq "NULL"} {
+    error "instance $name exists already"
+  }
+  $copy setOrient R0
+  [$copy findITerm A] connect $input
+  set copy_net [odb::dbNet_create $block clknet_leaf_split_$split_count]
+  $copy_net setSigType CLOCK
+  [$copy findITerm Y] connect $copy_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  place_at $buffer [centre $near]
+  place_at $copy [centre $far]
+  incr split_count
+}
+puts "Clock: $split_count leaves over $::env(RQD_CTS_LEAF_SPAN) um split in two"
+
 set tree_cells {}
 foreach inst [$block getInsts] {
   if {[string match clk_* [$inst getName]]} {
