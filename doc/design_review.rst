@@ -13,8 +13,10 @@ at the top's first synthesis, R14 at its global routing. Rows C1 to C8 are
 the closure findings read on run top-16's results; run top-17 (the top
 from synthesis with their fixes, built by make) covers them. Row C9 was
 found on top-17. Run clean-1 (``make signoff`` from a clean checkout, tile
-run tile-9 and top run top-19) was still routing the top when this table
-was last brought up to date.
+run tile-9 and top run top-19) was stopped by the end of a working session
+during the top's sign-off run; run clean-2 (tile-10, top-20, commit
+8ca6cc7) was in the tile's flow when this table was last brought up to
+date.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +286,11 @@ was last brought up to date.
        33, 41 and 22), with more violations on M5 and M6, where global
        routing now gives M6 its full capacity (row C1) and the strips'
        clock nets below the H-tree hold 44,290 um of M5 to M7 guides
-       (24,278 in top-17). Open.
+       (24,278 in top-17). Routing those nets as signal nets did not
+       lower M5 and M6 demand (trial top-20a), and the router's report
+       after pass 1 of top-19 puts 894 of its 1,189 violations in the
+       output buffer and 191 in the row input, on M2 and M3: the cause is
+       still those modules' density (runs/clean-2.rst). Open.
    * - C4
      - A clean ``make signoff`` needs the tile's flow (about 2 h 15 min),
        the top's flow and two sign-off runs one after another, beyond
@@ -297,7 +303,9 @@ was last brought up to date.
        detailed routing at 14 threads took 43.9 min (106 at 8, same
        result), the tile's flow 65 min, its sign-off run 20 min beside
        the top's flow. The top's detailed routing is slower than
-       top-17's (row C3), so the run will take about 6 h 45 min. Open.
+       top-17's (row C3), so the run takes about 6 h 45 min; clean-1 was
+       stopped after 5 h 42 min by the end of its working session, in the
+       top's sign-off run. Run clean-2 is under way. Open.
    * - C5
      - Top-16's sign-off run read 8.2 mW of power where top-15's read
        145.4 mW.
@@ -348,7 +356,12 @@ was last brought up to date.
        80.3 ps); port registers within 22 ps of their mean at SS
        (estimate, on a set of port registers of our own choosing).
        Top-19's sign-off run (clean-1): port skew passes; clock slew at
-       TT 95.8 ps on 3 of 6,744 pins (top-17: 264). Open.
+       TT 95.8 ps on 3 of 6,744 pins (top-17: 264), the worst on a leaf
+       spanning 77.7 um. Commit 8ca6cc7 splits every leaf over 50 um
+       (flow/rqd_top/clock_tree.tcl, ``RQD_CTS_LEAF_SPAN``): on trial
+       top-20a the worst clock slew at SS by the global routing estimate
+       fell from 138.1 to 64.9 ps. Run clean-2's sign-off run is the
+       test. Open.
    * - V1
      - The requirements ask for each reset to be tested alone in
        mid-traffic, with an access in the first cycle after it ends, and

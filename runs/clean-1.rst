@@ -152,3 +152,13 @@ repair 23.7, detailed routing 208.3 by the flow's log (3 h 28 min), the hold ECO
 8 minutes. The run reached the top's final report 5 h 28 min after its
 start; with the top's sign-off run (58 minutes in top-17) and the hand-off
 views, the whole run takes about 6 h 45 min, over the 6 hours asked for.
+
+How the run ended
+-----------------
+
+The run did not finish: the end of the working session stopped it at
+13:04 UTC, 5 h 42 min after its start, during the top's sign-off run (drc,
+lvs and the checks after them had not reported) and the flat timing check.
+It left no exit status, no runs/signoff.csv row for the top and no stage
+time table. The clocks miss and its cause (a leaf of 77.7 um) are taken up
+in run clean-2 (runs/clean-2.rst).

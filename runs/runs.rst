@@ -382,7 +382,7 @@ count, and a dash means the run stopped before routing.
    * - top-19
      - rqd_top
      - 637ca65
-     - run clean-1, the flow of top-18 from synthesis on tile-9's views: clock tree and global routing identical to top-18's; detailed routing clean after eight passes (10,581, 1,189, 677, 9, 2, 1, 1, 0) in 3 h 28 min; ECO (146 swaps); final stages and sign-off run still going when this row was written
+     - run clean-1, the flow of top-18 from synthesis on tile-9's views: clock tree and global routing identical to top-18's; detailed routing clean after eight passes (10,581, 1,189, 677, 9, 2, 1, 1, 0) in 3 h 28 min; ECO (146 swaps); sign-off run (12 jobs) failed clocks on 3 of 6,744 clock pins (slew at TT 95.8 ps, limit 60, on a leaf of 77.7 um) and passed the 17 checks that finished; the run was stopped at 13:04 UTC by the end of the working session, with drc, lvs and the flat timing check unfinished
      - +24.7 (ECO's timing, extracted)
      - 0
      - +3.0 (ECO's timing, FF)
@@ -391,5 +391,29 @@ count, and a dash means the run stopped before routing.
      - 4,639
      - \-
      - clean-1.rst
+   * - trial top-20a
+     - rqd_top
+     - 8ca6cc7 with a second change
+     - global route, from top-19's ordered scan chains, in a session of our own: leaves over 50 um split (183), and the strips' tree nets routed as signal nets (not kept: M5 and M6 demand 74,323 and 82,174 against top-19's 72,118 and 77,866); worst clock slew at SS by the global route estimate 64.9 ps (top-19: 138.1), 3 pins over 60 at SS (top-19: 14)
+     - +0.2 (global route estimate)
+     - 0
+     - -2.1 (global route estimate)
+     - 0 (global route)
+     - \-
+     - \-
+     - \-
+     - clean-2.rst
+   * - tile-10, top-20
+     - both
+     - 8ca6cc7
+     - run clean-2 (``make release``: ``make signoff`` with the release bars, from a clean clone of commit 8ca6cc7), started 14:16:52 UTC on 2026-12-25; running when this row was written
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - clean-2.rst
 
 Bench and mutant runs are recorded in bench.rst.

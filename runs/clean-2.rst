@@ -1,0 +1,72 @@
+Run clean-2: make release from a clean checkout
+===============================================
+
+Run clean-2 is one ``make release`` (``make signoff`` with the sign-off
+command's release bars on both sign-off runs) from a fresh clone of commit
+8ca6cc7, with build/ a link to an empty folder, started at 14:16:52 UTC on
+2026-12-25. The clone stands beside the project's checkout, so that the
+sign-off command's lock comparison runs in it. Its tile is run tile-10 and
+its top run top-20 in the "Runs" table. This record was written while the
+run was in the tile's flow; what the run gives is added below when it
+ends.
+
+What run clean-1 left
+---------------------
+
+Run clean-1 (runs/clean-1.rst) was stopped at 13:04 UTC by the end of the
+working session, during the top's sign-off run (drc, lvs and the checks
+after them unfinished) and the flat timing check. Its top failed clocks on
+three clock pins, slew at TT 95.77 ps against 60. Read on its final
+database with extracted parasitics (a session of our own), the worst pin
+hangs on the leaf ``clknet_4_12__leaf_u_output_buffer/g_data[35].entry_clk``:
+a BUFx8 at x 340 um driving four flops from x 306 to 375 um, 22.3 fF of
+wire. The tree builder draws a tree of its own for each of the output
+buffer's 64-flop gated nets, and its leaves follow the tree's geometry
+rather than clusters of flops: on top-19's clock tree database 69 leaves
+spanned over 60 um of half perimeter with their driver (the largest 145 um,
+on the south strip's free-clock tree), 181 over 50 um.
+
+The fix (commit 8ca6cc7)
+------------------------
+
+flow/rqd_top/clock_tree.tcl now splits every leaf whose sinks and driver
+span more than 50 um (``RQD_CTS_LEAF_SPAN``) in two along its longer side:
+the far half gets a copy of the leaf buffer on the same input net, and each
+buffer goes to the centre of its half, so both halves keep the tree's
+depth. A trial from top-19's ordered scan chains through the flow's clock
+tree and global routing stages (trial top-20a, with a second change that
+was not kept, below) split 183 leaves. The worst clock slew at SS by the
+global routing estimate fell from 138.1 to 64.9 ps, with 3 pins over 60 ps
+at SS against 14 (a session of our own on each global routing database;
+the limit applies at TT, where top-19's sign-off read about 0.7 of these
+estimates on its worst pin). The balance step added one delay cell ahead
+of each tile buffer, and the tile clock pins arrive 13.6 ps later at FF
+(264.6 against 251.0 ps, placement estimate). Global routing: no overflow,
+setup +0.2 ps and hold -2.1 ps (estimates, before the hold ECO).
+
+A weakness of the split, seen in the trial: it splits once, and it takes
+the longer side from the driver's place too, so a half can still span more
+than 50 um. ``clknet_leaf_split_177`` (north strip, free clock) kept five
+sinks over 95 um and read 61.8 ps at SS by the estimate. It is left as is
+for this run.
+
+The second change tried, not kept
+---------------------------------
+
+Run clean-1's record gave the lowest clock layer (M5) of the strips'
+non-leaf clock nets as the likely cause of top-19's slow detailed routing.
+Trial top-20a also marked the strips' tree nets as signal nets, so that
+global routing would route them on M2 to M7 by congestion. M5 and M6
+demand did not fall (74,323 and 82,174 against top-19's 72,118 and
+77,866), so the change was dropped. The router's own report after pass 1
+of top-19 (1,189 violations) puts them in the output buffer (x 200 to
+400 um, y 0 to 75 um: 894) and the row input (x 50 to 150 um, y 425 um:
+191), on M2 (496) and M3 (421), with 33 on M6. The slow passes are the
+dense logic of those two modules, as in top-16, not the clock layers.
+Spreading them further is left for a later run; this run's detailed
+routing is expected to take about as long as top-19's.
+
+Result
+------
+
+Not yet: the run was in progress when this record was committed.

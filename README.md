@@ -1,19 +1,16 @@
 # Duxbury-RQD decoder partition
 
 **Not signed off yet.** No `make signoff` from a clean checkout has yet
-given SIGNOFF PASS at both levels with every own check passing. Run clean-1,
-the first such run (commit 71445e7, started 07:21 UTC on 2026-12-25), gave
-SIGNOFF PASS for the tile (run tile-9, tile flow 65 minutes) and was still
-finishing the top (run top-19) when this commit was made. The top's
-sign-off run had then passed slack (setup and hold at every corner and
-mode), electrical, power and 15 more checks, and failed clocks on 3 of
-6,744 clock pins (slew at TT 95.8 ps against 60, in the output buffer;
-top-17 had 264 over, and its port skew miss is gone); its drc, lvs and
-other checks, the flat timing check and the wall time of the whole run are
-not in this README yet. The clocks miss stands in signoff/pending. Until they are, the
+given SIGNOFF PASS at both levels with every own check passing. Run
+clean-1 (commit 71445e7) signed off the tile (run tile-9) and failed the
+top's clocks check on 3 of 6,744 clock pins (slew at TT 95.8 ps against
+60, on a leaf clock net 77.7 um long); it was stopped by the end of its
+working session during the top's sign-off run, so its drc, lvs and flat
+timing results and its wall time are not known. Run clean-2 (`make
+release` from a clean clone of commit 8ca6cc7, which splits long leaves)
+was under way when this commit was made. Until a clean run ends, the
 top's figures below are those of run top-17, whose clocks check and flat
-timing missed; top-19 carries the fixes for both, measured only at global
-routing so far (runs/clean-1.rst, runs/top-closure.rst).
+timing missed (runs/clean-1.rst, runs/clean-2.rst).
 
 Duxbury-RQD is a streaming Gauss-Jordan decoder for RaptorQ (RFC 6330) source
 blocks over GF(256), hardened on ASAP7 for 1.125 GHz (889 ps). Rows arrive on a
@@ -74,27 +71,21 @@ Open:
 - The top's sign-off in one clean run. Top-17 missed the clocks check (clock
   slew at TT 100.3 ps in the output buffer, limit 60; port skew 44.9 ps
   against 44.45) and flat timing (block skew 100.5 ps at SS, adjacent tiles
-  28.2 ps at FF, one hold path -3.6 ps), all from two causes: the output
-  buffer's long leaf clock nets and row 0's clock line on M4. Top-18 and
-  top-19 build leaves of at most 5 flops in the strips (estimated worst
-  slew 37.4 ps) and route the row-0 line on M6 (tile clock pins within
-  7 ps of each other at FF, estimated); the routed result is clean-1's.
+  28.2 ps at FF, one hold path -3.6 ps). Top-19 (clean-1) fixed all but 3
+  clock pins, whose leaf spanned 77.7 um; commit 8ca6cc7 splits every leaf
+  over 50 um (estimated worst clock slew at SS 64.9 ps against 138.1 on
+  the same trial). Run clean-2 carries it.
 - The time of a clean run. The tile's flow is down to 65 minutes, but the
   top's detailed routing took 3 h 28 min in top-19 against 1 h 59 min in
-  top-17: its first three passes took 49, 68 and 42 minutes against 33, 41
-  and 22. Its first pass
-  left 10,581 violations (top-17: 8,769), the added ones mostly on M5 and
-  M6: global routing now gives M6 its full capacity, so that row 0's clock
-  line gets a place on it, and the strips hold about 1,800 more clock and
-  hold buffers. The whole run will take
-  about 6 h 45 min, over the 6 hours asked for. A trial global route with
-  M6 at full capacity only in a band along the row-0 line kept the line on
-  M6 but took little off M5 and M6. The strips' own clock nets, which the
-  lowest clock layer of M5 keeps on M5 to M7 with the H-tree, hold 44,290
-  um of global routing guides there in top-19 against 24,278 in top-17
-  (the H-tree itself about 2,700); keeping M5 to M7 for the H-tree alone is
-  the next step, not yet tried (runs/clean-1.rst).
-- Release 1.0 waits for the signed-off run.
+  top-17, so a clean run takes about 6 h 45 min, over the 6 hours asked
+  for. The router's violations after its second pass lie in the output
+  buffer and the row input on M2 and M3 (894 and 191 of 1,189); their
+  density is the cause still to work on. Routing the strips' clock nets
+  off M5 to M7 was tried and did not lower M5 and M6 demand
+  (runs/clean-2.rst).
+- Release 1.0: `make release` (`make signoff` with the release bars, under
+  which an open item fails) is run clean-2; the release is cut only if
+  it passes.
 
 ## Using it
 
@@ -107,6 +98,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make ci` | the project's test command, which CI runs through `.ci/run`: the lock, bench, coverage and mutants, the reference model's cases, the four-state reset check, both levels through placement with their checks and early sign-off runs; 20.5 minutes on a fresh clone of commit 0f0ad4e with an empty HOME |
 | `make bench` | the testbench on the RTL at both levels |
 | `make signoff` | both levels from RTL to GDS, the tile's sign-off run beside the top's flow, the top's with the project's own checks beside it, the hand-off views and a table of every stage's wall time |
+| `make release` | `make signoff` with the sign-off command's release bars (`--release`) on both sign-off runs |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC (func, shift) of both levels in build/handoff, with a MANIFEST |
 | `make own-checks` | the project's own checks on the final databases |
 | `make tile-gds`, `make top-gds` | one level's flow; the top's also by stage: `top-place`, `top-scan`, `top-cts`, `top-grt`, `top-droute`, `top-route` |
