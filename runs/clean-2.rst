@@ -63,8 +63,22 @@ of top-19 (1,189 violations) puts them in the output buffer (x 200 to
 400 um, y 0 to 75 um: 894) and the row input (x 50 to 150 um, y 425 um:
 191), on M2 (496) and M3 (421), with 33 on M6. The slow passes are the
 dense logic of those two modules, as in top-16, not the clock layers.
-Spreading them further is left for a later run; this run's detailed
-routing is expected to take about as long as top-19's.
+This run's detailed routing is expected to take about as long as
+top-19's.
+
+What fills those two modules was read on top-19's databases (sessions of
+our own, cell centres in 10 um bins). After global routing the densest
+bins are the row input's (x 50 to 150 um, y 430 um: 49 to 58% of the
+bin's area in cells) and the output buffer's (x 260 to 360 um, y 20 to
+40 um: 41 to 49%). The row input's densest bin holds 52 flops and 155
+clock tree cells. On the clock tree database the row input has 592 tree
+buffers for its 1,162 flops under 16 clock gates, and the output buffer
+1,896 for 4,921 flops under 72 gates, besides 413 dummy loads: the tree
+builder draws a full tree for each gated net (leaves of 4 flops, then
+levels of 2), and the 16 or 64 trees of one module overlap in the same
+area. Fewer levels on those gated nets (leaves straight from the clock
+gate) would take most of those buffers out of the densest bins; that is
+the next change for the routing time, not tried yet.
 
 Result
 ------
