@@ -92,13 +92,26 @@ ci-top: ci-tile
 # misses, and make still fails then.
 TILE_SIGNOFF_JOBS := 6
 SIGNOFF_JOBS := 12
-# 'make release' is 'make signoff' with the sign-off command's release bars,
-# under which an open item fails too.
-SIGNOFF_FLAGS ?=
 
-.PHONY: release
+# Release: the sign-off command's release bars, under which an open item
+# fails too, on the databases of 'make signoff'. A release run compares its
+# figures with the ones that the sign-off runs wrote to runs/signoff.csv, so
+# it cannot write that record itself (the command refuses --release with
+# --record): 'make release' runs 'make signoff' first, and 'make
+# release-runs' the two release runs alone on a build that has them.
+.PHONY: release release-runs release-tile release-top
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) signoff
+	$(MAKE) release-runs
+
+release-runs:
+	$(MAKE) -k -j 2 release-tile release-top
+
+release-tile:
+	$(SIGNOFF) run signoff/rqd_tile.toml -j $(TILE_SIGNOFF_JOBS) --release --out build/signoff/release-rqd_tile
+
+release-top:
+	$(SIGNOFF) run signoff/rqd_top.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release-rqd_top
 
 signoff:
 	$(MAKE) tile-gds
@@ -107,10 +120,10 @@ signoff:
 	$(MAKE) -k -j 2 signoff-top own-checks; status=$$?; $(MAKE) handoff && $(MAKE) stage-times && exit $$status
 
 signoff-tile: $(TILE_RESULTS)/6_final.gds
-	$(SIGNOFF) run signoff/rqd_tile.toml -j $(TILE_SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) --out build/signoff/rqd_tile
+	$(SIGNOFF) run signoff/rqd_tile.toml -j $(TILE_SIGNOFF_JOBS) --record --out build/signoff/rqd_tile
 
 signoff-top: $(TOP_RESULTS)/6_final.gds
-	$(SIGNOFF) run signoff/rqd_top.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) --out build/signoff/rqd_top
+	$(SIGNOFF) run signoff/rqd_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/rqd_top
 
 # wall time of every flow stage and sign-off run that the build holds
 stage-times:

@@ -80,6 +80,28 @@ area. Fewer levels on those gated nets (leaves straight from the clock
 gate) would take most of those buffers out of the densest bins; that is
 the next change for the routing time, not tried yet.
 
+The sign-off steps
+------------------
+
+At commit 8ca6cc7, ``make release`` was ``make signoff`` with ``--release``
+added to both sign-off runs, which also carry ``--record``. The sign-off
+command refuses the two together:
+
+::
+
+  SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The tile's sign-off step therefore stopped at once (15:38 UTC), while the
+top's flow went on, and the top's sign-off step will stop the same way. The
+tile's sign-off run was started by hand at 15:40 UTC in the same clone and
+build, with the command line that ``make signoff-tile`` runs at that commit
+(``signoff run signoff/rqd_tile.toml -j 6 --record``), and the top's is to
+follow the same way once its GDS exists. The databases are those that
+``make signoff`` builds at 8ca6cc7 (the flags change no flow input), but
+run clean-2 is not one unbroken ``make signoff``. The Makefile now runs
+the release bars in runs of their own after ``make signoff``
+(``make release-runs``).
+
 Result
 ------
 

@@ -406,7 +406,7 @@ count, and a dash means the run stopped before routing.
    * - tile-10, top-20
      - both
      - 8ca6cc7
-     - run clean-2 (``make release``: ``make signoff`` with the release bars, from a clean clone of commit 8ca6cc7), started 14:16:52 UTC on 2026-12-25; running when this row was written
+     - run clean-2 (``make release``: ``make signoff`` with the release bars, from a clean clone of commit 8ca6cc7), started 14:16:52 UTC on 2026-12-25; its sign-off steps stopped at once (``--release`` with ``--record`` refused by the sign-off command), and the sign-off runs were started by hand with make's command line; running when this row was written
      - \-
      - \-
      - \-

@@ -8,7 +8,10 @@ top's clocks check on 3 of 6,744 clock pins (slew at TT 95.8 ps against
 working session during the top's sign-off run, so its drc, lvs and flat
 timing results and its wall time are not known. Run clean-2 (`make
 release` from a clean clone of commit 8ca6cc7, which splits long leaves)
-was under way when this commit was made. Until a clean run ends, the
+was under way when this commit was made; its sign-off steps stopped at
+once, since that commit passed `--release` together with `--record`, which
+the sign-off command refuses, and its sign-off runs were started by hand
+with make's own command line for them (runs/clean-2.rst). Until a clean run ends, the
 top's figures below are those of run top-17, whose clocks check and flat
 timing missed (runs/clean-1.rst, runs/clean-2.rst).
 
@@ -83,9 +86,8 @@ Open:
   density is the cause still to work on. Routing the strips' clock nets
   off M5 to M7 was tried and did not lower M5 and M6 demand
   (runs/clean-2.rst).
-- Release 1.0: `make release` (`make signoff` with the release bars, under
-  which an open item fails) is run clean-2; the release is cut only if
-  it passes.
+- Release 1.0: the release runs (`make release-runs`) follow a clean run
+  that passes; the release is cut only if they pass too.
 
 ## Using it
 
@@ -98,7 +100,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make ci` | the project's test command, which CI runs through `.ci/run`: the lock, bench, coverage and mutants, the reference model's cases, the four-state reset check, both levels through placement with their checks and early sign-off runs; 20.5 minutes on a fresh clone of commit 0f0ad4e with an empty HOME |
 | `make bench` | the testbench on the RTL at both levels |
 | `make signoff` | both levels from RTL to GDS, the tile's sign-off run beside the top's flow, the top's with the project's own checks beside it, the hand-off views and a table of every stage's wall time |
-| `make release` | `make signoff` with the sign-off command's release bars (`--release`) on both sign-off runs |
+| `make release` | `make signoff`, then `make release-runs`: the sign-off command at both levels with its release bars (`--release`), which compare with the figures that the sign-off runs recorded |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC (func, shift) of both levels in build/handoff, with a MANIFEST |
 | `make own-checks` | the project's own checks on the final databases |
 | `make tile-gds`, `make top-gds` | one level's flow; the top's also by stage: `top-place`, `top-scan`, `top-cts`, `top-grt`, `top-droute`, `top-route` |
