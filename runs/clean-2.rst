@@ -76,9 +76,40 @@ buffers for its 1,162 flops under 16 clock gates, and the output buffer
 1,896 for 4,921 flops under 72 gates, besides 413 dummy loads: the tree
 builder draws a full tree for each gated net (leaves of 4 flops, then
 levels of 2), and the 16 or 64 trees of one module overlap in the same
-area. Fewer levels on those gated nets (leaves straight from the clock
-gate) would take most of those buffers out of the densest bins; that is
-the next change for the routing time, not tried yet.
+area. Trial top-20b (a session of the flow's clock tree and global routing
+stages from top-19's ordered scan chains, at the lowest priority beside
+this run; branch trial-gated-leaves) gives each clock gate's net two
+levels of its own in place of a built tree: the gate's flops are halved
+along the longer side of their box until a group holds at most 8 flops
+within 30 um, each group gets a BUFx8 at its centre, and one BUFx12 from
+the gate feeds the group buffers. The flops of one gate lie across the
+whole bit-sliced module, so the groups came to about 3 flops each (1,902
+leaves for the 88 gates).
+
+.. list-table:: Trial top-20b against top-19 (global routing, estimates)
+   :header-rows: 1
+
+   * - Figure
+     - top-19
+     - trial top-20b
+   * - tree cells of the gated nets, and dummy loads
+     - 2,488 and 413
+     - 1,990 and 77
+   * - global routing demand, all layers (M6)
+     - 856,831 (77,866)
+     - 775,263 (51,742)
+   * - densest 10 um bin after global routing
+     - 58% (row input)
+     - 47% (row input)
+   * - setup at SS, hold at FF
+     - +0.4 ps, -4.8 ps
+     - +2.5 ps, -0.2 ps
+   * - worst clock slew at SS
+     - 138.1 ps
+     - 64.2 ps (a split leaf of the north strip's free clock)
+
+It has not been routed, and its skew inside a gate's group has not been
+read. It is the next change for the routing time.
 
 The sign-off steps
 ------------------

@@ -403,6 +403,18 @@ count, and a dash means the run stopped before routing.
      - \-
      - \-
      - clean-2.rst
+   * - trial top-20b
+     - rqd_top
+     - f88e7fe with branch trial-gated-leaves
+     - global route, from top-19's ordered scan chains, in a session of the flow's stages at the lowest priority: each clock gate's net on two levels of its own (1,902 leaves of about 3 flops, 88 feeds) in place of a built tree; demand 775,263 (top-19: 856,831), densest bin 47% (58%), worst clock slew at SS 64.2 ps (global route estimate)
+     - +2.5 (global route estimate)
+     - 0
+     - -0.2 (global route estimate)
+     - 0 (global route)
+     - \-
+     - \-
+     - \-
+     - clean-2.rst
    * - tile-10, top-20
      - both
      - 8ca6cc7
