@@ -15,8 +15,8 @@ from synthesis with their fixes, built by make) covers them. Row C9 was
 found on top-17. Run clean-1 (``make signoff`` from a clean checkout, tile
 run tile-9 and top run top-19) was stopped by the end of a working session
 during the top's sign-off run; run clean-2 (tile-10, top-20, commit
-8ca6cc7) was in the tile's flow when this table was last brought up to
-date.
+8ca6cc7) was routing the top when this table was last brought up to
+date, with the tile signed off again.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +305,11 @@ date.
        the top's flow. The top's detailed routing is slower than
        top-17's (row C3), so the run takes about 6 h 45 min; clean-1 was
        stopped after 5 h 42 min by the end of its working session, in the
-       top's sign-off run. Run clean-2 is under way. Open.
+       top's sign-off run. Run clean-2 is under way; its sign-off steps
+       stopped at once (``--release`` with ``--record``, refused) and are
+       run by hand, so it is not one unbroken ``make signoff`` either.
+       Giving each clock gate's net two levels of its own (trial top-20b)
+       cut the top's global routing demand by 10%, not yet routed. Open.
    * - C5
      - Top-16's sign-off run read 8.2 mW of power where top-15's read
        145.4 mW.

@@ -133,7 +133,31 @@ run clean-2 is not one unbroken ``make signoff``. The Makefile now runs
 the release bars in runs of their own after ``make signoff``
 (``make release-runs``).
 
-Result
-------
+Result so far
+-------------
 
-Not yet: the run was in progress when this record was committed.
+Read at 18:30 UTC, with the top in detailed routing:
+
+- The tile (tile-10): the same database as tile-9 and tile-8 (the routed
+  database's SHA-1 in the flow's log, 893bbea5..., and the netlist and
+  Liberty views byte for byte). Its detailed routing took 57.4 minutes at
+  14 threads against tile-9's 43.9: CI ran beside it at the lowest
+  priority from 14:21 to 14:42 UTC. Tile GDS at 15:36:50, 80 minutes
+  after the start. The tile's sign-off run, by hand (15:41 to 16:02 UTC,
+  6 jobs): SIGNOFF PASS, 27 checks, the lock compared (2 items), and its
+  figures equal to the record (runs/signoff.csv unchanged).
+- The top (top-20): synthesis to the ordered scan chains 15:38 to 15:50
+  UTC; clock tree 15:50 to 15:56, with 183 leaves split, the strips
+  balanced to the tiles at FF in two passes, and the 16 tile clock pins
+  within 5.9 ps of each other at FF (248.4 to 254.3 ps, placement
+  estimate); global routing with its repair to 16:20, no overflow (M5
+  73,649, M6 81,218), setup 0.0 ps and hold -7.7 ps (estimates, before the
+  hold ECO). The worst clock slew at SS by the global routing estimate is
+  81.2 ps, on a leaf of 48 um in the output buffer that the split rule
+  (over 50 um) left whole; 3 pins are over 60 ps at SS (top-19: 14).
+- Detailed routing from 16:21 UTC: pass 0 took 46.5 minutes (7,768
+  violations after it; top-19 49.2 and 7,777), pass 1 was past 90% after
+  64 minutes. At top-19's pace the routed top comes at about 20:05 UTC
+  and its sign-off run needs another hour, past the end of the working
+  session; the top's sign-off run, the own checks and the hand-off views
+  are queued to start by themselves when make ends.

@@ -418,7 +418,7 @@ count, and a dash means the run stopped before routing.
    * - tile-10, top-20
      - both
      - 8ca6cc7
-     - run clean-2 (``make release``: ``make signoff`` with the release bars, from a clean clone of commit 8ca6cc7), started 14:16:52 UTC on 2026-12-25; its sign-off steps stopped at once (``--release`` with ``--record`` refused by the sign-off command), and the sign-off runs were started by hand with make's command line; running when this row was written
+     - run clean-2 (``make release``: ``make signoff`` with the release bars, from a clean clone of commit 8ca6cc7), started 14:16:52 UTC on 2026-12-25; its sign-off steps stopped at once (``--release`` with ``--record`` refused by the sign-off command), and the sign-off runs were started by hand with make's command line. Tile-10: the database of tile-9 (detailed routing 57.4 min beside CI), sign-off run SIGNOFF PASS with the lock compared. Top-20: 183 leaves split, global routing without overflow; in detailed routing (pass 0: 46.5 min, 7,768) when this row was written
      - \-
      - \-
      - \-

@@ -2,18 +2,19 @@
 
 **Not signed off yet.** No `make signoff` from a clean checkout has yet
 given SIGNOFF PASS at both levels with every own check passing. Run
-clean-1 (commit 71445e7) signed off the tile (run tile-9) and failed the
-top's clocks check on 3 of 6,744 clock pins (slew at TT 95.8 ps against
-60, on a leaf clock net 77.7 um long); it was stopped by the end of its
-working session during the top's sign-off run, so its drc, lvs and flat
-timing results and its wall time are not known. Run clean-2 (`make
-release` from a clean clone of commit 8ca6cc7, which splits long leaves)
-was under way when this commit was made; its sign-off steps stopped at
-once, since that commit passed `--release` together with `--record`, which
-the sign-off command refuses, and its sign-off runs were started by hand
-with make's own command line for them (runs/clean-2.rst). Until a clean run ends, the
-top's figures below are those of run top-17, whose clocks check and flat
-timing missed (runs/clean-1.rst, runs/clean-2.rst).
+clean-1 (commit 71445e7) signed off the tile and failed the top's clocks
+check on 3 of 6,744 clock pins (slew at TT 95.8 ps against 60, on a leaf
+clock net 77.7 um long), and was stopped by the end of its working
+session in the top's sign-off run. Run clean-2 (commit 8ca6cc7, which
+splits long leaves) passed `--release` with `--record`, which the sign-off
+command refuses, so its sign-off steps stopped at once and are run by hand
+with make's own command lines: it is not one unbroken `make signoff`. Its
+tile (run tile-10, the same database as tile-8 and tile-9) gave SIGNOFF
+PASS with the lock compared; its top (top-20) was in detailed routing
+when this commit was made, at the pace of top-19 (3 h 28 min). Until a
+clean run's top is read, the top's figures below are those of run top-17,
+whose clocks check and flat timing missed (runs/clean-1.rst,
+runs/clean-2.rst).
 
 Duxbury-RQD is a streaming Gauss-Jordan decoder for RaptorQ (RFC 6330) source
 blocks over GF(256), hardened on ASAP7 for 1.125 GHz (889 ps). Rows arrive on a
@@ -84,10 +85,16 @@ Open:
   for. The router's violations after its second pass lie in the output
   buffer and the row input on M2 and M3 (894 and 191 of 1,189); their
   density is the cause still to work on. Routing the strips' clock nets
-  off M5 to M7 was tried and did not lower M5 and M6 demand
+  off M5 to M7 was tried and did not lower M5 and M6 demand. Giving each
+  clock gate's net two levels of its own in place of a built tree (trial
+  top-20b, branch trial-gated-leaves) cut global routing demand by 10%
+  and the densest bin from 58% to 47%; it has not been routed
   (runs/clean-2.rst).
 - Release 1.0: the release runs (`make release-runs`) follow a clean run
-  that passes; the release is cut only if they pass too.
+  that passes; the release is cut only if they pass too. Not cut.
+- Splitting leaves over 50 um once leaves some long ones: a split half
+  can still span more than 50 um, and a 48 um leaf in the output buffer
+  reads 81.2 ps of clock slew at SS by top-20's global routing estimate.
 
 ## Using it
 
