@@ -156,8 +156,10 @@ Read at 18:30 UTC, with the top in detailed routing:
   81.2 ps, on a leaf of 48 um in the output buffer that the split rule
   (over 50 um) left whole; 3 pins are over 60 ps at SS (top-19: 14).
 - Detailed routing from 16:21 UTC: pass 0 took 46.5 minutes (7,768
-  violations after it; top-19 49.2 and 7,777), pass 1 was past 90% after
-  64 minutes. At top-19's pace the routed top comes at about 20:05 UTC
-  and its sign-off run needs another hour, past the end of the working
-  session; the top's sign-off run, the own checks and the hand-off views
-  are queued to start by themselves when make ends.
+  violations after it; top-19 49.2 and 7,777), pass 1 79.2 minutes (699;
+  top-19 68.5 and 721). At that pace the routed top comes at about 20:30
+  UTC and its sign-off run needs another hour, past the end of the
+  working session (read at 19:00 UTC); the top's sign-off run, the own
+  checks and the hand-off views are queued to start by themselves when
+  make ends. The next session reads them, or reruns them on the routed
+  database if the session's end stopped them.

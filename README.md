@@ -11,7 +11,8 @@ command refuses, so its sign-off steps stopped at once and are run by hand
 with make's own command lines: it is not one unbroken `make signoff`. Its
 tile (run tile-10, the same database as tile-8 and tile-9) gave SIGNOFF
 PASS with the lock compared; its top (top-20) was in detailed routing
-when this commit was made, at the pace of top-19 (3 h 28 min). Until a
+when this commit was made (passes 0 and 1 in 46.5 and 79.2 minutes,
+top-19's pace), so the top's sign-off ends after this working session. Until a
 clean run's top is read, the top's figures below are those of run top-17,
 whose clocks check and flat timing missed (runs/clean-1.rst,
 runs/clean-2.rst).
