@@ -23,7 +23,7 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export RQD_CTS_MAX_FANOUT = 5
 # longest leaf, in um of half perimeter with its driver, before it is split
 # in two (clock_tree.tcl)
-export RQD_CTS_LEAF_SPAN = 50
+export RQD_CTS_LEAF_SPAN = 40
 
 # longest unbuffered wire, in um, for design repair at the clock tree step
 # and at global route (repair_design.tcl; derived in the specification,

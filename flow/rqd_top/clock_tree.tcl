@@ -236,7 +236,12 @@ set_max_fanout 100000 [current_design]
 # SS. Every leaf whose sinks and driver span more than RQD_CTS_LEAF_SPAN um
 # (half perimeter) is split in two along its longer side: the far half gets a
 # copy of the leaf's buffer, driven from the same net, and each buffer stands
-# at the centre of its half. Both halves keep the tree's depth.
+# at the centre of its half. Both halves keep the tree's depth. A half that
+# still spans more than the limit is split again, until every leaf with two
+# or more sinks is within it: in run clean-2, which split once at 50 um, a
+# split half of the north strip's free clock kept five sinks over 95 um in a
+# trial (61.8 ps at SS, estimate), and a whole leaf of 48 um in the output
+# buffer read 81.2 ps at SS by the global routing estimate, hence 40 um.
 proc centre {iterms} {
   set sx 0.0
   set sy 0.0
@@ -273,7 +278,10 @@ foreach net [$block getNets] {
   }
 }
 set split_count 0
-foreach net $leaf_nets {
+set work $leaf_nets
+while {[llength $work] > 0} {
+  set net [lindex $work 0]
+  set work [lrange $work 1 end]
   set driver ""
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -321,8 +329,9 @@ foreach net $leaf_nets {
   place_at $buffer [centre $near]
   place_at $copy [centre $far]
   incr split_count
+  lappend work $net $copy_net
 }
-puts "Clock: $split_count leaves over $::env(RQD_CTS_LEAF_SPAN) um split in two"
+puts "Clock: $split_count splits of leaves over $::env(RQD_CTS_LEAF_SPAN) um"
 
 set tree_cells {}
 foreach inst [$block getInsts] {
