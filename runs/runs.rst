@@ -418,7 +418,7 @@ count, and a dash means the run stopped before routing.
    * - tile-10, top-20
      - both
      - 8ca6cc7
-     - run clean-2 (``make release``: ``make signoff`` with the release bars, from a clean clone of commit 8ca6cc7), started 14:16:52 UTC on 2026-12-25; its sign-off steps stopped at once (``--release`` with ``--record`` refused by the sign-off command), and the sign-off runs were started by hand with make's command line. Tile-10: the database of tile-9 (detailed routing 57.4 min beside CI), sign-off run SIGNOFF PASS with the lock compared. Top-20: 183 leaves split, global routing without overflow; in detailed routing (pass 0: 46.5 min, 7,768) when this row was written
+     - run clean-2 (``make release``: ``make signoff`` with the release bars, from a clean clone of commit 8ca6cc7), started 14:16:52 UTC on 2026-12-25; its sign-off steps stopped at once (``--release`` with ``--record`` refused by the sign-off command), and the sign-off runs were started by hand with make's command line. Tile-10: the database of tile-9 (detailed routing 57.4 min beside CI), sign-off run SIGNOFF PASS with the lock compared. Top-20: 183 leaves split, global routing without overflow, detailed routing passes 0 and 1 in 46.5 and 79.2 min (7,768 and 699); the working session ended with the top in detailed routing, and the build did not survive to the next session, so the routed top and its sign-off run were never read
      - \-
      - \-
      - \-
@@ -427,5 +427,17 @@ count, and a dash means the run stopped before routing.
      - \-
      - \-
      - clean-2.rst
+   * - tile-11, top-21
+     - both
+     - 866200f
+     - run clean-3 (``make signoff`` from a clean clone of commit 866200f, build/ an empty folder), started 19:32:29 UTC on 2026-12-25; the top's leaves split until each is within 40 um
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - clean-3.rst
 
 Bench and mutant runs are recorded in bench.rst.
