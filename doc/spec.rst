@@ -880,12 +880,13 @@ Power grid
 The top's rails connect straight to M7, so the top builds no M5 or M6 straps
 of its own. Each supply is fed on M9 at the chip's bump sites, taken as a
 50 um grid for each of VDD and VSS, with VDD at (25 + 50i, 25 + 50j) um and
-VSS at (50 + 50i, 50 + 50j) um. On the die of top-3 that is 64 sites of
-each. The static IR drop limit of 3% per rail is shared
+VSS at (50 + 50i, 50 + 50j) um. On the die of 423.792 x 444.960 um that is
+72 sites of VDD (8 columns, 9 rows) and 64 of VSS (8 by 8). The static IR
+drop limit of 3% per rail is shared
 between the levels because their drops add: 1.0% in the tile, fed where the
 top's M7 straps cross its M6 straps, and 2.0% in the top. At the typical
-corner's 0.7 V that is 7 mV and 14 mV. No IR drop analysis has been run at
-either level.
+corner's 0.7 V that is 7 mV and 14 mV. The sign-off command's IR check
+analyses each level with these feed points; its results are in the README.
 
 Timing
 ------

@@ -30,3 +30,32 @@ is within the span, and lowers the span (``RQD_CTS_LEAF_SPAN``) from 50 to
 um): it made 6 splits, and every leaf that it left held one sink or spanned
 25 um or less. The `make signoff` of run clean-2 is otherwise unchanged:
 the Makefile's sign-off steps carry ``--record`` and no ``--release``.
+
+Result so far
+-------------
+
+Read at 21:20 UTC, with the top in detailed routing. This machine is
+faster than the one of runs clean-1 and clean-2: the same stages take
+about half the time.
+
+- The tile (tile-11): the same database as tile-8, tile-9 and tile-10 (the
+  routed database's SHA-1, 893bbea5...). Detailed routing 26.9 minutes at
+  14 threads; tile GDS at 20:20 UTC, 48 minutes after the start. Its
+  sign-off run (make's step, 6 jobs, 20:06 to 20:28 UTC): SIGNOFF PASS, 28
+  checks, the lock compared, figures equal to the record (runs/signoff.csv
+  unchanged). The tile's release run (``make release-tile`` in the same
+  clone and build, beside the top's flow, 20:36 to 20:53 UTC): SIGNOFF PASS
+  rqd_tile with ``--release``, 28 checks, the record compared (17 items).
+- The top (top-21): clock tree with 501 splits of leaves over 40 um
+  (clean-2: 183 leaves split once at 50 um), the strips balanced to the
+  tiles at FF in two passes, tile clock pins within 5.9 ps at FF (248.4 to
+  254.3 ps) and 8.6 ps at SS (placement estimate). Global routing without
+  overflow (demand 857,837; M5 76,314, M6 85,707), setup -1.3 ps and hold
+  -8.8 ps at its end (the flow's estimates, before the hold ECO on the
+  routed top). The worst clock-pin slew at SS by the global routing
+  estimate is 39.0 ps, at ``u_output_buffer/g_data[11].entry[17]``, and no
+  pin is over 60 ps (clean-2: 81.2 ps, 3 pins); read in a session of our
+  own on the global routing database.
+- Detailed routing from 20:46 UTC: pass 0 took 25.9 minutes, 11,494
+  violations after it (clean-2: 46.5 minutes and 7,768 on the older
+  machine).
