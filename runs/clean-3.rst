@@ -40,11 +40,11 @@ about half the time.
 
 - The tile (tile-11): the same database as tile-8, tile-9 and tile-10 (the
   routed database's SHA-1, 893bbea5...). Detailed routing 26.9 minutes at
-  14 threads; tile GDS at 20:20 UTC, 48 minutes after the start. Its
-  sign-off run (make's step, 6 jobs, 20:06 to 20:28 UTC): SIGNOFF PASS, 28
+  14 threads; tile GDS at 20:12:48 UTC, 40 minutes after the start. Its
+  sign-off run (make's step, 6 jobs, 20:13:47 to 20:28:09 UTC): SIGNOFF PASS, 28
   checks, the lock compared, figures equal to the record (runs/signoff.csv
   unchanged). The tile's release run (``make release-tile`` in the same
-  clone and build, beside the top's flow, 20:36 to 20:53 UTC): SIGNOFF PASS
+  clone and build, beside the top's flow, 20:35:21 to 20:51:51 UTC): SIGNOFF PASS
   rqd_tile with ``--release``, 28 checks, the record compared (17 items).
 - The top (top-21): clock tree with 501 splits of leaves over 40 um
   (clean-2: 183 leaves split once at 50 um), the strips balanced to the
@@ -56,6 +56,6 @@ about half the time.
   estimate is 39.0 ps, at ``u_output_buffer/g_data[11].entry[17]``, and no
   pin is over 60 ps (clean-2: 81.2 ps, 3 pins); read in a session of our
   own on the global routing database.
-- Detailed routing from 20:46 UTC: pass 0 took 25.9 minutes, 11,494
+- Detailed routing from 20:41 UTC: pass 0 took 25.9 minutes, 11,494
   violations after it (clean-2: 46.5 minutes and 7,768 on the older
   machine).
