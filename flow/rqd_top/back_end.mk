@@ -50,8 +50,19 @@ export PRE_FINAL_REPORT_TCL = $(RQD_ROOT)/flow/rqd_top/final_rc.tcl
 # pbus_in (78 endpoints), -7.5 ps on the tiles' scan inputs and -4.6 ps on
 # scan_in[164]: the input margins are 10 and 5 ps wider now, and the
 # outputs, which met, keep 12 ps.
+# The tiles' scan inputs take a margin of their own. In run clean-3 sign-off
+# read hold at FF -2.6 ps from scan_in[47] into tile (0,1), a path that the
+# estimate here read +45.5 ps: the port budgets count from the register
+# nearest the mean clock arrival, which the estimate put at 398.6 ps at FF
+# and the routed top at 345.2 ps, where the tile's clock pin moved only from
+# 288.7 to 279.8 ps. A path from an input port into a tile thus loses about
+# 44 ps between this estimate and sign-off; with the hold ECO's port margin
+# of 22 ps (RQD_ECO_PORT_HOLD_MARGIN) on top, and the repair's own 4 ps,
+# that gives 44 + 22 - 4 = 62 ps. The passing-bus inputs keep 22 ps: they
+# read +8.2 ps at FF in run clean-3's ECO, and their setup budget is tight.
 export RQD_GRT_HOLD_MARGIN = 4
 export RQD_GRT_SCAN_IN_HOLD_MARGIN = 30
+export RQD_GRT_TILE_SCAN_IN_HOLD_MARGIN = 62
 export RQD_GRT_PORT_HOLD_MARGIN = 22
 export RQD_GRT_OUTPUT_HOLD_MARGIN = 12
 # setup margin on the tiles' scan inputs at global route (post_grt.tcl)

@@ -50,7 +50,10 @@ repair_timing_helper -setup -max_passes 300
 # for this repair only: the top's own scan inputs, whose registers sign-off
 # reads up to 26 ps short, and the scan and passing-bus ports of the tiles,
 # whose paths flat timing reads 10 to 17 ps shorter than the tile's Liberty
-# does (run top-12), inputs and outputs each with a margin of their own.
+# does (run top-12), inputs and outputs each with a margin of their own. The
+# tiles' scan inputs take a wider one (RQD_GRT_TILE_SCAN_IN_HOLD_MARGIN),
+# since the reference of their budgets arrives later here than once routed
+# (back_end.mk).
 # The SDC is read again after the repair.
 source $::env(RQD_ROOT)/flow/rqd_top/repair_hold.tcl
 set top_scan_in {}
@@ -69,7 +72,7 @@ set reference [at_mean_arrival clk]
 set input_margin [expr {-$::env(RQD_GRT_PORT_HOLD_MARGIN)}]
 set output_margin [expr {-$::env(RQD_GRT_OUTPUT_HOLD_MARGIN)}]
 set_input_delay {*}$reference -min [expr {-$::env(RQD_GRT_SCAN_IN_HOLD_MARGIN)}] $top_scan_in
-set_input_delay {*}$reference -min $input_margin $tile_scan_in
+set_input_delay {*}$reference -min [expr {-$::env(RQD_GRT_TILE_SCAN_IN_HOLD_MARGIN)}] $tile_scan_in
 set_input_delay {*}$reference -min $input_margin [get_ports pbus_in*]
 set_output_delay {*}$reference -min $output_margin [get_ports {scan_out* pbus_out*}]
 # The repair stops with RSZ-0060 at its buffer cap, and the flow goes on from
