@@ -95,6 +95,10 @@ export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1
 # global routing. A swap needs RQD_ECO_SETUP_GUARD ps
 # of setup slack at the slow corner on its guarded pins, and the setup
 # phase mends every endpoint under RQD_ECO_SETUP_MARGIN ps.
+# The skew phase brings each tile clock pin within RQD_ECO_SKEW_TOLERANCE ps
+# of the median pin at FF where its branch has cells to swap
+# (eco_skew_steps.tcl); the limit between adjacent tiles is 20 ps.
+export RQD_ECO_SKEW_TOLERANCE = 2
 export RQD_ECO_HOLD_MARGIN = 3
 export RQD_ECO_PORT_HOLD_MARGIN = 22
 export RQD_ECO_OUTPUT_HOLD_MARGIN = 12

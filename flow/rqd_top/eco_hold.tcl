@@ -4,6 +4,9 @@
 #
 #   map      slow  extracts 5_3_fillcell.odb once (5_4_eco.spef, which every
 #                  later phase reads) and writes the setup slack of every pin
+#   skew     fast  brings the 16 tile clock pins together by swapping the
+#                  cells of late or early branches (eco_skew_steps.tcl);
+#                  writes 5_4_eco_skew.odb
 #   hold     fast  swaps cells on short paths; writes 5_4_eco_hold.odb
 #   setup    slow  mends the setup that the swaps took; 5_4_eco_setup.odb
 #   recheck  fast  repairs hold again where that mending took it;
@@ -37,7 +40,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set phase $::env(RQD_ECO_PHASE)
-set inputs {map 5_3_fillcell.odb hold 5_3_fillcell.odb setup 5_4_eco_hold.odb
+set inputs {map 5_3_fillcell.odb skew 5_3_fillcell.odb hold 5_4_eco_skew.odb setup 5_4_eco_hold.odb
   recheck 5_4_eco_setup.odb typical 5_4_eco_recheck.odb report 5_4_eco_typical.odb}
 if {![dict exists $inputs $phase]} {
   error "ECO: unknown phase $phase"
@@ -228,11 +231,15 @@ switch $phase {
       error "ECO: no pin has a setup slack"
     }
   }
+  skew {
+    # The skew phase starts the journal.
+    file delete -force $journal_file
+    read_spef $spef
+    eco_constraints
+    eco_figures "before this phase"
+    source $::env(RQD_ROOT)/flow/rqd_top/eco_skew_steps.tcl
+  }
   hold - recheck - typical {
-    # The hold phase starts the journal.
-    if {$phase eq "hold"} {
-      file delete -force $journal_file
-    }
     read_spef $spef
     eco_constraints
     eco_figures "before this phase"

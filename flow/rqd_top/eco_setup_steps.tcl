@@ -10,10 +10,14 @@
 # swapped registers' clock pins move. Every change is written to the journal
 # as this phase's, so that the recheck phase leaves the cell alone.
 
-# the hold phase's swaps that still stand, by instance
+# the hold phase's swaps that still stand, by instance (the skew phase's
+# swaps are left alone)
 set standing [dict create]
 foreach entry [journal_read] {
   lassign $entry name old new entry_phase
+  if {$entry_phase eq "skew"} {
+    continue
+  }
   if {![dict exists $standing $name]} {
     dict set standing $name [list $old $new]
   } else {
