@@ -430,7 +430,31 @@ count, and a dash means the run stopped before routing.
    * - tile-11, top-21
      - both
      - 866200f
-     - run clean-3 (``make signoff`` from a clean clone of commit 866200f, build/ an empty folder), started 19:32:29 UTC on 2026-12-25; the top's leaves split until each is within 40 um
+     - run clean-3 (``make signoff`` from a clean clone of commit 866200f, build/ an empty folder), 19:32:29 to 23:07:45 UTC on 2026-12-25 (3 h 35 min): tile-11 the database of tile-8, SIGNOFF PASS; top-21 with 501 leaf splits (40 um), detailed routing 97.9 min in five passes, SIGNOFF FAIL on slack alone (hold at FF -2.6 ps, scan_in[47] into tile (0,1)), clocks check passed; own checks pass except flat timing (adjacent tiles 30.6 ps at FF, flat hold -21.6 ps)
+     - +18.1 (ECO's timing, extracted)
+     - 0
+     - -2.6 (sign-off, FF)
+     - 0 (global route)
+     - 0
+     - 4,718
+     - \-
+     - clean-3.rst
+   * - trial eco-skew-a
+     - rqd_top
+     - cdf0576 on top-21's route
+     - the ECO with its new skew phase, by hand on a copy of top-21's routed database, then flat timing: tile pins at FF 254.4 to 270.1 ps (were 249.1 to 279.8), flat adjacent tiles 15.5 ps at FF (30.6), flat hold at FF -10.4 ps (-21.6), flat setup at SS -0.9 ps into tile (2,2) (+10.8)
+     - +18.1 (ECO's timing, extracted)
+     - 0
+     - +3.0 (ECO's timing, FF)
+     - \-
+     - 0
+     - \-
+     - \-
+     - top-eco-skew.rst
+   * - tile-12, top-22
+     - both
+     - f666fec
+     - run clean-4 (``make signoff`` from a clean clone of commit f666fec), started 22:39:27 UTC on 2026-12-25, beside the end of clean-3's sign-off run: the tiles' scan inputs with a hold margin of 62 ps at global routing
      - \-
      - \-
      - \-
