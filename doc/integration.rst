@@ -8,11 +8,15 @@ The chip sees only the top's ports, its supply pins on M8 and M9 and its
 timing views. Behaviour at the ports is given in the "Interface" document,
 and the design in the "Specification" document.
 
-Status: the block is not signed off yet (see the README). The top's figures
-below are from run top-17 (built by ``make`` from synthesis, commit
-c7e9b16), whose clocks check and flat timing missed; the tile's are from
-run tile-9, the tile of the clean run clean-1, whose database is that of
-tile-8.
+Status: the block is not signed off yet (see the README). Where a figure
+below names run top-17 (built by ``make`` from synthesis, commit c7e9b16),
+it has not yet been read again on a later run. Run clean-3 (commit
+866200f, ``make signoff`` from an empty build/) is the latest complete
+run: its tile (tile-11) is the database of tile-8 and tile-9, and its top
+(top-21) failed sign-off on hold at FF alone (-2.6 ps, two paths from
+``scan_in`` into tile (0,1)) and flat timing on the skew between adjacent
+tiles (30.6 ps at FF) and on flat hold. The README's table gives clean-3's
+figures.
 
 Delivered files
 ---------------
@@ -299,8 +303,11 @@ chain (run top-17: 173 chains, 91,078 flops).
 Not signed off
 --------------
 
-Until the clean run's top is read, the open items are run top-17's: the
-clocks check (clock slew at TT 100.3 ps in the output buffer, limit 60;
-port skew 44.9 ps against 44.45) and flat timing (the skews above and one
-hold path at FF, -3.6 ps, ``scan_in[45]`` into tile (0,1)). The README and
-the run records give the fixes in run top-19 and their state.
+In run clean-3 (commit 866200f) the top's clocks check passed (clock slew
+at TT 27.8 ps, limit 60; port skew 38.1 ps at SS, limit 44.45) and the top
+missed two items: hold at FF, -2.6 ps on the paths from ``scan_in[47]``
+and ``scan_in[48]`` into tile (0,1), and flat timing (adjacent tiles
+30.6 ps at FF, limit 20; flat hold -21.6 ps at FF on the scan inputs into
+tiles (0,0) and (0,1), -15.4 ps on ``pbus_in`` into tile (0,0)). A chip
+that integrates this database must not assume those paths. The README and
+the run records give the fixes and their state.
