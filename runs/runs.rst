@@ -451,6 +451,18 @@ count, and a dash means the run stopped before routing.
      - \-
      - \-
      - top-eco-skew.rst
+   * - trial top-22t
+     - rqd_top
+     - cdf0576 with the margins of the next commit
+     - global routing with its repair, by hand from run clean-4's clock tree database: port hold margins 62 ps on the tiles' scan inputs and pbus_in, scan setup margin 35 ps, hold buffer cap 5%; 1,405 hold buffers (clean-4: 771), no overflow; by the estimate pbus_in into the tiles +83.0 ps of hold at FF (clean-3: +43.4), the tiles' scan inputs +3.0 ps of setup at SS (clean-3: -6.8); not routed
+     - -1.3 (global route estimate)
+     - -1.3
+     - -8.8 (global route estimate)
+     - 0 (global route)
+     - \-
+     - 4,800
+     - \-
+     - top-eco-skew.rst
    * - tile-12, top-22
      - both
      - f666fec

@@ -72,6 +72,28 @@ timing: the scan inputs into tiles (0,1) and (0,0) (-10.4 ps), which the
 wider hold margin at global routing of commit f666fec is meant to close;
 pbus_in into tiles (0,0) and (2,0) (-4.7 ps, 82 endpoints), whose margin
 at global routing is still 22 ps; and one setup path into tile (2,2),
-whose clock the phase moved 3.5 ps earlier. None of these has been tried
-yet. The trial is not a run of make: the phase first runs in a flow run
-at the next clean run.
+whose clock the phase moved 3.5 ps earlier. The trial is not a run of make:
+the phase first runs in a flow run at the next clean run.
+
+Trial top-22t: the margins at global routing
+--------------------------------------------
+
+The two hold misses left are port paths into a tile that the repair at
+global routing does not reach: by its estimate, at FF, pbus_in into the
+tiles of column 0 read +43.4 to about +55 ps of hold on clean-3's global
+routing database and the scan inputs into tiles (0,0) and (0,1) +43.5 and
++45.5 ps, above the repair's port margin. Commit f666fec widened the
+tiles' scan inputs to 62 ps; the next commit gives pbus_in the same margin
+(the same 44 ps between estimate and sign-off), the tiles' scan inputs a
+setup margin of 35 ps (was 25), and the repair a cap of 5% of the
+instances. Trial top-22t ran the flow's global routing stage with those
+settings, by hand, from run clean-4's clock tree database (4 threads):
+no overflow; hold buffers 735, 143 and 527 in the three steps (clean-4:
+158, 106 and 507); top cells 27,436 and 4,800.3 um2 (clean-4: 26,425 and
+4,722.4); after the repair, by the estimate, pbus_in into column 0 from
++83.0 ps of hold at FF, the scan inputs into tiles (0,0) and (0,1) +90.1
+and +96.1 ps, and the lowest setup at SS into a tile +3.0 ps
+(scan_in[3] of tile (2,3); clean-3's global routing: -6.8 ps). The first
+step's HB3xp67 buffers add about 45 ps at FF where 20 would do, so the
+ports overshoot the margin; that costs setup only where setup is long.
+Not routed: the next clean run carries it.

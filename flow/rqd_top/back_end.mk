@@ -58,22 +58,31 @@ export PRE_FINAL_REPORT_TCL = $(RQD_ROOT)/flow/rqd_top/final_rc.tcl
 # 288.7 to 279.8 ps. A path from an input port into a tile thus loses about
 # 44 ps between this estimate and sign-off; with the hold ECO's port margin
 # of 22 ps (RQD_ECO_PORT_HOLD_MARGIN) on top, and the repair's own 4 ps,
-# that gives 44 + 22 - 4 = 62 ps. The passing-bus inputs keep 22 ps: they
-# read +8.2 ps at FF in run clean-3's ECO, and their setup budget is tight.
+# that gives 44 + 22 - 4 = 62 ps. The passing-bus inputs into the tiles
+# lose the same, and flat timing of clean-3's routed top read them at
+# -15.4 ps (-4.7 ps once the ECO's skew phase had brought tiles (0,0) and
+# (0,1) back), so they take 62 ps too. Trial top-22t (this repair from run
+# clean-4's clock tree) gave them +83.0 ps of hold at FF by the estimate
+# (clean-3: +43.4) with their setup at SS above 3 ps, and inserted 1,405 hold
+# buffers (clean-4: 771), hence a cap of 5% of the instances.
 export RQD_GRT_HOLD_MARGIN = 4
 export RQD_GRT_SCAN_IN_HOLD_MARGIN = 30
 export RQD_GRT_TILE_SCAN_IN_HOLD_MARGIN = 62
-export RQD_GRT_PORT_HOLD_MARGIN = 22
+export RQD_GRT_PORT_HOLD_MARGIN = 62
 export RQD_GRT_OUTPUT_HOLD_MARGIN = 12
 # setup margin on the tiles' scan inputs at global route (post_grt.tcl)
-export RQD_GRT_SCAN_SETUP_MARGIN = 25
+# Flat timing of clean-3's routed top, after the ECO's skew phase moved tile
+# (2,2)'s clock 3.5 ps earlier, read scan_in[103] into it at -0.9 ps at SS
+# with 25 ps here; 35 ps gave the scan inputs +3.0 ps at SS by the estimate
+# in trial top-22t (clean-3's global routing: -6.8 ps).
+export RQD_GRT_SCAN_SETUP_MARGIN = 35
 
 # In run top-13 that repair brought hold from -4,262 ps in all to -58 ps with
 # its first 1,230 buffers, then inserted a buffer at each of its next 300
 # iterations with neither the worst slack (-8.8 ps on an output buffer scan
 # hop) nor the total changing, until it was stopped. Its buffers are capped
-# at 3% of the instances (about 1,240).
-export RQD_GRT_HOLD_BUFFER_PERCENT = 3
+# at 5% of the instances (about 2,100; 3% until trial top-22t).
+export RQD_GRT_HOLD_BUFFER_PERCENT = 5
 
 # detailed route
 # The flow's arguments, with the router's report written after every pass
