@@ -15,8 +15,10 @@ from synthesis with their fixes, built by make) covers them. Row C9 was
 found on top-17. Run clean-1 (``make signoff`` from a clean checkout, tile
 run tile-9 and top run top-19) was stopped by the end of a working session
 during the top's sign-off run; run clean-2 (tile-10, top-20, commit
-8ca6cc7) was routing the top when this table was last brought up to
-date, with the tile signed off again.
+8ca6cc7) was lost with its build before its top was read. Run clean-3
+(tile-11, top-21, commit 866200f) is the latest complete clean run; rows
+C10 and C11 were found on it. Run clean-4 (commit f666fec) was routing
+the top when this table was last brought up to date.
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +257,10 @@ date, with the tile signed off again.
        (run clean-1) give global routing M6 at its full capacity
        (flow/rqd_top/pre_grt.tcl): the row-0 line on M6 (219 um), and the
        16 tile clock pins within 7.1 ps at FF at global routing
-       (estimate). Extracted figures of top-19 not in yet. Open.
+       (estimate). Run clean-3 (top-21): block skew 87.1 ps at SS, met;
+       adjacent tiles 30.6 ps at FF, missed, again from row 0's west
+       branch, whose routed wires came out slower than estimated while the
+       other branches' came out faster (row C11). Open.
    * - C2
      - A port buffer drives a wire across the array with no repeater: in
        run top-16, 131 um of M3 and 38 um of M4 from ``scan_in[106]`` to
@@ -290,7 +295,8 @@ date, with the tile signed off again.
        lower M5 and M6 demand (trial top-20a), and the router's report
        after pass 1 of top-19 puts 894 of its 1,189 violations in the
        output buffer and 191 in the row input, on M2 and M3: the cause is
-       still those modules' density (runs/clean-2.rst). Open.
+       still those modules' density (runs/clean-2.rst). Run clean-3, on a
+       faster machine: 97.9 min in five passes. Closed on this machine.
    * - C4
      - A clean ``make signoff`` needs the tile's flow (about 2 h 15 min),
        the top's flow and two sign-off runs one after another, beyond
@@ -308,8 +314,10 @@ date, with the tile signed off again.
        top's sign-off run. Run clean-2 is under way; its sign-off steps
        stopped at once (``--release`` with ``--record``, refused) and are
        run by hand, so it is not one unbroken ``make signoff`` either.
-       Giving each clock gate's net two levels of its own (trial top-20b)
-       cut the top's global routing demand by 10%, not yet routed. Open.
+       Run clean-3 (commit 866200f): one unbroken ``make signoff`` from an
+       empty build/ in 3 h 35 min, the tile's flow 40 min, the top's
+       detailed routing 98 min, the top's sign-off run 36.5 min
+       (runs/clean-3-stage-times.txt). Closed on this machine.
    * - C5
      - Top-16's sign-off run read 8.2 mW of power where top-15's read
        145.4 mW.
@@ -364,8 +372,40 @@ date, with the tile signed off again.
        spanning 77.7 um. Commit 8ca6cc7 splits every leaf over 50 um
        (flow/rqd_top/clock_tree.tcl, ``RQD_CTS_LEAF_SPAN``): on trial
        top-20a the worst clock slew at SS by the global routing estimate
-       fell from 138.1 to 64.9 ps. Run clean-2's sign-off run is the
-       test. Open.
+       fell from 138.1 to 64.9 ps. Commit 866200f splits again until
+       every leaf is within 40 um (501 splits in run clean-3). Run
+       clean-3's sign-off run: clock slew at TT 27.8 ps, port skew 38.1 ps
+       at SS; the clocks check passed. Closed.
+   * - C10
+     - The port budgets count from the register nearest the mean clock
+       arrival. At FF the global routing estimate put it at 398.6 ps and
+       run clean-3's sign-off at 345.2 ps, while the tile clock pins moved
+       about 9 ps, so a path from an input port into a tile lost about
+       44 ps of hold between the repair at global routing and sign-off:
+       scan_in[47] into tile (0,1) read +45.5 ps by the estimate, got no
+       buffer, and -2.6 ps in sign-off; pbus_in into tile (0,0) read
+       -15.4 ps in flat timing.
+     - misses a stated target
+     - The tiles' scan inputs (commit f666fec) and pbus_in (commit
+       3dfa0d8) take a hold margin of 62 ps in the repair at global
+       routing (44 ps, plus the ECO's port margin of 22, less the
+       repair's own 4).
+     - the top's sign-off run (hold at FF), flat timing (hold at FF)
+     - Run clean-4 carries the scan-input margin. Trial top-22t at
+       global routing: pbus_in +83.0 ps of hold at FF by the estimate
+       (clean-3: +43.4), 1,405 hold buffers. Not yet routed. Open.
+   * - C11
+     - The clock tree step balances the tile clock pins on placement
+       parasitics (within 5.9 ps at FF in run clean-3); routed, they
+       spread from 249.1 to 279.8 ps, tiles (0,0) and (0,1) late.
+     - misses a stated target
+     - A skew phase in the ECO on the routed top swaps the cells of late
+       branches to SLVT and of early ones to RVT until each tile pin is
+       within 2 ps of the median (commit cdf0576).
+     - flat timing (adjacent tiles at FF)
+     - Trial eco-skew-a on clean-3's routed top: tile pins 254.4 to
+       270.1 ps, adjacent tiles 15.5 ps at FF in flat timing. No clean
+       run has carried it yet. Open.
    * - V1
      - The requirements ask for each reset to be tested alone in
        mid-traffic, with an access in the first cycle after it ends, and
