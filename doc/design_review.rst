@@ -296,7 +296,8 @@ the top when this table was last brought up to date.
        after pass 1 of top-19 puts 894 of its 1,189 violations in the
        output buffer and 191 in the row input, on M2 and M3: the cause is
        still those modules' density (runs/clean-2.rst). Run clean-3, on a
-       faster machine: 97.9 min in five passes. Closed on this machine.
+       faster machine: 97.9 min in five passes, over the aim of 90 min,
+       though the clean run as a whole takes 3 h 35 min (row C4). Open.
    * - C4
      - A clean ``make signoff`` needs the tile's flow (about 2 h 15 min),
        the top's flow and two sign-off runs one after another, beyond
