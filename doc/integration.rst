@@ -108,17 +108,17 @@ the chip's.
      - Run
    * - Static IR drop, top
      - 2.0% (14 mV)
-     - 1.73% VDD, 1.30% VSS (12.1 and 9.1 mV)
-     - top-17
+     - 1.72% VDD, 1.31% VSS (12.1 and 9.1 mV)
+     - top-21 (clean-3)
    * - Static IR drop, tile
      - 1.0% (7 mV)
      - 0.36% (2.5 mV)
-     - tile-9
+     - tile-11 (clean-3)
    * - Power, the bench's workload (TT)
      - -
-     - 145.9 mW for the block: the top's own cells 8.6 mW and each tile
-       8.58 mW
-     - top-17, tile-9
+     - 146.7 mW for the block: the top's own cells 9.5 mW and the 16
+       tiles 137.3 mW (8.58 mW each in the tile's own run)
+     - top-21, tile-11 (clean-3)
 
 Clock
 -----
@@ -136,23 +136,25 @@ below are the sign-off run's mean clock arrival at the block's registers.
      - SS
      - TT
      - FF
-   * - Mean clock arrival at the top's registers (sign-off run of top-17)
-     - 516.1 ps
-     - 397.5 ps
-     - 329.5 ps
-   * - Mean clock arrival at a tile's registers from its clock pin (tile-9)
+   * - Mean clock arrival at the top's registers (sign-off run of top-21,
+       run clean-3)
+     - 581.3 ps
+     - 446.6 ps
+     - 368.6 ps
+   * - Mean clock arrival at a tile's registers from its clock pin
+       (tile-11, run clean-3)
      - 206.9 ps
      - 151.7 ps
      - 120.3 ps
 
-In flat timing of run top-17 (extracted, 5% derate), the registers of the
-whole block see ``clk`` 500.0 to 600.5 ps after the port at SS and 320.0 to
-387.7 ps at FF: a block skew of 100.5 ps at SS (limit 100) and 67.7 ps at
-FF, and 28.2 ps between adjacent tiles at FF (limit 20). Tiles (0,0) and
-(0,1) are the late ones, clocked through 90 um of M4 on row 0's line. Run
-top-19 routes that line on M6; at its global routing (estimated
-parasitics) the 16 tile clock pins lie within 7.1 ps of each other at FF
-(248.4 to 255.5 ps) and 10.2 ps at SS. Its extracted figures are not in yet.
+In flat timing of run clean-3 (top-21; extracted, 5% derate), the
+registers of the whole block see ``clk`` 575.9 to 663.0 ps after the port
+at SS: a block skew of 87.1 ps at SS (limit 100) and 64.5 ps at FF. The 16
+tile clock pins lie from 251.3 to 282.2 ps at FF; tiles (0,0) and (0,1)
+are the late ones, and adjacent tiles differ by up to 30.6 ps at FF (limit
+20). The ECO's skew phase (commit cdf0576) brought them to 15.5 ps on the
+same routed top in a trial (runs/top-eco-skew.rst); no clean run has
+carried it yet.
 
 The chip's tree must balance ``clk`` against the clocks of the row sender,
 the output consumer and the two passing-bus neighbours, so that their
@@ -298,7 +300,7 @@ must leave at least one function period between a change of ``scan_en`` and
 the next clock edge. The chains invert (the scan flops have only a QN
 output), so the test patterns must allow for it. The scan shift simulation
 of the final netlists (the top with the 16 tiles under it) shifts every
-chain (run top-17: 173 chains, 91,078 flops).
+chain (run clean-3: 173 chains, 91,078 flops).
 
 Not signed off
 --------------

@@ -56,7 +56,7 @@ lists every run.
 | Tile starting utilization | 58% | 58.3% (64.2% routed) |
 | SLVT share | at most 32% a level | tile 0.47%, top 0.24% of cells |
 | Hold buffers | under 8% of cell area | tile 6.15%, top 3.75% |
-| Static IR drop | 1% tile, 2% top | tile 0.36% (2.5 mV), top 1.72% (12.1 mV) at 0.7 V |
+| Static IR drop | 1% tile, 2% top | tile 0.36% (2.5 mV); top 1.72% VDD, 1.31% VSS (12.1 and 9.1 mV) at 0.7 V |
 | Scan chains | at most 600 flops | 173 chains (tile 10 of 527 and 528 flops; top 13 of 507 to 523), 91,078 flops; shift simulation passes on the final netlists |
 | Facing pins on one track | 0 misaligned | 0 of 3,864 |
 | Cells, as placed | about 30,000 tile, about 460,000 for the block | logic cells from synthesis: tile 27,864, top 15,002, block 460,826; routed: tile 34,556, top 26,371, block 579,267 (hold buffers, repair and clock tree included; taps and fill not) |
