@@ -125,3 +125,8 @@ and repairs on and the routed, extracted top.
    timing.
 
 Run clean-4 (commit f666fec, started 22:39:27 UTC) carries fix 1.
+
+runs/rqd_top_routed.png is now this run's routing view of the top
+(final_routing.webp.png of the flow's final report), and
+runs/rqd_top_routed_small.png the same reduced to 480 pixels wide
+(ImageMagick ``convert -resize 480x``).

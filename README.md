@@ -21,11 +21,11 @@ port. The partition is 16 copies of one logic-only tile, `rqd_tile` (four
 pivot stages and a 144-bit slice of the neighbour's passing bus), in a 4 x 4
 array, and the top control, `rqd_top`.
 
-![routed top, run top-17](runs/rqd_top_routed_small.png)
+![routed top, run clean-3](runs/rqd_top_routed_small.png)
 
-The routed top of run top-17, reduced (423.792 x 444.960 um; full size in
-runs/rqd_top_routed.png): the 16 tiles, the north strip with the row input,
-the south strip with the output buffer, and the channels.
+The routed top of run clean-3 (top-21), reduced (423.792 x 444.960 um;
+full size in runs/rqd_top_routed.png): the 16 tiles, the north strip with
+the row input, the south strip with the output buffer, and the channels.
 
 ## Targets and results
 
