@@ -10,7 +10,10 @@ its top run top-21 in the "Runs" table. It ended at 23:07:45 UTC after
 tile, SIGNOFF FAIL for the top on one check (slack: hold at FF -2.6 ps on
 2 endpoints), every own check but flat timing passed, and the hand-off
 views and the stage times were written. runs/clean-3-stage-times.txt
-holds the stage times.
+holds the stage times. Its rows timed "from the log before" count from the
+end of the level's previous log: for ``check_targets_final`` (135.2 min)
+and ``handoff_abstract`` (37.6 min), which run after other work, that
+includes waiting, and they are not those steps' own times.
 
 What changed since run clean-2
 ------------------------------
