@@ -466,14 +466,14 @@ count, and a dash means the run stopped before routing.
    * - tile-12, top-22
      - both
      - f666fec
-     - run clean-4 (``make signoff`` from a clean clone of commit f666fec), started 22:39:27 UTC on 2026-12-25, beside the end of clean-3's sign-off run: the tiles' scan inputs with a hold margin of 62 ps at global routing
+     - run clean-4 (``make signoff`` from a clean clone of commit f666fec), 22:39:27 to 02:05:21 UTC (3 h 26 min): the tiles' scan inputs with a hold margin of 62 ps at global routing. Tile-12 the database of tile-8, SIGNOFF PASS; top-22: detailed routing 88.0 min in five passes, slack and clocks pass, SIGNOFF FAIL on one corner-spacing marker on M4 (VDD and an output-buffer net); own checks pass except flat timing (adjacent tiles 30.6 ps at FF, pbus_in hold -15.0 ps, out_ready -2.7 ps)
+     - +22.8 (sign-off, SS)
+     - 0
+     - +3.0 (sign-off, FF)
+     - 0 (global route)
+     - 0 (router); 1 (sign-off)
+     - 4,722
      - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - clean-3.rst
+     - clean-4.rst
 
 Bench and mutant runs are recorded in bench.rst.
