@@ -83,12 +83,15 @@ proc eco_constraints {} {
 # shorter than sign-off (-23.1 against -14.4 ps on scan_in[164]), the
 # tiles' scan inputs at -11.2 ps and the passing bus at -9.0 ps. Minimum
 # port delays of minus RQD_ECO_PORT_HOLD_MARGIN (inputs) and
-# RQD_ECO_OUTPUT_HOLD_MARGIN (outputs) stand for that.
+# RQD_ECO_OUTPUT_HOLD_MARGIN (outputs) stand for that. out_ready takes the
+# input margin too since run clean-4, whose flat timing read it into
+# out_last at -2.7 ps at FF.
 proc port_margins {} {
   set reference [at_mean_arrival clk]
   set input_margin [expr {-$::env(RQD_ECO_PORT_HOLD_MARGIN)}]
   set output_margin [expr {-$::env(RQD_ECO_OUTPUT_HOLD_MARGIN)}]
-  set_input_delay {*}$reference -min $input_margin [get_ports {scan_in* pbus_in*}]
+  set_input_delay {*}$reference -min $input_margin \
+    [get_ports {scan_in* pbus_in* out_ready}]
   set_output_delay {*}$reference -min $output_margin [get_ports {scan_out* pbus_out*}]
 }
 
