@@ -67,3 +67,8 @@ address the skew and the feedthrough; the next commit gives the top's
 other inputs (out_ready and the row port) the top scan inputs' margin at
 global routing and the ECO's port margin. None of them has been through a
 clean run. The corner-spacing marker has no fix in the flow yet.
+
+runs/rqd_top_routed.png is now this run's routing view of the top
+(final_routing.webp.png of the flow's final report), and
+runs/rqd_top_routed_small.png the same reduced to 480 pixels wide
+(ImageMagick ``convert -resize 480x``).
