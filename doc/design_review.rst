@@ -17,8 +17,8 @@ run tile-9 and top run top-19) was stopped by the end of a working session
 during the top's sign-off run; run clean-2 (tile-10, top-20, commit
 8ca6cc7) was lost with its build before its top was read. Run clean-3
 (tile-11, top-21, commit 866200f) is the latest complete clean run; rows
-C10 and C11 were found on it. Run clean-4 (commit f666fec) was routing
-the top when this table was last brought up to date.
+C10 and C11 were found on it. Run clean-4 (tile-12, top-22, commit
+f666fec) is the latest; row C12 was found on it.
 
 .. list-table::
    :header-rows: 1
@@ -392,9 +392,12 @@ the top when this table was last brought up to date.
        routing (44 ps, plus the ECO's port margin of 22, less the
        repair's own 4).
      - the top's sign-off run (hold at FF), flat timing (hold at FF)
-     - Run clean-4 carries the scan-input margin. Trial top-22t at
+     - Run clean-4 (scan-input margin): sign-off hold at FF +3.0 ps, and
+       flat hold of the scan inputs into the tiles met; pbus_in still
+       -15.0 ps and out_ready -2.7 ps in flat timing. Trial top-22t at
        global routing: pbus_in +83.0 ps of hold at FF by the estimate
-       (clean-3: +43.4), 1,405 hold buffers. Not yet routed. Open.
+       (clean-3: +43.4), 1,405 hold buffers. Commit d49b741 gives
+       out_ready a margin too. Not yet routed. Open.
    * - C11
      - The clock tree step balances the tile clock pins on placement
        parasitics (within 5.9 ps at FF in run clean-3); routed, they
@@ -407,6 +410,16 @@ the top when this table was last brought up to date.
      - Trial eco-skew-a on clean-3's routed top: tile pins 254.4 to
        270.1 ps, adjacent tiles 15.5 ps at FF in flat timing. No clean
        run has carried it yet. Open.
+   * - C12
+     - Run clean-4's top failed the sign-off command's routing check on
+       one corner-spacing marker on M4, between a VDD strap and
+       u_output_buffer/net6799 at (270.8, 32.1) um, after the router
+       reported 0 violations.
+     - misses a stated target
+     - None yet: the flow has no step that reads or mends such a marker,
+       and the next clean run routes a different netlist.
+     - the top's sign-off run (routing)
+     - Clean-3's top had none; clean-4's has one. Open.
    * - V1
      - The requirements ask for each reset to be tested alone in
        mid-traffic, with an access in the first cycle after it ends, and
