@@ -10,13 +10,13 @@ and the design in the "Specification" document.
 
 Status: the block is not signed off yet (see the README). Where a figure
 below names run top-17 (built by ``make`` from synthesis, commit c7e9b16),
-it has not yet been read again on a later run. Run clean-3 (commit
-866200f, ``make signoff`` from an empty build/) is the latest complete
-run: its tile (tile-11) is the database of tile-8 and tile-9, and its top
-(top-21) failed sign-off on hold at FF alone (-2.6 ps, two paths from
-``scan_in`` into tile (0,1)) and flat timing on the skew between adjacent
-tiles (30.6 ps at FF) and on flat hold. The README's table gives clean-3's
-figures.
+it has not yet been read again on a later run. Run clean-4 (commit
+f666fec, ``make signoff`` from an empty build/) is the latest complete
+run: its tile (tile-12) is the database of tile-8 to tile-11, and its top
+(top-22) failed sign-off on one corner-spacing marker on M4 alone, and
+flat timing on the skew between adjacent tiles (30.6 ps at FF) and on
+flat hold. The README's table gives clean-4's figures; some figures below
+are clean-3's, named as such.
 
 Delivered files
 ---------------
@@ -305,11 +305,13 @@ chain (run clean-3: 173 chains, 91,078 flops).
 Not signed off
 --------------
 
-In run clean-3 (commit 866200f) the top's clocks check passed (clock slew
-at TT 27.8 ps, limit 60; port skew 38.1 ps at SS, limit 44.45) and the top
-missed two items: hold at FF, -2.6 ps on the paths from ``scan_in[47]``
-and ``scan_in[48]`` into tile (0,1), and flat timing (adjacent tiles
-30.6 ps at FF, limit 20; flat hold -21.6 ps at FF on the scan inputs into
-tiles (0,0) and (0,1), -15.4 ps on ``pbus_in`` into tile (0,0)). A chip
-that integrates this database must not assume those paths. The README and
-the run records give the fixes and their state.
+In run clean-4 (commit f666fec) the top's clocks check passed (clock slew
+at TT 28.6 ps, limit 60; port skew 38.6 ps at SS, limit 44.45), its slack
+too (hold at FF +3.0 ps, setup at SS +22.8 ps), and the top missed two
+items: the sign-off command's routing check, on one corner-spacing marker
+on M4 between a VDD strap and an output-buffer net at (270.8, 32.1) um,
+and flat timing (adjacent tiles 30.6 ps at FF, limit 20; flat hold at FF
+-15.0 ps on ``pbus_in`` into tile (0,0) and -2.7 ps on ``out_ready`` into
+the output buffer). A chip that integrates this database must not assume
+those paths. The README and the run records give the fixes and their
+state.
