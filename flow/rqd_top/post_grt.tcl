@@ -72,13 +72,11 @@ set reference [at_mean_arrival clk]
 set input_margin [expr {-$::env(RQD_GRT_PORT_HOLD_MARGIN)}]
 set output_margin [expr {-$::env(RQD_GRT_OUTPUT_HOLD_MARGIN)}]
 set_input_delay {*}$reference -min [expr {-$::env(RQD_GRT_SCAN_IN_HOLD_MARGIN)}] $top_scan_in
-# out_ready feeds the top's own registers as its scan inputs do: flat
-# timing of run clean-4 read it into the output buffer's out_last at
-# -2.7 ps at FF. (The row port, which met, stays out: its 68 bits fan out to
-# the 16 entries of the row input, and a trial with it inserted about 460
-# more hold buffers in the step with HB2xp67.)
-set_input_delay {*}$reference -min [expr {-$::env(RQD_GRT_SCAN_IN_HOLD_MARGIN)}] \
-  [get_ports out_ready]
+# out_ready (flat timing of run clean-4 read it into the output buffer's
+# out_last at -2.7 ps at FF) takes its margin in the ECO only: with the top
+# scan inputs' margin here, a trial of this stage from clean-4's clock tree
+# inserted 564 hold buffers in the step with HB2xp67 where 143 did without
+# it, across the output buffer's registers that out_ready reaches.
 set_input_delay {*}$reference -min [expr {-$::env(RQD_GRT_TILE_SCAN_IN_HOLD_MARGIN)}] $tile_scan_in
 set_input_delay {*}$reference -min $input_margin [get_ports pbus_in*]
 set_output_delay {*}$reference -min $output_margin [get_ports {scan_out* pbus_out*}]
