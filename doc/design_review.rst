@@ -396,8 +396,8 @@ f666fec) is the latest; row C12 was found on it.
        flat hold of the scan inputs into the tiles met; pbus_in still
        -15.0 ps and out_ready -2.7 ps in flat timing. Trial top-22t at
        global routing: pbus_in +83.0 ps of hold at FF by the estimate
-       (clean-3: +43.4), 1,405 hold buffers. Commit d49b741 gives
-       out_ready a margin too. Not yet routed. Open.
+       (clean-3: +43.4), 1,405 hold buffers. Commit 33aa862 gives
+       out_ready the ECO's port margin. Not yet routed. Open.
    * - C11
      - The clock tree step balances the tile clock pins on placement
        parasitics (within 5.9 ps at FF in run clean-3); routed, they

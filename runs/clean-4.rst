@@ -63,10 +63,11 @@ What follows
 
 Commits cdf0576 (the ECO's skew phase, trial eco-skew-a) and 3dfa0d8
 (pbus_in's hold margin, the scan inputs' setup margin, trial top-22t)
-address the skew and the feedthrough; the next commit gives the top's
-other inputs (out_ready and the row port) the top scan inputs' margin at
-global routing and the ECO's port margin. None of them has been through a
-clean run. The corner-spacing marker has no fix in the flow yet.
+address the skew and the feedthrough, and commit 33aa862 gives out_ready
+the ECO's port margin (22 ps). A margin for out_ready at global routing
+was tried and dropped: from clean-4's clock tree that stage inserted 564
+hold buffers in its HB2xp67 step against 143 without it (the row port
+with it too: 608). None of them has been through a clean run. The corner-spacing marker has no fix in the flow yet.
 
 runs/rqd_top_routed.png is now this run's routing view of the top
 (final_routing.webp.png of the flow's final report), and

@@ -10,10 +10,10 @@ other sign-off check of the top passed, slack and clocks among them; of
 the own checks, flat timing missed (adjacent tiles 30.6 ps at FF, limit
 20; pbus_in hold -15.0 ps; out_ready hold -2.7 ps). Commits cdf0576
 (a skew phase in the ECO on the routed top), 3dfa0d8 (pbus_in's hold
-margin at global routing) and d49b741 (out_ready's) address flat timing.
-The first two were tried on clean-3's routed top and at global routing
-from clean-4's clock tree, the third in the ECO's hold phase only; no
-clean run has carried them yet. runs/clean-4.rst,
+margin at global routing) and 33aa862 (out_ready's margin in the ECO)
+address flat timing. The first two were tried on clean-3's routed top and
+at global routing from clean-4's clock tree, the third in the ECO's hold
+phase only; no clean run has carried them yet. runs/clean-4.rst,
 runs/top-eco-skew.rst and runs/clean-3.rst give the detail.
 
 Duxbury-RQD is a streaming Gauss-Jordan decoder for RaptorQ (RFC 6330) source
@@ -80,9 +80,9 @@ Open:
 
 - Flat timing. Tiles (0,0) and (0,1) come out 20 to 30 ps late once
   routed. The ECO's skew phase (commit cdf0576) brought them within
-  15.5 ps of their neighbours on clean-3's routed top; pbus_in's and
-  out_ready's hold margins at global routing (commits 3dfa0d8, d49b741)
-  are meant for the two hold misses. No clean run has carried them.
+  15.5 ps of their neighbours on clean-3's routed top; pbus_in's hold
+  margin at global routing (commit 3dfa0d8) and out_ready's in the ECO
+  (commit 33aa862) are meant for the two hold misses. No clean run has carried them.
 - The corner-spacing marker of clean-4's top: the router's count does not
   include it, and the flow has no step that mends it yet.
 - The top's detailed routing takes 88 to 98 minutes, over the aim of 90.
