@@ -475,5 +475,17 @@ count, and a dash means the run stopped before routing.
      - 4,722
      - \-
      - clean-4.rst
+   * - trial top-22u
+     - rqd_top
+     - d49b741
+     - global routing with its repair, by hand from run clean-4's clock tree database, with out_ready (and, in a first attempt stopped part-way, the row port) at the top scan inputs' hold margin of 30 ps: 739 and 564 hold buffers in the HB3xp67 and HB2xp67 steps (trial top-22t: 735 and 143; with the row port: 757 and 608); stopped in the HB1xp67 step, and the margin at global routing dropped (commit 33aa862)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - clean-4.rst
 
 Bench and mutant runs are recorded in bench.rst.
