@@ -417,7 +417,13 @@ f666fec) is the latest; row C12 was found on it.
        reported 0 violations.
      - misses a stated target
      - None yet: the flow has no step that reads or mends such a marker,
-       and the next clean run routes a different netlist.
+       and the next clean run routes a different netlist. A probe on
+       clean-4's routed database (runs/clean-4.rst) found that the
+       router's own check, run on the routed database, lists the marker
+       (and one more between two clock nets, which the sign-off command
+       did not list), and that routing the one net again in this router
+       redoes every net, so no cheap repair on the routed database was
+       found.
      - the top's sign-off run (routing)
      - Clean-3's top had none; clean-4's has one. Open.
    * - V1

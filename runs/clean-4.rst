@@ -69,6 +69,23 @@ was tried and dropped: from clean-4's clock tree that stage inserted 564
 hold buffers in its HB2xp67 step against 143 without it (the row port
 with it too: 608). None of them has been through a clean run. The corner-spacing marker has no fix in the flow yet.
 
+Probe of the marker (after the run, by hand, on clean-4's build)
+----------------------------------------------------------------
+
+The marker lies between a VDD landing pad on M4 of the M5 strap's via
+stack (VIA45 and VIA34 at x 270.672 to 270.792 um, y 32.107 to 32.153 um)
+and the end of net6799's M4 wire near (270.817, 32.088) um. The router's
+own check, ``drt::check_drc`` with ``-box`` round the output buffer, run
+on the routed 6_final.odb, finds it in 25 s, and one more corner-spacing
+marker between two of the output buffer's clock nets near (276.5, 23.9)
+um, which the sign-off command's routing check did not list; the router's
+report after its last pass said 0. An incremental repair was tried:
+net6799's wire removed and ``detailed_route`` run again on
+5_3_fillcell.odb. The router redid track assignment and detailed routing
+of every net, not of the one net, and was stopped after 3 minutes of its
+first pass. This router offers no cheap repair on the routed database, so
+the flow has none; a marker of this kind depends on the route of the run.
+
 runs/rqd_top_routed.png is now this run's routing view of the top
 (final_routing.webp.png of the flow's final report), and
 runs/rqd_top_routed_small.png the same reduced to 480 pixels wide

@@ -487,5 +487,17 @@ count, and a dash means the run stopped before routing.
      - \-
      - \-
      - clean-4.rst
+   * - clean-5
+     - both
+     - 2b64387
+     - run clean-5 (``make signoff`` from a clean clone), started 02:52 UTC on 2026-12-26; the machine was stopped at about 03:40 while the tile was in detailed routing, which ended the run; no result
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Bench and mutant runs are recorded in bench.rst.
