@@ -499,5 +499,17 @@ count, and a dash means the run stopped before routing.
      - \-
      - \-
      - \-
+   * - tile-13, top-23
+     - both
+     - 2b64387
+     - run clean-6 (``make signoff`` from a clean clone of commit 2b64387), 03:40:10 to 07:50:58 UTC (4 h 10 min 48 s), make's status 0: SIGNOFF PASS at rqd_tile (tile-13) and rqd_top (top-23) and every own check passes. Top: 1,405 hold buffers at global routing, detailed routing 115.0 min in seven passes, ECO skew phase 25 swaps and hold phase 92; flat timing: adjacent tiles 15.6 ps at FF, block skew 88.1 ps at SS, hold +0.8 ps at FF, setup +5.3 ps at SS. The tile's release run passed beside it
+     - +15.4 (sign-off, SS)
+     - 0
+     - +3.0 (sign-off, FF)
+     - 0 (global route)
+     - 0 (router); 0 (sign-off)
+     - 4,800
+     - \-
+     - clean-6.rst
 
 Bench and mutant runs are recorded in bench.rst.
