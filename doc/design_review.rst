@@ -18,7 +18,9 @@ during the top's sign-off run; run clean-2 (tile-10, top-20, commit
 8ca6cc7) was lost with its build before its top was read. Run clean-3
 (tile-11, top-21, commit 866200f) is the latest complete clean run; rows
 C10 and C11 were found on it. Run clean-4 (tile-12, top-22, commit
-f666fec) is the latest; row C12 was found on it.
+f666fec) found row C12. Run clean-6 (tile-13, top-23, commit 2b64387),
+one ``make signoff`` from an empty build/, signed both levels off with
+every own check passing; each row's result ends with what that run read.
 
 .. list-table::
    :header-rows: 1
@@ -43,6 +45,9 @@ f666fec) is the latest; row C12 was found on it.
      - Passes, ``latency_cycles`` 91 and ``block_cycles`` 2,269. The
        tile's first synthesis gave 30,585 cells, and the planned size was
        corrected to about 30,000 with S kept at 4.
+       Run clean-6 (both levels' sign-off runs): ``latency_cycles`` 91
+       and ``block_cycles`` 2,269; the block has 460,826 logic cells
+       from synthesis, against about 460,000.
    * - R2
      - Blocks back to back with ``out_ready`` high. The start token clears
        the rank tracker about 2 cycles before the block status beat is
@@ -55,6 +60,7 @@ f666fec) is the latest; row C12 was found on it.
        places for status beats.
      - ``+test=start_behind``, ``+test=ready_low_tail``
      - Both pass.
+       Run clean-6: both pass in the bench of both sign-off runs.
    * - R3
      - A header that carries the status cannot leave before the drain row's
        last coefficient beat has passed stage 63, so the first output beat
@@ -65,6 +71,7 @@ f666fec) is the latest; row C12 was found on it.
        data.
      - ``+test=workload`` (``latency_cycles``)
      - Passes, ``latency_cycles`` 91.
+       Run clean-6: ``latency_cycles`` 91 in both sign-off runs.
    * - R4
      - Stage 0 preselects its pivot operand from ``chain_in``, so the index
        bits feed a decode and a 16:1 select. Behind a return driven from the
@@ -94,6 +101,10 @@ f666fec) is the latest; row C12 was found on it.
        tile-to-tile paths +254.4 and +37.2 ps, all met. In run top-16
        (built by make) they have +220.6 and +1.6 ps, and the tile-to-tile
        paths +227.8 and +38.9 ps, all met.
+       Run clean-6 (flat timing): the return paths +208.4 ps of setup at
+       SS and +2.3 ps of hold at FF, the tile-to-tile paths +253.9 and
+       +38.0 ps, all met; the tile's sign-off run (tile-13) meets every
+       port budget at every corner.
    * - R5
      - At L = 48 a slot takes 14 cycles and the credit loop about 101, so 7
        symbol credits stall the drain. The second return register lengthens
@@ -105,6 +116,8 @@ f666fec) is the latest; row C12 was found on it.
      - ``+test=workload`` (``block_cycles``), ``+test=l48``
      - Both pass, ``block_cycles`` 2,269. At L = 48 the first two headers
        come 15 cycles apart and the later ones 14.
+       Run clean-6: ``l48`` and ``workload`` pass in both sign-off runs,
+       ``block_cycles`` 2,269.
    * - R6
      - The row sender leaves reset a cycle after the decoder and misses the
        first credit, so it runs on 15 credits, or on none if it is 16 cycles
@@ -117,6 +130,8 @@ f666fec) is the latest; row C12 was found on it.
        before it.
      - ``+test=reset_mid``, ``+test=reset_min``
      - Both pass, ``reset_min`` with two seeds.
+       Run clean-6: ``reset_mid`` and ``reset_min`` (two seeds) pass in
+       the bench of both sign-off runs.
    * - R7
      - ``pbus_in`` goes straight to tile (r, 0). The top has no rows for the
        1,152 port buffers that sign-off needs, and with a minimum delay of 0
@@ -146,6 +161,9 @@ f666fec) is the latest; row C12 was found on it.
        widened from 12 to 22 ps (run top-16, built by make), flat timing
        gives them +129.5 ps of setup at SS and +11.8 ps of hold at FF, met;
        top-16's sign-off run met hold at every corner (+3.0 ps at FF).
+       Run clean-6: the top's sign-off run passes electrical and hold at
+       every corner (+3.0 ps at FF); flat timing gives the feedthrough
+       paths +86.3 ps of setup at SS and +28.3 ps of hold at FF, met.
    * - R8
      - With 5 um margins and a 30 um south strip, tile (3, 0) lands at
        (5, 35) um, which is 8 nm off the top's M4 and M5 tracks and off its
@@ -159,6 +177,7 @@ f666fec) is the latest; row C12 was found on it.
        and runs in CI on the globally placed top. Tile origins are on a pitch
        of 105.840 x 92.880 um. On the routed top-12 and top-13, 0 of 3,864
        pairs are misaligned.
+       Run clean-6 (routed top): 0 of 3,864 pairs misaligned.
    * - R9
      - The tile's flop count left out the preselect, factor and inverse
        registers (about 320), so the tile has about 4,980 flops and 9 chains
@@ -175,6 +194,9 @@ f666fec) is the latest; row C12 was found on it.
        on top-12's final netlist (Icarus) did not end within its time; on
        top-13's final netlist (Verilator) all 173 chains shift and the
        simulation passes.
+       Run clean-6: the scan shift simulations of the tile's and the
+       top's final netlists pass (10 chains of the tile, 5,271 flops;
+       173 chains, 91,078 flops).
    * - R10
      - Short blocks (L = 4) with ``out_ready`` low and two flushes in
        flight. The second block status beat finds the single status place
@@ -186,6 +208,7 @@ f666fec) is the latest; row C12 was found on it.
        can wait.
      - ``+test=short_stall``
      - Passes.
+       Run clean-6: passes in the bench of both sign-off runs.
    * - R11
      - The plan gives no rule for how the sub-block number in the header
        advances, so a retry after repair rows, a new source block and the
@@ -196,6 +219,7 @@ f666fec) is the latest; row C12 was found on it.
        with new_block sets it to 0.
      - ``+test=config`` (subblocks, no_start)
      - Passes.
+       Run clean-6: passes in the bench of both sign-off runs.
    * - R12
      - A configuration packet with both start and flush set can be read as
        either order.
@@ -204,6 +228,7 @@ f666fec) is the latest; row C12 was found on it.
        packet's L and count.
      - ``+test=config`` (both_bits)
      - Passes.
+       Run clean-6: passes in the bench of both sign-off runs.
    * - R13
      - The plan put the top at about 6,000 flops in 11 chains. The first
        synthesis gives 6,679 flops, which is 607 a chain with 11, over the
@@ -219,6 +244,8 @@ f666fec) is the latest; row C12 was found on it.
        the final netlists of top-13, top-15 and top-16 (13 top chains, 173
        in all; in top-16 each top chain is ordered by clock net after the
        stitch).
+       Run clean-6: the top's final netlist has 13 chains of 507 to 523
+       flops, and the scan shift simulation of all 173 chains passes.
    * - R14
      - The plan has one reset register, in the north strip, for the whole
        partition. Its net reaches all 16 tiles and the corners of the south
@@ -236,6 +263,9 @@ f666fec) is the latest; row C12 was found on it.
        path misses setup (13 endpoints miss, all scan paths, worst -83 ps,
        global route estimate), and none misses in the sign-off timing of
        the routed top-10 either.
+       Run clean-6: the bench passes, and the top's sign-off run meets
+       setup and hold at every corner in both modes (reset paths among
+       them).
    * - C1
      - The H-tree's branches are left to the router's choice of layer. In
        run top-16, 95 um of ``clk_row_0_net`` lay on M2 beside the row
@@ -260,7 +290,9 @@ f666fec) is the latest; row C12 was found on it.
        (estimate). Run clean-3 (top-21): block skew 87.1 ps at SS, met;
        adjacent tiles 30.6 ps at FF, missed, again from row 0's west
        branch, whose routed wires came out slower than estimated while the
-       other branches' came out faster (row C11). Open.
+       other branches' came out faster (row C11).
+       Run clean-6 (top-23): block skew 88.1 ps at SS and 65.5 ps at FF,
+       adjacent tiles 15.6 ps at FF, both met in flat timing. Closed.
    * - C2
      - A port buffer drives a wire across the array with no repeater: in
        run top-16, 131 um of M3 and 38 um of M4 from ``scan_in[106]`` to
@@ -274,6 +306,9 @@ f666fec) is the latest; row C12 was found on it.
      - flat timing (setup at SS, both modes in the sign-off run)
      - Top-17: flat setup at SS met on every path kind (tile to top
        +6.5 ps, top +11.9 ps); 1,083 repeaters at the clock tree step.
+       Run clean-6: flat setup at SS met on every path kind, worst +5.3
+       ps (``scan_in[103]`` into tile (2,2)), the top's own paths +16.6
+       ps.
    * - C3
      - Detailed routing of the top took 3 h 18 min (top-16), its late
        passes in the output buffer and the row input at 44 to 50% cell
@@ -298,6 +333,9 @@ f666fec) is the latest; row C12 was found on it.
        still those modules' density (runs/clean-2.rst). Run clean-3, on a
        faster machine: 97.9 min in five passes, over the aim of 90 min,
        though the clean run as a whole takes 3 h 35 min (row C4). Open.
+       Run clean-6: 115.0 min in seven passes (clean-4: 88.0 min in
+       five), over the aim of 90 min; the clean run took 4 h 11 min.
+       Open as an aim only.
    * - C4
      - A clean ``make signoff`` needs the tile's flow (about 2 h 15 min),
        the top's flow and two sign-off runs one after another, beyond
@@ -319,6 +357,9 @@ f666fec) is the latest; row C12 was found on it.
        empty build/ in 3 h 35 min, the tile's flow 40 min, the top's
        detailed routing 98 min, the top's sign-off run 36.5 min
        (runs/clean-3-stage-times.txt). Closed on this machine.
+       Run clean-6 (commit 2b64387): one ``make signoff`` from an empty
+       build/ in 4 h 10 min 48 s, with the tile's release run beside it
+       (runs/clean-6-stage-times.txt).
    * - C5
      - Top-16's sign-off run read 8.2 mW of power where top-15's read
        145.4 mW.
@@ -330,6 +371,8 @@ f666fec) is the latest; row C12 was found on it.
      - the top's sign-off run after the tile's
      - Top-17's run, after the tile's run of the same session: see the
        run record (runs/top-closure.rst).
+       Run clean-6: 147.0 mW for the block, 137.3 mW of it in the 16
+       tiles (8.58 mW each from the tile's run of the same build).
    * - C6
      - Top-16's sign-off run failed levels and record: the tile's run was
        stopped part-way, and the top's ran without ``--record``.
@@ -339,6 +382,8 @@ f666fec) is the latest; row C12 was found on it.
      - ``make signoff``
      - Top-17's run passed levels after the tile's run of the same
        session.
+       Run clean-6: both sign-off runs with ``--record``, the tile's
+       first; the top's run passed levels.
    * - C7
      - Tile hold at FF is +1.8 ps, and flat timing read +0.9 ps inside a
        tile in top-16.
@@ -346,6 +391,8 @@ f666fec) is the latest; row C12 was found on it.
      - None: the tile's database is left alone unless a flat path fails.
      - flat timing (inside a tile)
      - Top-17: +1.9 ps inside a tile at FF, met.
+       Run clean-6: +1.9 ps inside a tile at FF, met; tile hold at FF
+       +1.85 ps in its sign-off run.
    * - C8
      - The README said that both levels pass sign-off while no one run of
        ``make`` has passed both levels with the own checks.
@@ -354,6 +401,9 @@ f666fec) is the latest; row C12 was found on it.
        off, and names the runs behind each figure.
      - README
      - Done for top-17.
+       Done for run clean-6: the README's first lines say that the block
+       is signed off by that run, and its table takes every figure from
+       it.
    * - C9
      - Top-17's sign-off run read 100.3 ps of clock slew at TT on 264 of
        the output buffer's flops (limit 60), whose gated leaf nets held 8
@@ -377,6 +427,8 @@ f666fec) is the latest; row C12 was found on it.
        every leaf is within 40 um (501 splits in run clean-3). Run
        clean-3's sign-off run: clock slew at TT 27.8 ps, port skew 38.1 ps
        at SS; the clocks check passed. Closed.
+       Run clean-6: clock slew at TT 27.8 ps, port skew 37.6 ps at SS;
+       the clocks check passed.
    * - C10
      - The port budgets count from the register nearest the mean clock
        arrival. At FF the global routing estimate put it at 398.6 ps and
@@ -397,7 +449,11 @@ f666fec) is the latest; row C12 was found on it.
        -15.0 ps and out_ready -2.7 ps in flat timing. Trial top-22t at
        global routing: pbus_in +83.0 ps of hold at FF by the estimate
        (clean-3: +43.4), 1,405 hold buffers. Commit 33aa862 gives
-       out_ready the ECO's port margin. Not yet routed. Open.
+       out_ready the ECO's port margin. Not yet routed.
+       Run clean-6 (all three margins): sign-off hold at FF +3.0 ps;
+       flat hold at FF met on every path kind: the feedthrough paths
+       (pbus_in) +28.3 ps, the top's paths +0.8 ps (``row_data[53]``;
+       out_ready no worse), tile to top +12.7 ps. Closed.
    * - C11
      - The clock tree step balances the tile clock pins on placement
        parasitics (within 5.9 ps at FF in run clean-3); routed, they
@@ -409,7 +465,10 @@ f666fec) is the latest; row C12 was found on it.
      - flat timing (adjacent tiles at FF)
      - Trial eco-skew-a on clean-3's routed top: tile pins 254.4 to
        270.1 ps, adjacent tiles 15.5 ps at FF in flat timing. No clean
-       run has carried it yet. Open.
+       run has carried it yet.
+       Run clean-6: the skew phase made 25 swaps; tile clock pins 254.2
+       to 271.7 ps at FF, adjacent tiles 15.6 ps (limit 20) in flat
+       timing. Closed.
    * - C12
      - Run clean-4's top failed the sign-off command's routing check on
        one corner-spacing marker on M4, between a VDD strap and
@@ -425,7 +484,10 @@ f666fec) is the latest; row C12 was found on it.
        redoes every net, so no cheap repair on the routed database was
        found.
      - the top's sign-off run (routing)
-     - Clean-3's top had none; clean-4's has one. Open.
+     - Clean-3's top had none; clean-4's has one.
+       Run clean-6: the routing check passed, with no marker. The flow
+       still has no repair for such a marker; a route with one would
+       fail sign-off again.
    * - V1
      - The requirements ask for each reset to be tested alone in
        mid-traffic, with an access in the first cycle after it ends, and
@@ -451,3 +513,5 @@ f666fec) is the latest; row C12 was found on it.
        tile-8's database, and top-17's). No
        run drives ``row_valid`` in the first cycle after reset without a
        credit, which the interface forbids.
+       Run clean-6: all pass in the bench of both sign-off runs
+       (``reset_mid`` seed 3, ``reset_min`` seeds 4 and 5).

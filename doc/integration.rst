@@ -8,15 +8,11 @@ The chip sees only the top's ports, its supply pins on M8 and M9 and its
 timing views. Behaviour at the ports is given in the "Interface" document,
 and the design in the "Specification" document.
 
-Status: the block is not signed off yet (see the README). Where a figure
-below names run top-17 (built by ``make`` from synthesis, commit c7e9b16),
-it has not yet been read again on a later run. Run clean-4 (commit
-f666fec, ``make signoff`` from an empty build/) is the latest complete
-run: its tile (tile-12) is the database of tile-8 to tile-11, and its top
-(top-22) failed sign-off on one corner-spacing marker on M4 alone, and
-flat timing on the skew between adjacent tiles (30.6 ps at FF) and on
-flat hold. The README's table gives clean-4's figures; some figures below
-are clean-3's, named as such.
+Status: the block is signed off. Run clean-6 (``make signoff`` of commit
+2b64387 from an empty build/; tile run tile-13, top run top-23) gave
+SIGNOFF PASS at both levels, and every check of the project's own passed,
+flat timing among them. Every figure below is clean-6's unless it names
+another run.
 
 Delivered files
 ---------------
@@ -25,10 +21,12 @@ Delivered files
 databases of both levels, and ``MANIFEST`` there lists every file with its
 size, SHA-256 and the commit of the checkout that wrote it. The files below
 come from the run that signs the block off, and
-the tile's are the ones that the top's flow and its sign-off run read. The
-rules above have not yet written a hand-off from such a run: the last
-hand-off (tile-8 and top-16) was written by the earlier rules, with one SDC
-for both modes and the top's abstract obstructed on every layer.
+the tile's are the ones that the top's flow and its sign-off run read.
+Run clean-6 wrote them at 07:50 UTC on 2026-12-26; its MANIFEST names the
+commit as ``2b64387+changes``, the change being runs/signoff.csv, which
+the run's own sign-off runs rewrite (``--record``). Besides the files
+below, the top's three ``rqd_top_*_view.sdc`` files are the constraints
+from which its Liberty views were written.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +79,7 @@ the middle of the north edge, with ``rst_n`` and ``scan_en`` one micron to
 each side.
 
 The table below is written by ``make doc-pin-map`` from the top's abstract,
-here that of run top-17; the port places have not changed since run top-10.
+here that of run clean-6 (top-23); the port places have not changed since run top-10.
 
 .. include:: pin_map.rst
 
@@ -108,17 +106,17 @@ the chip's.
      - Run
    * - Static IR drop, top
      - 2.0% (14 mV)
-     - 1.72% VDD, 1.31% VSS (12.1 and 9.1 mV)
-     - top-21 (clean-3)
+     - 1.73% VDD, 1.31% VSS (12.1 and 9.1 mV)
+     - top-23 (clean-6)
    * - Static IR drop, tile
      - 1.0% (7 mV)
      - 0.36% (2.5 mV)
-     - tile-11 (clean-3)
+     - tile-13 (clean-6)
    * - Power, the bench's workload (TT)
      - -
-     - 146.7 mW for the block: the top's own cells 9.5 mW and the 16
+     - 147.0 mW for the block: the top's own cells 9.8 mW and the 16
        tiles 137.3 mW (8.58 mW each in the tile's own run)
-     - top-21, tile-11 (clean-3)
+     - top-23, tile-13 (clean-6)
 
 Clock
 -----
@@ -136,25 +134,23 @@ below are the sign-off run's mean clock arrival at the block's registers.
      - SS
      - TT
      - FF
-   * - Mean clock arrival at the top's registers (sign-off run of top-21,
-       run clean-3)
-     - 581.3 ps
-     - 446.6 ps
-     - 368.6 ps
+   * - Mean clock arrival at the top's registers (sign-off run of top-23,
+       run clean-6)
+     - 579.8 ps
+     - 445.2 ps
+     - 367.3 ps
    * - Mean clock arrival at a tile's registers from its clock pin
-       (tile-11, run clean-3)
+       (tile-13, run clean-6)
      - 206.9 ps
      - 151.7 ps
      - 120.3 ps
 
-In flat timing of run clean-3 (top-21; extracted, 5% derate), the
-registers of the whole block see ``clk`` 575.9 to 663.0 ps after the port
-at SS: a block skew of 87.1 ps at SS (limit 100) and 64.5 ps at FF. The 16
-tile clock pins lie from 251.3 to 282.2 ps at FF; tiles (0,0) and (0,1)
-are the late ones, and adjacent tiles differ by up to 30.6 ps at FF (limit
-20). The ECO's skew phase (commit cdf0576) brought them to 15.5 ps on the
-same routed top in a trial (runs/top-eco-skew.rst); no clean run has
-carried it yet.
+In flat timing of run clean-6 (top-23; extracted, 5% derate), the
+registers of the whole block see ``clk`` 574.4 to 662.5 ps after the port
+at SS: a block skew of 88.1 ps at SS (limit 100) and 65.5 ps at FF. The 16
+tile clock pins lie from 254.2 to 271.7 ps at FF and from 397.7 to
+419.0 ps at SS; adjacent tiles differ by up to 15.6 ps at FF (tiles (0,1)
+and (0,2); limit 20) and 17.2 ps at SS.
 
 The chip's tree must balance ``clk`` against the clocks of the row sender,
 the output consumer and the two passing-bus neighbours, so that their
@@ -300,18 +296,20 @@ must leave at least one function period between a change of ``scan_en`` and
 the next clock edge. The chains invert (the scan flops have only a QN
 output), so the test patterns must allow for it. The scan shift simulation
 of the final netlists (the top with the 16 tiles under it) shifts every
-chain (run clean-3: 173 chains, 91,078 flops).
+chain (run clean-6: 173 chains, 91,078 flops).
 
-Not signed off
---------------
+Sign-off state and thin margins
+-------------------------------
 
-In run clean-4 (commit f666fec) the top's clocks check passed (clock slew
-at TT 28.6 ps, limit 60; port skew 38.6 ps at SS, limit 44.45), its slack
-too (hold at FF +3.0 ps, setup at SS +22.8 ps), and the top missed two
-items: the sign-off command's routing check, on one corner-spacing marker
-on M4 between a VDD strap and an output-buffer net at (270.8, 32.1) um,
-and flat timing (adjacent tiles 30.6 ps at FF, limit 20; flat hold at FF
--15.0 ps on ``pbus_in`` into tile (0,0) and -2.7 ps on ``out_ready`` into
-the output buffer). A chip that integrates this database must not assume
-those paths. The README and the run records give the fixes and their
-state.
+Nothing is left unsigned: in run clean-6 both levels passed every check of
+the sign-off command, the top's clocks check among them (clock slew at TT
+27.8 ps, limit 60; port skew 37.6 ps at SS, limit 44.45), and every own
+check passed. Some margins are thin, though they pass: flat hold at FF
++0.8 ps on ``row_data`` into the row input's registers, +2.3 ps on
+the column returns (tile (3,c) through the return registers into tile
+(0,c+1)) and +1.9 ps inside a tile; flat setup
+at SS +5.3 ps on a tile scan input (``scan_in[103]`` into tile (2,2));
+setup at SS +15.4 ps and hold at FF +3.0 ps in the top's sign-off. The
+row port's hold rests on the row sender holding its data from its own
+clock arrival (a minimum budget of 0 ps), with the chip's clock balanced
+as above.
