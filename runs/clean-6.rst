@@ -75,8 +75,21 @@ count of all levels). Power with the workload's activity at TT 147.0 mW:
 the top's own cells. Static IR drop: top 1.73% VDD and 1.31% VSS (12.1 and
 9.1 mV), tile 0.36% (2.5 mV).
 
-The release run of the top (``make release-top``) follows this record in
-runs/runs.rst.
+Release runs
+------------
+
+On the same build, the sign-off command's release runs (``--release``,
+under which an open item fails too, and whose record check compares the
+figures with runs/signoff.csv as this run wrote it) passed at both levels:
+
+::
+
+  SIGNOFF PASS rqd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS rqd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tile's ran from 04:51 to 05:06 UTC (14.9 min), beside the top's
+global routing; the top's from 07:51 to 08:22 UTC (30.6 min), after
+``make signoff`` ended. This build is release 1.0.
 
 runs/rqd_top_routed.png, runs/rqd_tile_routed.png and the two placement
 pictures are this run's (final_routing.webp.png and

@@ -511,5 +511,17 @@ count, and a dash means the run stopped before routing.
      - 4,800
      - \-
      - clean-6.rst
+   * - release 1.0
+     - both
+     - 2b64387
+     - the sign-off command's release runs (``make release-tile`` and ``make release-top``, ``--release``) on run clean-6's build: rqd_tile 04:51 to 05:06 UTC (14.9 min, beside the top's global routing), SIGNOFF PASS, 28 passed, record 17 of 17 figures within the bar of runs/signoff.csv; rqd_top 07:51 to 08:22 UTC (30.6 min), SIGNOFF PASS, 30 passed, goals 4 of 4, record 18 of 18
+     - +15.4 (sign-off, SS)
+     - 0
+     - +3.0 (sign-off, FF)
+     - \-
+     - 0 (sign-off)
+     - 4,800
+     - \-
+     - clean-6.rst
 
 Bench and mutant runs are recorded in bench.rst.

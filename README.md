@@ -5,8 +5,9 @@ an empty build/, 4 h 10 min 48 s on this 15-core machine, gave SIGNOFF
 PASS for rqd_tile and rqd_top, every own check passed (scan shift at both
 levels, four-state reset, flat timing with its skew figures, pin
 alignment, cell shares, tile targets), and signoff/pending is empty. The
-release runs (`--release`) of that build are recorded in runs/runs.rst.
-runs/clean-6.rst gives the detail.
+release runs (`--release`) of that build passed at both levels too, and
+that build is release 1.0 (tag `v1.0`). runs/clean-6.rst gives the
+detail.
 
 Duxbury-RQD is a streaming Gauss-Jordan decoder for RaptorQ (RFC 6330) source
 blocks over GF(256), hardened on ASAP7 for 1.125 GHz (889 ps). Rows arrive on a
