@@ -85,7 +85,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the project's test command, which CI runs through `.ci/run`: the lock, bench, coverage and mutants, the reference model's cases, the four-state reset check, both levels through placement with their checks and early sign-off runs; passed on a fresh clone of commit f47432a with an empty HOME in 53 minutes on one core at the lowest priority (13.4 minutes on five cores at commit 866200f) |
+| `make ci` | the project's test command, which CI runs through `.ci/run`: the lock, bench, coverage and mutants, the reference model's cases, the four-state reset check, both levels through placement with their checks and early sign-off runs; passed on a fresh clone of commit 8a374e5 with an empty HOME in 12.5 minutes on the otherwise idle 15-core machine (53 minutes on one core at the lowest priority at commit f47432a) |
 | `make bench` | the testbench on the RTL at both levels |
 | `make signoff` | both levels from RTL to GDS, the tile's sign-off run beside the top's flow, the top's with the project's own checks beside it, the hand-off views and a table of every stage's wall time; 4 h 11 min from an empty build/ in run clean-6 (3 h 26 min in clean-4) |
 | `make release` | `make signoff`, then `make release-runs`: the sign-off command at both levels with its release bars (`--release`), which compare with the figures that the sign-off runs recorded |
