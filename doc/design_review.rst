@@ -111,8 +111,10 @@ every own check passing; each row's result ends with what that run read.
        the loop, and 7 credits then stall it at L = 64 as well. The stated
        drain rate for short rows was wrong.
      - margin
-     - 8 symbol credits. For short rows the drain rate is stated as set by
-       the loop, about one symbol every 13 cycles.
+     - 8 symbol credits. The loop from the start of a slot to the return of
+       its credit is 91 + ceil(L/8) + 8 cycles. From L = 33 up, 8 slots
+       cover it and the row length sets the rate. Shorter rows average at
+       most one loop for every 8 symbols (12.5 cycles a symbol at L = 4).
      - ``+test=workload`` (``block_cycles``), ``+test=l48``
      - Both pass, ``block_cycles`` 2,269. At L = 48 the first two headers
        come 15 cycles apart and the later ones 14.

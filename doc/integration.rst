@@ -268,9 +268,12 @@ may assert and release it without regard to ``clk``.
    * - Row sender
      - reset by the same ``rst_n``, released within 8 cycles of the block,
        credit count 0 after reset
+   * - Row beats
+     - dropped from the second rising edge after ``rst_n`` falls to the third
+       after it rises
    * - ``row_credit``, ``out_valid``
      - low from the second rising edge after ``rst_n`` falls until the credits
-       return; row beats in that time are dropped
+       return
    * - First ``row_credit`` after reset
      - high in the cycle that ends with the 11th rising edge after ``rst_n``
        rises (one edge later when the synchronizer resolves late); then 16

@@ -106,9 +106,10 @@ rows. ``row_last`` marks the last beat of the row. A row may have idle cycles
 (``row_valid`` low) between its beats, but rows never interleave, and a
 configuration packet never appears inside a row.
 
-A row with a length other than ceil(L/8)+8 beats produces undefined symbols,
-but the decoder keeps its framing and credits, and the next row starts cleanly
-after ``row_last``.
+A row with a length other than ceil(L/8)+8 beats makes the symbol data, the
+statuses and the block status counts undefined until the next start, but the
+decoder keeps its framing and credits, and the next row starts cleanly after
+``row_last``.
 
 Credits
 ~~~~~~~
@@ -131,7 +132,8 @@ credit is covered, so a sender at full rate never waits on credits while the
 decoder is taking rows.
 
 A beat sent without a credit is a sender error. The decoder drops it if its
-buffer is full.
+buffer is full. Otherwise the beat is taken and its credit is returned, so the
+sender's count then exceeds 16.
 
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
@@ -173,7 +175,7 @@ place.
 
 A packet with both start and flush set first drains the current sub-block,
 with its old L, and then starts the new sub-block with the packet's L and
-count.
+count. A packet with neither start nor flush set has no effect.
 
 Sub-block number
 ~~~~~~~~~~~~~~~~
@@ -197,7 +199,8 @@ Output port
 Output beats move when ``out_valid`` and ``out_ready`` are both high in a
 cycle. While ``out_valid`` is high and ``out_ready`` is low, the beat and its
 flags stay unchanged. ``out_valid`` does not depend on ``out_ready`` in the same
-cycle.
+cycle. While ``out_ready`` is high, the port sends a stored beat in every
+cycle, so frames that waited during a stall leave back to back.
 
 Each drain slot gives one symbol frame of 10 beats: a header, 8 data beats and
 a trailer. A flush gives L symbol frames, in column order, followed by one
@@ -264,8 +267,9 @@ The rank and the redundant count run from the start to the end of the drain,
 so after repair rows and a second flush they include the rows of both rounds.
 The missing and unresolved counts belong to the one drain. The block status is
 copied when the last slot of the flush reaches the end of the chain, so a
-start that follows the flush cannot clear it. Every bit not listed above is
-zero.
+start that follows the flush cannot clear it.
+
+Every bit not listed in the header, trailer and block status tables is zero.
 
 A redundant row is an encoding, LDPC or HDPC row that leaves the last stage
 without having been captured by any stage.
@@ -288,10 +292,10 @@ the drain row's coefficient beats, so a frame spans ceil(L/8)+9 cycles from
 header to trailer, one more than a slot, and every later header waits one
 cycle for the trailer before it. At the port the gap between the first two
 headers of a drain is therefore ceil(L/8)+9 cycles, and every later gap is
-ceil(L/8)+8 cycles. The loop from the start of a slot to
-the return of its credit is about 100 cycles, so with 8 credits the drain
-rate for short rows is set by the loop, at about one symbol every 13 cycles.
-At L = 48 and above the row length sets the rate.
+ceil(L/8)+8 cycles. The loop from the start of a slot to the return of its
+credit is 91 + ceil(L/8) + 8 cycles. From L = 33 up, 8 slots cover it and the
+row length sets the rate. Shorter rows average at most one loop for every 8
+symbols (12.5 cycles a symbol at L = 4).
 
 Cycle figures
 ~~~~~~~~~~~~~
@@ -330,8 +334,9 @@ Reset
 ``rst_n`` is asserted asynchronously and released synchronously inside the
 decoder by a two-flop synchroniser, which is followed by one more register in
 the top and one in each tile. The minimum reset length is 8 cycles of
-``clk``. From the second rising edge after ``rst_n`` falls until the credits
-return, ``row_credit`` and ``out_valid`` are low and row beats are dropped. By
+``clk``. From the second rising edge after ``rst_n`` falls to the third after
+it rises, row beats are dropped. From the second edge after the fall until the
+credits return, ``row_credit`` and ``out_valid`` are low. By
 the third edge every pivot stage, credit count, buffer and counter is cleared,
 and the sub-block number, L and count are back at their reset values.
 
