@@ -754,11 +754,16 @@ north on M7 over the channel between columns c and c+1, with repeaters in
 that channel, and is registered again in the north strip above column c+1.
 Every ``chain_in`` is therefore driven by a flop less than a channel away.
 
-The pin alignment script checks every pair of facing pins on the placed top.
-In top-3 it found 3,864 pairs (984 chain, 1,728 bus and 1,152 between a
-``pbus`` port and its tile pin), none of them misaligned and none
-unconnected. On a copy with tile (1, 1) moved 0.048 um in x and tile (2, 0)
-0.048 um in y it reports 452 misaligned pairs and fails, as it should.
+The pin alignment script checks on the placed top that every tile is placed
+R0, and that in every pair of facing pins each pin lies on the edge that faces
+its partner, on a track of its layer and on its partner's track. CI runs it on
+the globally placed top, and the project's own checks on the final top. In
+top-3 it found 3,864 pairs (984 chain, 1,728 bus and 1,152 between a ``pbus``
+port and its tile pin), none of them misaligned and none unconnected. On a
+copy with tile (1, 1) moved 0.048 um in x and tile (2, 0) 0.048 um in y it
+reports 452 misaligned pairs and fails, as it should. CI also runs it on a
+copy with every tile mirrored (MX), where it must report all 16 tiles out of
+R0 and the 984 chain pairs with pins on the wrong edges.
 
 .. list-table::
    :header-rows: 1

@@ -68,7 +68,7 @@ TOP_RTL := $(addprefix rtl/, rqd_pkg.sv rqd_clock_gate.sv rqd_reset_sync.sv rqd_
 TOP_SCRIPTS := $(addprefix flow/rqd_top/, geometry.tcl die.tcl tiles.tcl pins.tcl regions.tcl \
   pdn.tcl bumps.tcl)
 
-.PHONY: top-synth top-floorplan top-gp top-place top-scan top-cts top-grt top-droute top-route top-final top-gds top-check top-pins top-timing top-image top-ci
+.PHONY: top-synth top-floorplan top-gp top-place top-scan top-cts top-grt top-droute top-route top-final top-gds top-check top-pins top-pins-final top-pins-on top-pins-bad top-timing top-image top-ci
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -163,10 +163,20 @@ top-pins-final: $(TOP_RESULTS)/6_final.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rqd_top/pin_alignment.tcl RUN_LOG_NAME_STEM=pin_alignment_final \
 	  RQD_CHECK_ODB=$<
 
+# on any top database, e.g. make top-pins-on RQD_CHECK_ODB=... RQD_CHECK_REPORT=...
+top-pins-on:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rqd_top/pin_alignment.tcl RUN_LOG_NAME_STEM=pin_alignment_on \
+	  RQD_CHECK_ODB=$(RQD_CHECK_ODB) RQD_CHECK_REPORT=$(RQD_CHECK_REPORT)
+
+# the same check on a copy with every tile mirrored, which must fail
+top-pins-bad: $(TOP_RESULTS)/3_3_place_gp.odb
+	checks/pin_alignment_bad.sh $<
+
 # CI: the top through global placement and its checks, on views of the
 # placed tile, since CI builds the tile through placement only
 top-ci:
-	$(MAKE) --no-print-directory top-gp top-pins TILE_VIEW_DB=$(CURDIR)/build/rqd_tile/results/asap7/rqd_tile/base/3_place.odb
+	$(MAKE) --no-print-directory top-gp top-pins top-pins-bad \
+	  TILE_VIEW_DB=$(CURDIR)/build/rqd_tile/results/asap7/rqd_tile/base/3_place.odb
 
 # layout picture of the placed top
 top-image: $(TOP_RESULTS)/3_place.odb

@@ -80,14 +80,6 @@ if {[llength [$block getBlockages]]} {
   lappend failures "[llength [$block getBlockages]] placement blockages, none planned"
 }
 
-# orientation
-# Only a top holds tiles, and every one of them is in R0.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "rqd_tile" && [$inst getOrient] ne "R0"} {
-    lappend failures "[$inst getName] is placed [$inst getOrient]"
-  }
-}
-
 # pins
 set sides {
   clk north M5

@@ -1,4 +1,4 @@
-# Pin alignment of the placed top: facing tile pins, and bus ports against their tile pins
+# Pin alignment of the placed top: tile orientation, facing tile pins, and bus ports against their tile pins
 # Run by 'make run' of the flow. RQD_CHECK_ODB names another database, and the
 # listing goes to RQD_CHECK_REPORT, else to the reports folder.
 
@@ -32,6 +32,48 @@ foreach layer_name {M4 M5} {
     lassign [$grid getGridPatternX 0] origin count step
   }
   set tracks($layer_name) [list $origin $step]
+}
+
+# orientation
+# Every tile is placed R0, so that its chain pins face north and south and its
+# bus pins west and east.
+set turned 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq [[dict get $tiles 0,0] getMaster] && [$inst getOrient] ne "R0"} {
+    puts "Pin alignment: [$inst getName] is placed [$inst getOrient]"
+    incr turned
+  }
+}
+
+# edge of its tile, or of the die, on which a pin or port lies
+proc pin_edge {object} {
+  global block
+  if {[string match *dbITerm* $object]} {
+    set outline [[$object getInst] getBBox]
+    set box [$object getBBox]
+  } else {
+    set outline [$block getDieArea]
+    set box [$object getBBox]
+  }
+  set edges {}
+  if {[$box yMax] == [$outline yMax]} { lappend edges north }
+  if {[$box yMin] == [$outline yMin]} { lappend edges south }
+  if {[$box xMin] == [$outline xMin]} { lappend edges west }
+  if {[$box xMax] == [$outline xMax]} { lappend edges east }
+  return $edges
+}
+
+# the edge that a facing pin must lie on, by its name
+proc expected_edge {name} {
+  foreach {pattern edge} {
+    {chain_in\[} north {chain_out\[} south {pbus_in\[} west {pbus_out\[} east
+    {bus_in\[} west {bus_out\[} east
+  } {
+    if {[regexp $pattern $name]} {
+      return $edge
+    }
+  }
+  error "no edge known for $name"
 }
 
 # layer and centre of a tile pin or a port
@@ -87,8 +129,9 @@ proc connected {driver load} {
   return 0
 }
 
-# Compares one pair across the axis of its edge. A pin must sit on a top
-# track of its layer, on the same track as its partner.
+# Compares one pair across the axis of its edge. Each pin must lie on the
+# edge that faces its partner, on a top track of its layer, on the same track
+# as its partner.
 set listing {}
 set checked 0
 set misaligned 0
@@ -108,6 +151,12 @@ proc check_pair {kind driver driver_name load load_name axis} {
     incr broken
   } elseif {[llength $from] == 0 || [llength $to] == 0} {
     set status "unplaced"
+    incr misaligned
+  } elseif {[expected_edge $driver_name] ni [pin_edge $driver]} {
+    set status "$driver_name not on the [expected_edge $driver_name] edge"
+    incr misaligned
+  } elseif {[expected_edge $load_name] ni [pin_edge $load]} {
+    set status "$load_name not on the [expected_edge $load_name] edge"
     incr misaligned
   } else {
     lassign $from from_layer from_x from_y
@@ -208,9 +257,11 @@ foreach line $listing {
 }
 close $out
 
+puts "Pin alignment: [dict size $tiles] tiles, $turned not placed R0"
 puts "Pin alignment: $checked pairs checked of $expected expected, $misaligned misaligned, $broken not connected"
 puts "Pin alignment: listing in $report_file"
-if {$checked != $expected || $misaligned > 0 || $broken > 0 || $chain_bits == 0 || $bus_bits == 0} {
+if {$checked != $expected || $misaligned > 0 || $broken > 0 || $chain_bits == 0 || $bus_bits == 0
+    || $turned > 0} {
   puts "Pin alignment: FAIL"
   exit 1
 }
