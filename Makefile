@@ -49,14 +49,19 @@ include flow/rqd_top.mk
 
 # CI: the checks that every landing must pass. The bench and mutant runs go
 # side by side with the tile flow, so they stay near 20 minutes on 15 cores.
-.PHONY: ci-model ci-bench-top ci-bench-tile ci-tile ci-tile-early ci-top
+.PHONY: ci-model ci-views ci-bench-top ci-bench-tile ci-tile ci-tile-early ci-top
 
 ci:
-	$(MAKE) -j 5 ci-model ci-bench-top ci-bench-tile ci-tile-early ci-top
+	$(MAKE) -j 5 ci-model ci-views ci-bench-top ci-bench-tile ci-tile-early ci-top
 
 ci-model:
 	$(MAKE) model-check
 	$(MAKE) reset-x
+
+# the views' OCV on a small block, and the same check on its model without it
+ci-views:
+	checks/view_ocv.sh
+	checks/view_ocv.sh bad
 
 ci-bench-top:
 	$(SIGNOFF) run signoff/rqd_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-top

@@ -48,7 +48,7 @@ $(VIEWS_DIR)/rqd_tile.spef $(VIEWS_DIR)/rqd_tile.v &: $(TILE_FINAL)/6_final.gds
 	cp $(TILE_FINAL)/6_final.v $(VIEWS_DIR)/rqd_tile.v
 
 # one session for each corner
-STAMP_INPUTS_views_timing = flow/views/timing.tcl constraints/rqd_tile.sdc
+STAMP_INPUTS_views_timing = flow/views/timing.tcl flow/views/check_ocv.tcl constraints/rqd_tile.sdc
 $(VIEWS_DIR)/rqd_tile_%.lib: $(call stamp,views_timing) $(VIEW_FORCE)
 	@test -f $(TILE_VIEW_DB) || { echo "no tile database $(TILE_VIEW_DB)"; exit 1; }
 	$(VIEW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views/timing.tcl RUN_LOG_NAME_STEM=timing_$* \
@@ -246,7 +246,8 @@ $(HANDOFF_DIR)/rqd_top.lef: $(TOP_RESULTS)/6_final.odb flow/views/top_abstract.t
 	$(PYTHON_EXE) flow/views/top_abstract_obs.py --tech $(TECH_LEF_FILE) --macro rqd_top \
 	  $(HANDOFF_WORK)/rqd_top.raw.lef $@
 
-$(HANDOFF_DIR)/rqd_top_%.lib: $(TOP_RESULTS)/6_final.odb $(VIEWS_DIR)/rqd_tile_%.lib flow/views/timing.tcl
+$(HANDOFF_DIR)/rqd_top_%.lib: $(TOP_RESULTS)/6_final.odb $(VIEWS_DIR)/rqd_tile_%.lib flow/views/timing.tcl \
+  flow/views/check_ocv.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views/timing.tcl RUN_LOG_NAME_STEM=handoff_timing_$* \
 	  $(TOP_VIEW_ARGS) VIEW_NAME=rqd_top VIEW_CORNER=$*
 

@@ -46,13 +46,6 @@ close $handle
 read_sdc $sdc_copy
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The level above applies its own 5% derate to the model's arcs, so the arcs
-# are written without this level's.
-foreach type {-cell_delay -net_delay} {
-  set_timing_derate -early 1.0 $type
-  set_timing_derate -late 1.0 $type
-}
-
 # parasitics and clock by stage
 if {![regexp {^([0-9])_} [file tail $view_db] -> stage]} {
   error "no flow stage in the name of $view_db"
@@ -69,6 +62,21 @@ if {$stage >= 4} {
 
 # write_timing_model counts any source latency into the model.
 set_clock_latency -source 0 [all_clocks]
+
+# OCV on the check arcs
+# write_timing_model ignores derates, and a derate in the level above moves
+# only the model's delay arcs (clock to output), never its setup and hold
+# arcs. Each input is timed with the SDC's derates and without them, and the
+# difference goes onto its check arcs.
+source $::env(RQD_ROOT)/flow/views/check_ocv.tcl
+
+set derated [input_slacks]
+foreach type {-cell_delay -net_delay} {
+  set_timing_derate -early 1.0 $type
+  set_timing_derate -late 1.0 $type
+}
+set nominal [input_slacks]
+set spreads [output_spreads]
 
 set lib_file $view_dir/${view_name}_$corner.lib
 write_timing_model -library_name ${view_name}_$corner -cell_name $view_name $lib_file
@@ -108,4 +116,6 @@ if {$stage < 4} {
   close $handle
 }
 
+set count [add_check_ocv $lib_file $nominal $derated $spreads $view_dir/${view_name}_${corner}_ocv.txt]
 puts "Views: $view_name $corner Liberty from [file tail $view_db], stage $stage"
+puts "Views: OCV added to $count check arcs"

@@ -1,0 +1,110 @@
+# Timing model of a small block against flat timing with the derates
+# VIEW_OCV_STEP=write times blk flat and writes its model through the flow's
+# procedures. VIEW_OCV_STEP=compare times the model, VIEW_OCV_LIB, inside
+# wrap and fails if any slack differs from the flat one by more than 0.05 ps,
+# but for the early arrival at an output, which may read later by up to the
+# spread that the listing gives.
+
+set root $::env(RQD_ROOT)
+set cases $root/tests/cases/view_ocv
+set out $::env(VIEW_OCV_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+source $root/flow/views/check_ocv.tcl
+
+foreach lib {INVBUF_LVT_FF_nldm_220122.lib.gz SEQ_LVT_FF_nldm_220123.lib} {
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_$lib
+}
+
+# worst slack at each output, with the derates set now
+proc output_slacks {} {
+  set slacks [dict create]
+  foreach port [all_outputs] {
+    foreach min_max {min max} {
+      set ends [find_timing_paths -to $port -path_delay $min_max -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $ends] == 0} {
+        error "no $min_max path to [get_full_name $port]"
+      }
+      dict set slacks [get_full_name $port] $min_max [[lindex $ends 0] slack]
+    }
+  }
+  return $slacks
+}
+
+switch $::env(VIEW_OCV_STEP) {
+  write {
+    read_verilog $cases/blk.v
+    link_design blk
+    read_sdc $cases/blk.sdc
+    set derated [input_slacks]
+    set outputs [output_slacks]
+    foreach type {-cell_delay -net_delay} {
+      set_timing_derate -early 1.0 $type
+      set_timing_derate -late 1.0 $type
+    }
+    set nominal [input_slacks]
+    set spreads [output_spreads]
+    set handle [open $out/flat.txt w]
+    puts $handle [list $derated $outputs $spreads]
+    close $handle
+
+    write_timing_model -library_name blk_model -cell_name blk $out/blk_raw.lib
+    file copy -force $out/blk_raw.lib $out/blk.lib
+    set count [add_check_ocv $out/blk.lib $nominal $derated $spreads $out/blk_ocv.txt]
+    puts "view_ocv: model written, OCV added to $count check arcs"
+  }
+  compare {
+    read_liberty $::env(VIEW_OCV_LIB)
+    read_verilog $cases/wrap.v
+    link_design wrap
+    read_sdc $cases/blk.sdc
+    set handle [open $out/flat.txt]
+    lassign [read $handle] flat_inputs flat_outputs spreads
+    close $handle
+
+    set failures 0
+    set compared 0
+    foreach {kind flat model} [list input $flat_inputs [input_slacks] output $flat_outputs [output_slacks]] {
+      foreach key [dict keys $flat] {
+        foreach path [dict keys [dict get $flat $key]] {
+          set value [dict get $flat $key $path]
+          foreach field [expr {[llength $value] > 1 ? [dict keys $value] : {{}}}] {
+            set flat_slack [expr {$field eq {} ? $value : [dict get $value $field]}]
+            set route [concat $key $path $field]
+            if {![dict exists $model {*}$route]} {
+              puts "view_ocv: no model path for $route"
+              incr failures
+              continue
+            }
+            set model_slack [dict get $model {*}$route]
+            set difference [expr {($model_slack - $flat_slack) * 1e12}]
+            incr compared
+
+            # An output's early arrival may lie later in the model by its
+            # listed spread, which the level above adds as hold margin.
+            set allowed 0.0
+            if {$kind eq "output" && $path eq "min"} {
+              foreach spread [dict values [dict get $spreads $key]] {
+                set allowed [expr {max($allowed, $spread * 1e12)}]
+              }
+            }
+            set status ok
+            if {$difference < -0.05 || $difference > $allowed + 0.05} {
+              set status FAIL
+              incr failures
+            }
+            puts [format "view_ocv: %-6s %-14s flat %9.3f ps model %9.3f ps allowed %6.3f ps %s" $kind $route \
+              [expr {$flat_slack * 1e12}] [expr {$model_slack * 1e12}] $allowed $status]
+          }
+        }
+      }
+    }
+    if {$compared != 6 || $failures > 0} {
+      puts "view_ocv: FAIL ($compared compared, $failures failed)"
+      exit 1
+    }
+    puts "view_ocv: PASS ($compared compared)"
+  }
+  default {
+    error "unknown step $::env(VIEW_OCV_STEP)"
+  }
+}

@@ -80,8 +80,8 @@ Left as they are, all passing (runs/clean-6.rst):
 ## Using it
 
 The project needs these tools on the path: `signoff` (the sign-off command,
-which judges every level), OpenROAD-flow-scripts with OpenROAD and Yosys,
-Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
+which judges every level), OpenROAD-flow-scripts with OpenROAD, OpenSTA
+(`sta`) and Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 
 | Command | What it does |
 |---|---|
