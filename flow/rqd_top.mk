@@ -210,8 +210,13 @@ HANDOFF_TOP := $(addprefix $(HANDOFF_DIR)/rqd_top, .gds .v .spef .lef \
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/MANIFEST
 
-$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_TILE) $(HANDOFF_TOP) flow/views/manifest.py
-	$(PYTHON) flow/views/manifest.py --out $@ $(HANDOFF_TILE) $(HANDOFF_TOP)
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_TILE) $(HANDOFF_TOP) $(HANDOFF_DIR)/hold_margins.txt flow/views/manifest.py
+	$(PYTHON) flow/views/manifest.py --out $@ $(HANDOFF_TILE) $(HANDOFF_TOP) $(HANDOFF_DIR)/hold_margins.txt
+
+# the hold margin that each output group's clock-to-output arcs leave to the chip
+$(HANDOFF_DIR)/hold_margins.txt: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/rqd_top_$(corner).lib) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rqd_tile_$(corner).lib) flow/views/hold_margins.py
+	$(PYTHON) flow/views/hold_margins.py --views $(VIEWS_DIR) --handoff $(HANDOFF_DIR) --out $@
 
 $(HANDOFF_DIR)/rqd_tile.%: $(VIEWS_DIR)/rqd_tile.%
 	@mkdir -p $(HANDOFF_DIR)
