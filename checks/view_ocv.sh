@@ -32,4 +32,5 @@ if [ "${1:-}" = bad ]; then
   exit 0
 fi
 
-VIEW_OCV_STEP=compare VIEW_OCV_LIB=$VIEW_OCV_DIR/blk.lib run compare
+VIEW_OCV_STEP=compare VIEW_OCV_LIB=$VIEW_OCV_DIR/blk.lib run compare \
+  || { grep -q "^view_ocv: FAIL" "$VIEW_OCV_DIR/compare.log" || echo "view_ocv: FAIL, the compare step stopped"; exit 1; }

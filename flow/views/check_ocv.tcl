@@ -1,6 +1,8 @@
 # OCV on the setup and hold arcs of a timing model
 
-# worst slack from each input, by data edge, with the derates set now
+# Worst slack from each input, by data edge, with the derates set now, and
+# the delay of the SDC's driving cell on that path. write_timing_model counts
+# that delay into the check arcs, and the level above adds its own driver's.
 proc input_slacks {} {
   set slacks [dict create]
   foreach port [all_inputs -no_clocks] {
@@ -9,9 +11,22 @@ proc input_slacks {} {
       foreach min_max {min max} {
         set ends [find_timing_paths -${edge}_from $port -path_delay $min_max \
           -group_path_count 1 -endpoint_path_count 1 -unique_paths_to_endpoint]
-        if {[llength $ends] > 0} {
-          dict set slacks $name $edge $min_max [[lindex $ends 0] slack]
+        if {[llength $ends] == 0} {
+          continue
         }
+        set path [[lindex $ends 0] path]
+        set external [[$path start_path] arrival]
+        set load [lindex [$path pins] end-1]
+        set drive ""
+        foreach vertex [$load vertices] {
+          if {$vertex ne "NULL"} {
+            set drive [expr {[[sta::vertex_worst_arrival_path_rf $vertex $edge $min_max] arrival] - $external}]
+          }
+        }
+        if {$drive eq ""} {
+          error "no arrival at [get_full_name $load], the first load of $name"
+        }
+        dict set slacks $name $edge $min_max [list [[lindex $ends 0] slack] $drive]
       }
     }
   }
@@ -44,7 +59,8 @@ proc output_spreads {} {
 }
 
 # Adds to each check arc of the Liberty file the slack that the derates take
-# from the worst path behind its pin and edge, and lists what was added.
+# from the worst path behind its pin and edge, takes the driving cell's delay
+# back out, and lists what was added.
 # The listing also gives each output's spread, which a hold check at the level
 # above must add. Returns the number of arcs changed.
 proc add_check_ocv {lib_file nominal derated spreads listing_file} {
@@ -89,13 +105,15 @@ proc add_check_ocv {lib_file nominal derated spreads listing_file} {
       if {![dict exists $nominal $pin $edge $min_max] || ![dict exists $derated $pin $edge $min_max]} {
         error "$pin has a $timing_type arc in $lib_file but no $min_max path from its $edge edge"
       }
-      set shift [expr {([dict get $nominal $pin $edge $min_max] \
-        - [dict get $derated $pin $edge $min_max]) * $scale}]
-      if {$shift < -0.001} {
-        error "the derates improve the $min_max path from $pin ($edge) by [format %.3f [expr {-$shift}]]"
+      lassign [dict get $nominal $pin $edge $min_max] slack drive
+      set ocv [expr {($slack - [lindex [dict get $derated $pin $edge $min_max] 0]) * $scale}]
+      if {$ocv < -0.001} {
+        error "the derates improve the $min_max path from $pin ($edge) by [format %.3f [expr {-$ocv}]]"
       }
-      set shift [expr {max($shift, 0.0)}]
-      lappend listing [format "%-24s %-16s %-4s %8.3f" $pin $timing_type $edge $shift]
+      set ocv [expr {max($ocv, 0.0)}]
+      set drive [expr {$drive * $scale * ($min_max eq "min" ? 1 : -1)}]
+      set shift [expr {$ocv + $drive}]
+      lappend listing [format "%-24s %-16s %-4s %8.3f %8.3f %8.3f" $pin $timing_type $edge $ocv $drive $shift]
     }
 
     # every number of the constraint's values, which may span lines
@@ -127,7 +145,7 @@ proc add_check_ocv {lib_file nominal derated spreads listing_file} {
   puts -nonewline $handle [join $kept "\n"]
   close $handle
   set handle [open $listing_file w]
-  puts $handle [format "%-24s %-16s %-4s %8s" pin check edge "add ps"]
+  puts $handle [format "%-24s %-16s %-4s %8s %8s %8s" pin check edge "OCV ps" "drive ps" "add ps"]
   puts $handle [join $listing "\n"]
   puts $handle ""
   puts $handle [format "%-24s %-16s %-4s %8s" pin "hold margin" edge "ps"]
