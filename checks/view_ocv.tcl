@@ -2,8 +2,9 @@
 # VIEW_OCV_STEP=write times blk flat and writes its model through the flow's
 # procedures. VIEW_OCV_STEP=compare times the model, VIEW_OCV_LIB, inside
 # wrap and fails if any slack differs from the flat one by more than 0.25 ps,
-# but for the early arrival at an output, which may read later by up to the
-# spread that the listing gives.
+# but for a setup slack, which may read lower by the driving cell's delay, and
+# for the early arrival at an output, which may read later by up to the spread
+# that the listing gives.
 
 set root $::env(RQD_ROOT)
 set cases $root/tests/cases/view_ocv
@@ -66,25 +67,28 @@ switch $::env(VIEW_OCV_STEP) {
     set tolerance 0.25
     set failures 0
     set compared 0
-    proc compare {kind route flat_slack model_slack allowed} {
+    proc compare {kind route flat_slack model_slack allowed {pessimism 0.0}} {
       global failures compared
       incr compared
       set difference [expr {($model_slack - $flat_slack) * 1e12}]
       set status ok
-      if {$difference < -$::tolerance || $difference > $allowed + $::tolerance} {
+      if {$difference < -$pessimism - $::tolerance || $difference > $allowed + $::tolerance} {
         set status FAIL
         incr failures
       }
-      puts [format "view_ocv: %-6s %-14s flat %9.3f ps model %9.3f ps allowed %6.3f ps %s" $kind $route \
-        [expr {$flat_slack * 1e12}] [expr {$model_slack * 1e12}] $allowed $status]
+      puts [format "view_ocv: %-6s %-14s flat %9.3f ps model %9.3f ps, may read %.3f ps higher or %.3f lower: %s" \
+        $kind $route [expr {$flat_slack * 1e12}] [expr {$model_slack * 1e12}] $allowed $pessimism $status]
     }
 
+    # A setup arc keeps the driving cell's delay, so it may read lower by that.
     set model_inputs [input_slacks]
     foreach port [dict keys $flat_inputs] {
       foreach edge {rise fall} {
         foreach min_max {min max} {
-          compare input "$port $edge $min_max" [lindex [dict get $flat_inputs $port $edge $min_max] 0] \
-            [lindex [dict get $model_inputs $port $edge $min_max] 0] 0.0
+          lassign [dict get $flat_inputs $port $edge $min_max] flat_slack drive
+          set pessimism [expr {$min_max eq "max" ? $drive * 1e12 : 0.0}]
+          compare input "$port $edge $min_max" $flat_slack [lindex [dict get $model_inputs $port $edge $min_max] 0] \
+            0.0 $pessimism
         }
       }
     }

@@ -1,8 +1,8 @@
 # OCV on the setup and hold arcs of a timing model
 
 # Worst slack from each input, by data edge, with the derates set now, and
-# the delay of the SDC's driving cell on that path. write_timing_model counts
-# that delay into the check arcs, and the level above adds its own driver's.
+# the arrival at the first load behind the port, less the input delay: the
+# SDC's driving cell and the port's wire.
 proc input_slacks {} {
   set slacks [dict create]
   foreach port [all_inputs -no_clocks] {
@@ -59,8 +59,8 @@ proc output_spreads {} {
 }
 
 # Adds to each check arc of the Liberty file the slack that the derates take
-# from the worst path behind its pin and edge, takes the driving cell's delay
-# back out, and lists what was added.
+# from the worst path behind its pin and edge, adds the driver's delay to the
+# hold arcs, and lists what was added.
 # The listing also gives each output's spread, which a hold check at the level
 # above must add. Returns the number of arcs changed.
 proc add_check_ocv {lib_file nominal derated spreads listing_file} {
@@ -111,7 +111,11 @@ proc add_check_ocv {lib_file nominal derated spreads listing_file} {
         error "the derates improve the $min_max path from $pin ($edge) by [format %.3f [expr {-$ocv}]]"
       }
       set ocv [expr {max($ocv, 0.0)}]
-      set drive [expr {$drive * $scale * ($min_max eq "min" ? 1 : -1)}]
+      # write_timing_model counts the SDC's driving cell into the check arcs,
+      # and the level above adds its own driver. That makes hold optimistic,
+      # so the hold arcs get the driver back, with the port's wire, which
+      # errs safe. The setup arcs keep it, which errs safe too.
+      set drive [expr {$min_max eq "min" ? $drive * $scale : 0.0}]
       set shift [expr {$ocv + $drive}]
       lappend listing [format "%-24s %-16s %-4s %8.3f %8.3f %8.3f" $pin $timing_type $edge $ocv $drive $shift]
     }
