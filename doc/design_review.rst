@@ -21,6 +21,9 @@ C10 and C11 were found on it. Run clean-4 (tile-12, top-22, commit
 f666fec) found row C12. Run clean-6 (tile-13, top-23, commit 2b64387),
 one ``make signoff`` from an empty build/, signed both levels off with
 every own check passing; each row's result ends with what that run read.
+Rows C13 and C14 were found on the hand-off views and the CI checks after
+that, and run clean-7 (tile-14, top-24, commit d9427ee) built the top on
+the corrected views.
 
 .. list-table::
    :header-rows: 1
@@ -490,6 +493,49 @@ every own check passing; each row's result ends with what that run read.
        Run clean-6: the routing check passed, with no marker. The flow
        still has no repair for such a marker; a route with one would
        fail sign-off again.
+   * - C13
+     - The Liberty views' setup and hold arcs carried no OCV. The views
+       were written with the derates at 1.0, and a derate at the level
+       above moves only a model's delay arcs, so every check arc at an
+       input held the block's clock and data delays without the 5% (about
+       8 ps of hold on a tile input at FF). The tool also counts the
+       constraints' input driver into the check arcs, and writes one,
+       late, clock-to-output delay for both analyses.
+     - misses a stated target
+     - The view step times each input with the derates and without them
+       and adds the difference to its check arcs, and gives the hold arcs
+       the driver's delay back (flow/views/check_ocv.tcl). The hold margin
+       that the single clock-to-output delay leaves is given for each
+       output group and corner in hold_margins.txt and in the integration
+       notes. The top is built and signed off on the new tile views.
+     - ``make ci-views`` (a small block's model against its flat timing,
+       and the same on its model without the added OCV, which must fail);
+       checks/view_vs_flat.sh on one input of each level; the top's
+       sign-off run on the new tile views
+     - CI of commit d9427ee: ``ci-views`` passes, and fails on the model
+       without the added OCV (5.9 ps of hold at the small block's input).
+       Run clean-7: the tile's views match its own flat timing within
+       0.13 ps of hold and 1.1 ps of setup on ``chain_in[40]``, and the
+       top's within 0.10 and 1.4 ps on ``row_data[29]``. The top built on
+       the new views fails sign-off on port skew at SS (50.5 ps) and misses
+       flat block skew (112.6 ps) and flat hold (-1.1 ps) through the ECO's
+       clock swaps (runs/clean-7.rst). Open.
+   * - C14
+     - The only test of the tiles' orientation looped over tile instances
+       in the tile's own database, which holds none, and pin alignment
+       compared only the x of chain pins and the y of bus pins, so a top
+       with every tile placed MX passed every check.
+     - misses a stated target
+     - Pin alignment checks that all 16 tiles are placed R0 and that each
+       facing pin lies on the edge toward its partner; it runs on the
+       globally placed top in CI and on the final top in the own checks.
+     - ``make top-pins-bad`` in CI (a copy of the placed top with every
+       tile mirrored, which must fail); the own check on the final top
+     - CI of commit d9427ee: 16 tiles, 0 out of R0, 0 of 3,864 pairs
+       misaligned on the placed top; on the mirrored copy 16 tiles out of
+       R0 and 984 chain pairs with a pin off its edge, and the check
+       fails. Run clean-7: the own check on the final top passes with the
+       same figures, and fails on the mirrored copy. Closed.
    * - V1
      - The requirements ask for each reset to be tested alone in
        mid-traffic, with an access in the first cycle after it ends, and

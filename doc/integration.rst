@@ -8,10 +8,15 @@ The chip sees only the top's ports, its supply pins on M8 and M9 and its
 timing views. Behaviour at the ports is given in the "Interface" document,
 and the design in the "Specification" document.
 
-Status: the block is signed off. Run clean-6 (``make signoff`` of commit
-2b64387 from an empty build/; tile run tile-13, top run top-23) gave
-SIGNOFF PASS at both levels, and every check of the project's own passed,
-flat timing among them. Every figure below is clean-6's unless it names
+Status: the block is not signed off at the current commit. Run clean-7
+(tile run tile-14, top run top-24) built the top on the tile views that
+carry the OCV on their check arcs. Its tile passed sign-off, and its top
+failed sign-off on port skew at SS (50.5 ps against 44.45), with flat block
+skew at SS (112.6 ps against 100) and flat hold at FF (-1.1 ps on the row
+port) missed as well (see the "Runs" record of clean-7). Release 1.0 (run
+clean-6, commit 2b64387; tile run tile-13, top run top-23) passed sign-off
+at both levels and every own check, but its views were written without the
+OCV on their check arcs. Every figure below is clean-6's unless it names
 another run.
 
 Delivered files
@@ -20,11 +25,12 @@ Delivered files
 ``make handoff`` writes the views below to build/handoff from the final
 databases of both levels, and ``MANIFEST`` there lists every file with its
 size, SHA-256 and the commit of the checkout that wrote it. The files below
-come from the run that signs the block off, and
-the tile's are the ones that the top's flow and its sign-off run read.
-Run clean-6 wrote them at 07:50 UTC on 2026-12-26; its MANIFEST names the
-commit as ``2b64387+changes``, the change being runs/signoff.csv, which
-the run's own sign-off runs rewrite (``--record``). Besides the files
+in build/handoff now come from run clean-7, and the tile's are the ones
+that the top's flow and its sign-off run read. Run clean-7 wrote them at
+22:29 UTC on 2026-12-26; its MANIFEST names the commit as
+``d9427ee+changes``, the change being runs/signoff.csv, which the run's own
+sign-off runs rewrite (``--record``). They are the views of a layout that
+is not signed off. Besides the files
 below, the top's three ``rqd_top_*_view.sdc`` files are the constraints
 from which its Liberty views were written.
 
@@ -43,7 +49,11 @@ from which its Liberty views were written.
      - timing model at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V,
        0 C), each written in a tool run of its own from the block's
        constraints without a driving cell on the clock, on the extracted
-       final database with propagated clocks
+       final database with propagated clocks; the setup and hold arcs carry
+       the 5% OCV (see `Timing views`_)
+   * - ``hold_margins.txt``
+     - hold margin that the chip adds at the receivers of each output group,
+       by corner (see `Timing views`_)
    * - ``rqd_top.v``, ``rqd_tile.v``
      - final netlist with scan; the top's holds the tiles as instances
    * - ``rqd_top.spef``, ``rqd_tile.spef``
@@ -250,6 +260,111 @@ What the block assumes of its neighbours:
   during reset, and is undefined for the first four cycles after power-up.
   Its registers are on the scan chains, so while ``scan_en`` is high
   ``pbus_out`` shows chain data and ``pbus_in`` is not sampled.
+
+Timing views
+------------
+
+The Liberty views are timing models, written by OpenROAD's
+``write_timing_model``. It writes every arc without the 5% OCV, and a
+derate at the chip moves only a model's delay arcs (clock to output), never
+its setup and hold arcs. The flow therefore times each input of the block
+twice, with the specification's derates and without them, and adds the
+difference to that input's setup and hold arcs. The tool also counts the
+constraints' BUFx4 driver into the check arcs, while the chip adds its own
+driver, so the hold arcs get that delay back, measured to the first load
+behind the port (with the port's wire, on the safe side). The setup arcs
+keep it, which errs safe too. ``rqd_tile_CORNER_ocv.txt`` and
+``rqd_top_CORNER_ocv.txt``, written beside the views, list what each arc
+received.
+
+In run clean-7 the tile's hold arcs gained 7.9 to 12.4 ps at FF and 13.6
+to 21.1 ps at SS, and its setup arcs 7.3 to 20.6 ps at FF and 12.6 to
+29.7 ps at SS (the most on ``scan_en`` and ``chain_in``). The top's hold
+arcs gained 14.8 to 25.7 ps at FF on its data ports, the most on
+``out_ready``. Where the first cell lies
+far from the pin, the hold arcs also carry the port's wire, up to 26 ps
+at FF on ``scan_in[115]``, on the safe side.
+
+Compared with timing of the same paths in the level's own netlist and
+parasitics, with the 5% derate (checks/view_vs_flat.sh, run clean-7;
+slack in ps, input delay 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Corner
+     - Check (data edge)
+     - Flat
+     - View
+   * - ``chain_in[40]`` of the tile
+     - FF
+     - hold (fall)
+     - -88.135
+     - -88.111
+   * - ``chain_in[40]`` of the tile
+     - SS
+     - setup (rise)
+     - 625.420
+     - 624.333
+   * - ``row_data[29]`` of the top
+     - FF
+     - hold (fall)
+     - -330.583
+     - -330.581
+   * - ``row_data[29]`` of the top
+     - SS
+     - hold (rise)
+     - -503.257
+     - -503.156
+
+Without the added OCV and driver delay the same tile arc read 8.9 ps
+better at FF than flat timing, and the top's 21.4 ps. The views' setup
+reads up to 1.4 ps worse than flat timing (the driver's delay, kept on the
+safe side), and their
+hold up to 0.13 ps better at SS, the difference of the driver's delay into
+the model's pin capacitance and into the real net. The chip should allow
+0.2 ps of hold margin at the block's inputs for it.
+
+A clock-to-output arc holds one delay, the late arrival, and the chip's
+derate scales it for setup and hold alike. Within one corner the early
+arrival at an output lies earlier than the late one (the library gives
+different pin capacitances to the two analyses, and an output may be
+reached by paths of different length), so a hold check at the chip reads
+the block's outputs later than flat timing would. The chip
+must add the margins of ``hold_margins.txt`` to its hold checks at the
+receivers. For ``pbus_out`` and the tile chains' ``scan_out`` bits the
+figure includes the tile's own spread, since a tile output feeds the port.
+
+Run clean-7's ``hold_margins.txt`` (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - SS
+     - TT
+     - FF
+   * - ``row_credit``, ``out_*``
+     - 22.6
+     - 16.5
+     - 13.0
+   * - ``pbus_out``
+     - 19.3
+     - 13.5
+     - 9.9
+   * - ``scan_out[159:0]`` (tile chains)
+     - 26.5
+     - 18.7
+     - 14.3
+   * - ``scan_out[172:160]`` (top chains)
+     - 27.5
+     - 19.9
+     - 15.4
+
+The tile's own outputs need 5.8 to 7.9 ps at FF and 12.2 to 16.2 ps at SS
+(``chain_out``, ``bus_out``, ``scan_out``), which the flat timing check
+covers inside the block.
 
 Reset
 -----

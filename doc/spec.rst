@@ -1240,7 +1240,8 @@ project's own scripts check:
   feedthrough paths),
 * flat clock skew (adjacent tiles within 20 ps at FF, the block within
   100 ps),
-* pin alignment of facing tile pins (zero misaligned),
+* pin alignment of facing tile pins (zero misaligned, each on the edge
+  facing its partner) and the orientation of every tile (R0),
 * utilization (58% in the tile), the SLVT share and the hold-buffer area.
 
 So far the pin alignment script passes on the placed top (top-3), and the
