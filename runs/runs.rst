@@ -523,5 +523,17 @@ count, and a dash means the run stopped before routing.
      - 4,800
      - \-
      - clean-6.rst
+   * - tile-14, top-24
+     - both
+     - d9427ee
+     - run clean-7: ``make tile-gds`` of e114f2a from an empty build/ (18:05 to 18:54 UTC on 2026-12-26), then ``make signoff`` of d9427ee on that build, 19:13:48 to 22:29 UTC (two earlier starts, at 2eb9122 and 7a651fd, stopped by hand in the top's placement when the view script changed), make's status 2: the top built on tile views with the 5% OCV on their check arcs. SIGNOFF PASS rqd_tile (tile-14, the tile of tile-13); SIGNOFF FAIL rqd_top on port skew at SS, 50.5 ps against 44.45 (an ECO hold swap of three levels of one status entry's clock tree to SLVT). Top: hold repair at global routing 589, 814 and 5 buffers (cap reached), detailed routing 85.2 min in seven passes, ECO skew 17 swaps and hold 120. Own checks pass but flat timing: block skew 112.6 ps at SS, hold -1.1 ps at FF (row_data), adjacent tiles 2.2 ps at FF
+     - +14.6 (sign-off, SS)
+     - 0
+     - +3.0 (sign-off, FF)
+     - 0 (global route)
+     - 0 (router); 0 (sign-off)
+     - 4,838
+     - \-
+     - clean-7.rst
 
 Bench and mutant runs are recorded in bench.rst.

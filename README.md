@@ -1,13 +1,18 @@
 # Duxbury-RQD decoder partition
 
-**Signed off** by run clean-6: one `make signoff` of commit 2b64387 from
-an empty build/, 4 h 10 min 48 s on this 15-core machine, gave SIGNOFF
-PASS for rqd_tile and rqd_top, every own check passed (scan shift at both
-levels, four-state reset, flat timing with its skew figures, pin
-alignment, cell shares, tile targets), and signoff/pending is empty. The
-release runs (`--release`) of that build passed at both levels too, and
-that build is release 1.0 (tag `v1.0`). runs/clean-6.rst gives the
-detail.
+**Not signed off at this commit.** The Liberty views now carry the 5% OCV
+on their setup and hold arcs, and run clean-7 built the top on the tile's
+new views (`make signoff` of commit d9427ee, on a tile built from
+e114f2a, whose tile inputs are the same). It gave SIGNOFF PASS for
+rqd_tile and SIGNOFF FAIL for rqd_top on one check, port skew at SS
+(50.5 ps against 44.45). The project's flat timing check misses block
+skew at SS (112.6 ps against 100) and hold at FF (-1.1 ps on eight
+`row_data` bits). Every other own check passed, and signoff/pending lists
+both misses with their figures. runs/clean-7.rst gives the cause, an ECO
+clock swap in the output buffer, and what is left to do. Release 1.0 (tag
+`v1.0`, run clean-6, commit 2b64387) is the last build that was signed off
+at both levels with every own check; its Liberty views lack the OCV on
+their check arcs.
 
 Duxbury-RQD is a streaming Gauss-Jordan decoder for RaptorQ (RFC 6330) source
 blocks over GF(256), hardened on ASAP7 for 1.125 GHz (889 ps). Rows arrive on a
@@ -17,65 +22,78 @@ port. The partition is 16 copies of one logic-only tile, `rqd_tile` (four
 pivot stages and a 144-bit slice of the neighbour's passing bus), in a 4 x 4
 array, and the top control, `rqd_top`.
 
-![routed top, run clean-6](runs/rqd_top_routed_small.png)
+![routed top, run clean-7](runs/rqd_top_routed_small.png)
 
-The routed top of run clean-6 (top-23), reduced (423.792 x 444.960 um;
+The routed top of run clean-7 (top-24), reduced (423.792 x 444.960 um;
 full size in runs/rqd_top_routed.png): the 16 tiles, the north strip with
 the row input, the south strip with the output buffer, and the channels.
 
 ## Targets and results
 
-Every figure below comes from run clean-6 (one `make signoff` of commit
-2b64387 from an empty build/; tile run tile-13, top run top-23): sign-off
-figures from the sign-off command's runs, flat figures from the project's
-flat timing check, cell counts and shares from the project's cell-share
-check and the sign-off command, bench figures from the testbench's
-workload run. runs/runs.rst lists every run.
+The first result column comes from run clean-6 (release 1.0, one `make
+signoff` of commit 2b64387 from an empty build/; tile run tile-13, top run
+top-23), the second from run clean-7 (this commit's flow; tile run tile-14,
+top run top-24). Sign-off figures come from the sign-off command's runs,
+flat figures from the project's flat timing check, cell counts and shares
+from the project's cell-share check and the sign-off command, bench figures
+from the testbench's workload run. runs/runs.rst lists every run.
 
-| Target | Limit | Result (run clean-6) |
-|---|---|---|
-| Tile setup, both modes, every corner | 0 ps | +64.0 ps (function mode, SS); shift +2,319.8 ps |
-| Tile hold, both modes, every corner | 0 ps | +1.85 ps (FF); +7.2 ps TT, +16.6 ps SS |
-| Top setup, both modes, every corner | 0 ps | +15.4 ps (function mode, SS); shift +293.6 ps |
-| Top hold, both modes, every corner | 0 ps | +3.0 ps (FF); +6.6 ps TT, +12.9 ps SS |
-| Routing and DRC, both levels | clean | clean: 0 router violations, routing and DRC checks pass at both levels |
-| Clock slew at TT | 60 ps | top 27.8 ps, tile 27.9 ps |
-| Port skew (registers of the port budgets) | 5% of the period, 44.45 ps | 37.6 ps at SS |
-| Block clock skew, flat | 100 ps | 88.1 ps at SS, 65.5 ps at FF |
-| Adjacent tiles, flat | 20 ps at FF | 15.6 ps, tiles (0,1) and (0,2) (17.2 ps at SS) |
-| Flat setup at SS | 0 ps | +5.3 ps worst (scan_in[103] into tile (2,2)) |
-| Flat hold at FF and SS | 0 ps | +0.8 ps at FF (row_data[53] into the row input), +12.9 ps at SS |
-| Port budgets | the specification's | met in the sign-off timing of both levels (port paths timed against the SDC budgets) |
-| Row rate | 16 cycles | 16 |
-| 64-column, 72-row block | 2,300 cycles | 2,269 |
-| Flush to column 0's header | 95 cycles | 91 |
-| Outline | tile 8,079 um2; top 188,571 um2 | 95.904 x 84.240 um (8,079); 423.792 x 444.960 um (188,571) |
-| Tile starting utilization | 58% | 58.3% (64.2% routed) |
-| SLVT share | at most 32% a level | tile 0.47%, top 0.33% of cells |
-| Hold buffers | under 8% of cell area | tile 6.15%, top 5.42% |
-| Static IR drop | 1% tile, 2% top | tile 0.36% (2.5 mV); top 1.73% VDD, 1.31% VSS (12.1 and 9.1 mV) at 0.7 V |
-| Scan chains | at most 600 flops | 173 chains (tile 10 of 527 and 528 flops; top 13 of 507 to 523), 91,078 flops; shift simulation passes on the final netlists |
-| Facing pins on one track | 0 misaligned | 0 of 3,864 |
-| Cells, as placed | about 30,000 tile, about 460,000 for the block | logic cells from synthesis: tile 27,864, top 15,002, block 460,826; placed: tile 34,556, top 27,436, block 580,332 (hold buffers, repair and clock tree included; taps and fill not) |
-| Power, workload activity (TT) | - | 147.0 mW for the block: 137.3 mW in the 16 tiles, 9.8 mW in the top's own cells |
+| Target | Limit | Result (run clean-6, release 1.0) | Result (run clean-7) |
+|---|---|---|---|
+| Tile setup, both modes, every corner | 0 ps | +64.0 ps (function mode, SS); shift +2,319.8 ps | the same tile as clean-6 (tile-14), sign-off passed |
+| Tile hold, both modes, every corner | 0 ps | +1.85 ps (FF); +7.2 ps TT, +16.6 ps SS | the same tile as clean-6 |
+| Top setup, both modes, every corner | 0 ps | +15.4 ps (function mode, SS); shift +293.6 ps | +14.6 ps (function mode, SS); shift +293.5 ps |
+| Top hold, both modes, every corner | 0 ps | +3.0 ps (FF); +6.6 ps TT, +12.9 ps SS | +3.0 ps (FF); +6.9 ps TT, +14.0 ps SS |
+| Routing and DRC, both levels | clean | clean: 0 router violations, routing and DRC checks pass at both levels | clean: 0 router violations, routing and DRC checks pass at both levels |
+| Clock slew at TT | 60 ps | top 27.8 ps, tile 27.9 ps | passes (clocks check) |
+| Port skew (registers of the port budgets) | 5% of the period, 44.45 ps | 37.6 ps at SS | **50.5 ps at SS, missed** (`u_output_buffer/g_status[1].entry[52]`) |
+| Block clock skew, flat | 100 ps | 88.1 ps at SS, 65.5 ps at FF | **112.6 ps at SS, missed**; 78.0 ps at FF |
+| Adjacent tiles, flat | 20 ps at FF | 15.6 ps, tiles (0,1) and (0,2) (17.2 ps at SS) | 2.2 ps (16.9 ps at SS) |
+| Flat setup at SS | 0 ps | +5.3 ps worst (scan_in[103] into tile (2,2)) | +6.5 ps worst (out_ready into the output buffer) |
+| Flat hold at FF and SS | 0 ps | +0.8 ps at FF (row_data[53] into the row input), +12.9 ps at SS | **-1.1 ps at FF, missed** (row_data[29] into the row input, 8 endpoints); +14.0 ps at SS |
+| Port budgets | the specification's | met in the sign-off timing of both levels (port paths timed against the SDC budgets) | met in the sign-off timing of both levels |
+| Row rate | 16 cycles | 16 | 16 |
+| 64-column, 72-row block | 2,300 cycles | 2,269 | 2,269 |
+| Flush to column 0's header | 95 cycles | 91 | 91 |
+| Outline | tile 8,079 um2; top 188,571 um2 | 95.904 x 84.240 um (8,079); 423.792 x 444.960 um (188,571) | the same |
+| Tile starting utilization | 58% | 58.3% (64.2% routed) | the same |
+| SLVT share | at most 32% a level | tile 0.47%, top 0.33% of cells | tile 0.47%, top 0.26% of cells |
+| Hold buffers | under 8% of cell area | tile 6.15%, top 5.42% | tile 6.15%, top 5.98% |
+| Static IR drop | 1% tile, 2% top | tile 0.36% (2.5 mV); top 1.73% VDD, 1.31% VSS (12.1 and 9.1 mV) at 0.7 V | tile 0.36%; top 1.73% VDD |
+| Scan chains | at most 600 flops | 173 chains (tile 10 of 527 and 528 flops; top 13 of 507 to 523), 91,078 flops; shift simulation passes on the final netlists | the same chains; shift simulation passes on the final netlists |
+| Facing pins on one track | 0 misaligned | 0 of 3,864 | 0 of 3,864, every tile R0 and every facing pin on its edge |
+| Cells, as placed | about 30,000 tile, about 460,000 for the block | logic cells from synthesis: tile 27,864, top 15,002, block 460,826; placed: tile 34,556, top 27,436, block 580,332 (hold buffers, repair and clock tree included; taps and fill not) | top 27,837 placed; logic cells from synthesis 460,826 for the block |
+| Power, workload activity (TT) | - | 147.0 mW for the block: 137.3 mW in the 16 tiles, 9.8 mW in the top's own cells | 147.0 mW for the block (137.3 mW in the tiles) |
 
 ## State
 
 Closed: the specification, interface and review table; the reference model
 and its cases; the RTL of both levels; the testbench and the mutant bars;
-both levels, signed off by one clean `make signoff` (run clean-6); the
-hand-off views (`make handoff`, written by clean-6 to build/handoff).
+the Liberty views with the 5% OCV on their check arcs and the hold
+margins of their clock-to-output arcs (doc/integration.rst, section
+"Timing views"); the tiles' orientation check in CI and in the own checks.
 
-Left as they are, all passing (runs/clean-6.rst):
+Open:
 
-- Thin margins: flat hold at FF +0.8 ps on the row port into the row
-  input, +1.9 ps inside a tile; flat setup at SS +5.3 ps on a tile scan
-  input; tile hold at FF +1.85 ps.
-- The top's detailed routing took 115 minutes in clean-6 (88 in clean-4),
-  over the aim of 90; the whole run took 4 h 11 min, within 6 h.
+- The top built on the new tile views (run clean-7) misses port skew at SS
+  and flat block skew, both from the ECO's SLVT swaps on three levels of
+  one output buffer status entry's clock tree, and flat hold at FF by
+  1.1 ps on the row port. The top has to be routed again with a bound on
+  those swaps or more room for the hold repair at global routing
+  (runs/clean-7.rst).
+- The hand-off views were last written by run clean-7 from commit
+  d9427ee (MANIFEST: `d9427ee+changes`, the record file), for a layout
+  that is not signed off. Release 1.0's layout is signed off, but its views were
+  written without the OCV on their check arcs.
+- The views' clock-to-output arcs hold the late delay only. The chip must
+  add the hold margins in hold_margins.txt, up to 15.4 ps at FF and
+  27.5 ps at SS on the top's outputs (clean-7).
+- Thin margins in clean-6, all passing there: flat hold at FF +0.8 ps on
+  the row port, +1.9 ps inside a tile; flat setup at SS +5.3 ps; tile hold
+  at FF +1.85 ps.
 - The router's own count can miss a corner-spacing marker at a strap's
-  via stack (clean-4; review row C12); clean-6 had none, and the flow has
-  no repair step for one.
+  via stack (clean-4; review row C12); clean-6 and clean-7 had none, and
+  the flow has no repair step for one.
 
 ## Using it
 
@@ -85,11 +103,11 @@ which judges every level), OpenROAD-flow-scripts with OpenROAD, OpenSTA
 
 | Command | What it does |
 |---|---|
-| `make ci` | the project's test command, which CI runs through `.ci/run`: the lock, bench, coverage and mutants, the reference model's cases, the four-state reset check, both levels through placement with their checks and early sign-off runs; passed on a fresh clone of commit 8a374e5 with an empty HOME in 12.5 minutes on the otherwise idle 15-core machine (53 minutes on one core at the lowest priority at commit f47432a) |
+| `make ci` | the project's test command, which CI runs through `.ci/run`: the lock, bench, coverage and mutants, the reference model's cases, the four-state reset check, the views' OCV on a small block, both levels through placement with their checks (pin alignment also on a copy with every tile mirrored, which must fail) and early sign-off runs; passed on a fresh clone of commit d9427ee with an empty HOME in 14.0 minutes at the lowest priority beside the top's flow (12.5 minutes on the otherwise idle 15-core machine at commit 8a374e5) |
 | `make bench` | the testbench on the RTL at both levels |
-| `make signoff` | both levels from RTL to GDS, the tile's sign-off run beside the top's flow, the top's with the project's own checks beside it, the hand-off views and a table of every stage's wall time; 4 h 11 min from an empty build/ in run clean-6 (3 h 26 min in clean-4) |
+| `make signoff` | both levels from RTL to GDS, the tile's sign-off run beside the top's flow, the top's with the project's own checks beside it, the hand-off views and a table of every stage's wall time; 4 h 11 min from an empty build/ in run clean-6 (3 h 26 min in clean-4); in clean-7 the tile took 49 min and the rest 3 h 15 min |
 | `make release` | `make signoff`, then `make release-runs`: the sign-off command at both levels with its release bars (`--release`), which compare with the figures that the sign-off runs recorded |
-| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC (func, shift) of both levels in build/handoff, with a MANIFEST |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC (func, shift) of both levels in build/handoff, the hold margins of the views' clock-to-output arcs (hold_margins.txt), with a MANIFEST |
 | `make own-checks` | the project's own checks on the final databases |
 | `make tile-gds`, `make top-gds` | one level's flow; the top's also by stage: `top-place`, `top-scan`, `top-cts`, `top-grt`, `top-droute`, `top-route` |
 
