@@ -85,13 +85,14 @@ proc eco_constraints {} {
 # port delays of minus RQD_ECO_PORT_HOLD_MARGIN (inputs) and
 # RQD_ECO_OUTPUT_HOLD_MARGIN (outputs) stand for that. out_ready takes the
 # input margin too since run clean-4, whose flat timing read it into
-# out_last at -2.7 ps at FF.
+# out_last at -2.7 ps at FF, and the row port since run clean-7, whose flat
+# timing read row_data[29] at -1.1 ps.
 proc port_margins {} {
   set reference [at_mean_arrival clk]
   set input_margin [expr {-$::env(RQD_ECO_PORT_HOLD_MARGIN)}]
   set output_margin [expr {-$::env(RQD_ECO_OUTPUT_HOLD_MARGIN)}]
   set_input_delay {*}$reference -min $input_margin \
-    [get_ports {scan_in* pbus_in* out_ready}]
+    [get_ports {scan_in* pbus_in* out_ready row_valid row_data* row_type* row_last}]
   set_output_delay {*}$reference -min $output_margin [get_ports {scan_out* pbus_out*}]
 }
 

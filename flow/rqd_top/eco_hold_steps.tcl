@@ -149,7 +149,10 @@ proc step1 {names} {
 # Step 2, for an endpoint whose data path has no cell left: the capturing
 # register to RVT (its hold time is shorter), then up to three buffers above
 # its clock pin, not past the clock gate, to SLVT, which clocks it and the
-# registers below them earlier. A swap stands if the endpoint gains and the
+# registers below them earlier. The buffers go only until the endpoint
+# meets 0 ps, not the margin: in run clean-7 three levels over one status
+# entry's 64 port registers took them 50 ps from the mean at SS, past the
+# port skew limit. A swap stands if the endpoint gains and the
 # worst hold slack does not drop; registers below that fall short are
 # repaired by step 1 in the next round, and a round that ends with more
 # endpoints under 0 ps or a worse worst slack is undone.
@@ -193,7 +196,7 @@ proc step2 {names} {
     }
     set pin [get_pins -quiet "[get_full_name $flop]/CLK"]
     set level 0
-    while {[slack_of $end_pin min] < $::margin && $pin ne "" && $level < 3} {
+    while {[slack_of $end_pin min] < 0 && $pin ne "" && $level < 3} {
       incr level
       set driver [lindex [get_pins -quiet -of_objects [$pin net] -filter "direction == output"] 0]
       if {$driver eq ""} {
