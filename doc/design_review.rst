@@ -519,7 +519,10 @@ the corrected views.
        top's within 0.10 and 1.4 ps on ``row_data[29]``. The top built on
        the new views fails sign-off on port skew at SS (50.5 ps) and misses
        flat block skew (112.6 ps) and flat hold (-1.1 ps) through the ECO's
-       clock swaps (runs/clean-7.rst). Open.
+       clock swaps (runs/clean-7.rst). Trial top-24e (commit fc306cc, the
+       ECO's clock swaps bounded and the row port given its port margin)
+       passes port skew and flat hold (+0.5 ps) and reads flat block skew
+       at 103.8 ps. Open.
    * - C14
      - The only test of the tiles' orientation looped over tile instances
        in the tile's own database, which holds none, and pin alignment

@@ -13,10 +13,12 @@ Status: the block is not signed off at the current commit. Run clean-7
 carry the OCV on their check arcs. Its tile passed sign-off, and its top
 failed sign-off on port skew at SS (50.5 ps against 44.45), with flat block
 skew at SS (112.6 ps against 100) and flat hold at FF (-1.1 ps on the row
-port) missed as well (see the "Runs" record of clean-7). Release 1.0 (run
-clean-6, commit 2b64387; tile run tile-13, top run top-23) passed sign-off
-at both levels and every own check, but its views were written without the
-OCV on their check arcs. Every figure below is clean-6's unless it names
+port) missed as well (see the "Runs" record of clean-7). Trial top-24e,
+the ECO of commit fc306cc on clean-7's routed top, passes port skew and
+flat hold and still misses flat block skew at SS (103.8 ps). Release 1.0
+(run clean-6, commit 2b64387; tile run tile-13, top run top-23) passed
+sign-off at both levels and every own check, but its views were written
+without the OCV on their check arcs. Every figure below is clean-6's unless it names
 another run.
 
 Delivered files
@@ -25,12 +27,12 @@ Delivered files
 ``make handoff`` writes the views below to build/handoff from the final
 databases of both levels, and ``MANIFEST`` there lists every file with its
 size, SHA-256 and the commit of the checkout that wrote it. The files below
-in build/handoff now come from run clean-7, and the tile's are the ones
-that the top's flow and its sign-off run read. Run clean-7 wrote them at
-22:29 UTC on 2026-12-26; its MANIFEST names the commit as
-``d9427ee+changes``, the change being runs/signoff.csv, which the run's own
-sign-off runs rewrite (``--record``). They are the views of a layout that
-is not signed off. Besides the files
+in build/handoff now come from trial top-24e, on the tile of run clean-7,
+and the tile's are the ones that the top's flow and its sign-off run read.
+Top-24e wrote them at 23:38 UTC on 2026-12-26; its MANIFEST names
+the commit as ``fc306cc+changes``, the change being runs/signoff.csv, which
+the run's own sign-off runs rewrite (``--record``). They are the views of
+a layout that is not signed off. Besides the files
 below, the top's three ``rqd_top_*_view.sdc`` files are the constraints
 from which its Liberty views were written.
 
@@ -361,6 +363,10 @@ Run clean-7's ``hold_margins.txt`` (ps):
      - 27.5
      - 19.9
      - 15.4
+
+Trial top-24e rewrote the top's views on its own layout. Its hold margins
+equal clean-7's but for 16.6 ps at TT on ``row_credit`` and ``out_*``, and
+its ``row_data[29]`` hold arc received 21.8 ps at FF (clean-7: 21.4).
 
 The tile's own outputs need 5.8 to 7.9 ps at FF and 12.2 to 16.2 ps at SS
 (``chain_out``, ``bus_out``, ``scan_out``), which the flat timing check

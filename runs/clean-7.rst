@@ -101,6 +101,38 @@ repair at global routing so that the output buffer's hops get buffers.
 Either needs the top to be routed again (about 3.5 hours from global
 routing).
 
+Trial top-24e: the ECO again on clean-7's routed top
+----------------------------------------------------
+
+Commit fc306cc changes two things in the ECO on the routed top. Step 2 of
+the hold phase swaps the clock buffers above a capturing register only
+until its endpoint meets 0 ps (it went on to the 3 ps margin before), and
+the row port takes the ECO's input port margin of 22 ps, as ``out_ready``
+does. ``make signoff`` of fc306cc on clean-7's build reran the ECO and
+what follows it, from 22:32:47 UTC: top-24e. The hold phase made 363 swaps,
+most of them the row input's entry registers to RVT, plus four leaf
+buffers of the north strip's free tree to SLVT. On ``g_status[1]`` only
+the leaf went to SLVT. The phase left hold at FF +0.5 ps with the port
+margins, and setup at SS read +14.4 ps after the setup phase.
+
+::
+
+  FAIL  clocks       10 of 11 items passed, 370 s
+          fail pending/port_skew*: nothing fails under the pending row rqd_top:clocks:port_skew*: remove the row
+  OWN CHECK flat_timing: miss, listed in signoff/pending
+  skew at ss: block 103.8 ps, limit 100 ps
+
+Port skew now passes, and the clocks check failed only on the pending row
+that listed it, which is now removed. Every other check of the top's sign-off run passed: setup at SS +14.4 ps,
+hold at FF +0.5 ps (TT +6.9, SS +14.0), port skew 40.8 ps at SS. Flat timing meets hold
+at FF (+0.5 ps; the row port's entry registers) and setup at SS (+6.4 ps),
+and still misses block skew at SS: 103.8 ps, from
+``u_output_buffer/g_status[6].entry[49]`` at 568.3 ps to
+``u_output_buffer/g_data[14].entry[4]`` at 672.1 ps. At FF the block skew
+is 77.3 ps and adjacent tiles differ by 2.2 ps. The late end is the gated
+trees of data entries 14, 42 and 43, which no ECO phase touches; it was
+not read further in this session.
+
 Views
 -----
 

@@ -535,5 +535,17 @@ count, and a dash means the run stopped before routing.
      - 4,838
      - \-
      - clean-7.rst
+   * - trial top-24e
+     - rqd_top
+     - fc306cc
+     - the ECO on clean-7's routed top again (``make signoff`` of fc306cc on clean-7's build, from 22:32:47 UTC), with step 2's clock swaps bounded at 0 ps and the row port given the ECO's port margin: 363 hold swaps, port skew passes (the clocks check failed only on the pending row that still listed it), flat hold at FF +0.5 ps; flat block skew at SS 103.8 ps, still missed
+     - +14.4 (sign-off, SS)
+     - 0
+     - +0.5 (sign-off, FF)
+     - \-
+     - 0 (router); 0 (sign-off)
+     - 4,838
+     - \-
+     - clean-7.rst
 
 Bench and mutant runs are recorded in bench.rst.

@@ -7,12 +7,17 @@ e114f2a, whose tile inputs are the same). It gave SIGNOFF PASS for
 rqd_tile and SIGNOFF FAIL for rqd_top on one check, port skew at SS
 (50.5 ps against 44.45). The project's flat timing check misses block
 skew at SS (112.6 ps against 100) and hold at FF (-1.1 ps on eight
-`row_data` bits). Every other own check passed, and signoff/pending lists
-both misses with their figures. runs/clean-7.rst gives the cause, an ECO
-clock swap in the output buffer, and what is left to do. Release 1.0 (tag
-`v1.0`, run clean-6, commit 2b64387) is the last build that was signed off
-at both levels with every own check; its Liberty views lack the OCV on
-their check arcs.
+`row_data` bits). Every other own check passed. The cause was an ECO
+clock swap in the output buffer. Commit fc306cc bounds those swaps and
+gives the row port the ECO's port margin, and trial top-24e ran it on
+clean-7's routed top: port skew and flat hold then pass (+0.5 ps at FF),
+and the top's sign-off run failed only on the pending row that still
+listed port skew (setup at SS +14.4 ps, hold at FF +0.5 ps, port skew
+40.8 ps). Flat block skew at SS still misses, at 103.8 ps, and
+signoff/pending lists it. runs/clean-7.rst gives the detail and what is
+left to do. Release 1.0 (tag `v1.0`, run clean-6, commit 2b64387) is the
+last build that was signed off at both levels with every own check; its
+Liberty views lack the OCV on their check arcs.
 
 Duxbury-RQD is a streaming Gauss-Jordan decoder for RaptorQ (RFC 6330) source
 blocks over GF(256), hardened on ASAP7 for 1.125 GHz (889 ps). Rows arrive on a
@@ -42,15 +47,15 @@ from the testbench's workload run. runs/runs.rst lists every run.
 |---|---|---|---|
 | Tile setup, both modes, every corner | 0 ps | +64.0 ps (function mode, SS); shift +2,319.8 ps | the same tile as clean-6 (tile-14), sign-off passed |
 | Tile hold, both modes, every corner | 0 ps | +1.85 ps (FF); +7.2 ps TT, +16.6 ps SS | the same tile as clean-6 |
-| Top setup, both modes, every corner | 0 ps | +15.4 ps (function mode, SS); shift +293.6 ps | +14.6 ps (function mode, SS); shift +293.5 ps |
-| Top hold, both modes, every corner | 0 ps | +3.0 ps (FF); +6.6 ps TT, +12.9 ps SS | +3.0 ps (FF); +6.9 ps TT, +14.0 ps SS |
+| Top setup, both modes, every corner | 0 ps | +15.4 ps (function mode, SS); shift +293.6 ps | +14.6 ps (function mode, SS); shift +293.5 ps; trial top-24e +14.4 ps |
+| Top hold, both modes, every corner | 0 ps | +3.0 ps (FF); +6.6 ps TT, +12.9 ps SS | +3.0 ps (FF); +6.9 ps TT, +14.0 ps SS; trial top-24e +0.5 ps (FF) |
 | Routing and DRC, both levels | clean | clean: 0 router violations, routing and DRC checks pass at both levels | clean: 0 router violations, routing and DRC checks pass at both levels |
 | Clock slew at TT | 60 ps | top 27.8 ps, tile 27.9 ps | passes (clocks check) |
-| Port skew (registers of the port budgets) | 5% of the period, 44.45 ps | 37.6 ps at SS | **50.5 ps at SS, missed** (`u_output_buffer/g_status[1].entry[52]`) |
-| Block clock skew, flat | 100 ps | 88.1 ps at SS, 65.5 ps at FF | **112.6 ps at SS, missed**; 78.0 ps at FF |
+| Port skew (registers of the port budgets) | 5% of the period, 44.45 ps | 37.6 ps at SS | **50.5 ps at SS, missed** (`u_output_buffer/g_status[1].entry[52]`); trial top-24e passes |
+| Block clock skew, flat | 100 ps | 88.1 ps at SS, 65.5 ps at FF | **112.6 ps at SS, missed**; 78.0 ps at FF; trial top-24e **103.8 ps at SS, missed**, 77.3 ps at FF |
 | Adjacent tiles, flat | 20 ps at FF | 15.6 ps, tiles (0,1) and (0,2) (17.2 ps at SS) | 2.2 ps (16.9 ps at SS) |
 | Flat setup at SS | 0 ps | +5.3 ps worst (scan_in[103] into tile (2,2)) | +6.5 ps worst (out_ready into the output buffer) |
-| Flat hold at FF and SS | 0 ps | +0.8 ps at FF (row_data[53] into the row input), +12.9 ps at SS | **-1.1 ps at FF, missed** (row_data[29] into the row input, 8 endpoints); +14.0 ps at SS |
+| Flat hold at FF and SS | 0 ps | +0.8 ps at FF (row_data[53] into the row input), +12.9 ps at SS | **-1.1 ps at FF, missed** (row_data[29] into the row input, 8 endpoints); +14.0 ps at SS; trial top-24e +0.5 ps at FF |
 | Port budgets | the specification's | met in the sign-off timing of both levels (port paths timed against the SDC budgets) | met in the sign-off timing of both levels |
 | Row rate | 16 cycles | 16 | 16 |
 | 64-column, 72-row block | 2,300 cycles | 2,269 | 2,269 |
@@ -75,15 +80,13 @@ margins of their clock-to-output arcs (doc/integration.rst, section
 
 Open:
 
-- The top built on the new tile views (run clean-7) misses port skew at SS
-  and flat block skew, both from the ECO's SLVT swaps on three levels of
-  one output buffer status entry's clock tree, and flat hold at FF by
-  1.1 ps on the row port. The top has to be routed again with a bound on
-  those swaps or more room for the hold repair at global routing
-  (runs/clean-7.rst).
-- The hand-off views were last written by run clean-7 from commit
-  d9427ee (MANIFEST: `d9427ee+changes`, the record file), for a layout
-  that is not signed off. Release 1.0's layout is signed off, but its views were
+- The top built on the new tile views misses flat block skew at SS:
+  112.6 ps in run clean-7, 103.8 ps in trial top-24e with the ECO of
+  commit fc306cc, whose late end is the gated trees of three output buffer
+  data entries. No clean run has carried fc306cc yet (runs/clean-7.rst).
+- The hand-off views were last written by trial top-24e from commit
+  fc306cc (MANIFEST: `fc306cc+changes`, the record file), for a layout
+  that is not signed off; the tile's are those of run clean-7. Release 1.0's layout is signed off, but its views were
   written without the OCV on their check arcs.
 - The views' clock-to-output arcs hold the late delay only. The chip must
   add the hold margins in hold_margins.txt, up to 15.4 ps at FF and
