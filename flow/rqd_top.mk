@@ -128,13 +128,14 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,top_grt)
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell
 
-# ECO on the routed top: the tile clock pins brought together, then cells on
-# short paths swapped to RVT, with no
-# wire or position changed (eco_hold.tcl), in seven phases, each in a session
-# of one corner. Its database stands for the flow's 5_route.odb.
+# ECO on the routed top: the tile clock pins brought together, the top's
+# registers' clock arrivals drawn within a span, then cells on short paths
+# swapped to RVT, with no wire or position changed (eco_hold.tcl), in eight
+# phases, each in a session of one corner. Its database stands for the flow's 5_route.odb.
 STAMP_INPUTS_top_eco = flow/rqd_top/eco_hold.tcl flow/rqd_top/eco_hold_steps.tcl \
-  flow/rqd_top/eco_setup_steps.tcl flow/rqd_top/eco_skew_steps.tcl constraints/rqd_top.sdc
-ECO_PHASES := map:slow skew:fast hold:fast setup:slow recheck:fast typical:typical report:slow
+  flow/rqd_top/eco_setup_steps.tcl flow/rqd_top/eco_skew_steps.tcl flow/rqd_top/eco_latency_steps.tcl \
+  constraints/rqd_top.sdc
+ECO_PHASES := map:slow skew:fast latency:slow hold:fast setup:slow recheck:fast typical:typical report:slow
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(call stamp,top_eco)
 	$(foreach step,$(ECO_PHASES),$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' run \
 	  RUN_SCRIPT=$(CURDIR)/flow/rqd_top/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_$(word 1,$(subst :, ,$(step))) \

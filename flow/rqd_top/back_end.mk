@@ -108,6 +108,12 @@ export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1
 # of the median pin at FF where its branch has cells to swap
 # (eco_skew_steps.tcl); the limit between adjacent tiles is 20 ps.
 export RQD_ECO_SKEW_TOLERANCE = 2
+# The latency phase draws the top's own registers within this span of clock
+# arrival at SS (eco_latency_steps.tcl), against the limit of 100 ps across
+# tiles and top. Trial top-24e read the top's registers from 568.3 to
+# 672.1 ps at SS and the tiles' inside that range; the 10 ps left cover the
+# later phases' clock swaps, which are judged at FF.
+export RQD_ECO_LATENCY_SPAN = 90
 export RQD_ECO_HOLD_MARGIN = 3
 export RQD_ECO_PORT_HOLD_MARGIN = 22
 export RQD_ECO_OUTPUT_HOLD_MARGIN = 12

@@ -7,13 +7,16 @@
 #   skew     fast  brings the 16 tile clock pins together by swapping the
 #                  cells of late or early branches (eco_skew_steps.tcl);
 #                  writes 5_4_eco_skew.odb
+#   latency  slow  brings the top's own registers within a span of clock
+#                  arrival by swapping the buffers above the latest or
+#                  earliest (eco_latency_steps.tcl); 5_4_eco_latency.odb
 #   hold     fast  swaps cells on short paths; writes 5_4_eco_hold.odb
 #   setup    slow  mends the setup that the swaps took; 5_4_eco_setup.odb
 #   recheck  fast  repairs hold again where that mending took it;
 #                  5_4_eco_recheck.odb
 #   typical  typ.  the same at the typical corner; writes 5_4_eco_typical.odb,
 #                  which the flow copies to 5_route.odb
-#   report   slow  setup figures of the result, no change
+#   report   slow  setup and latency figures of the result, no change
 #
 # Why: hold is repaired at the clock tree step and at global routing on
 # estimated parasitics. Run top-13's routed and extracted top read hold
@@ -40,7 +43,8 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set phase $::env(RQD_ECO_PHASE)
-set inputs {map 5_3_fillcell.odb skew 5_3_fillcell.odb hold 5_4_eco_skew.odb setup 5_4_eco_hold.odb
+set inputs {map 5_3_fillcell.odb skew 5_3_fillcell.odb latency 5_4_eco_skew.odb hold 5_4_eco_latency.odb
+  setup 5_4_eco_hold.odb
   recheck 5_4_eco_setup.odb typical 5_4_eco_recheck.odb report 5_4_eco_typical.odb}
 if {![dict exists $inputs $phase]} {
   error "ECO: unknown phase $phase"
@@ -243,6 +247,12 @@ switch $phase {
     eco_figures "before this phase"
     source $::env(RQD_ROOT)/flow/rqd_top/eco_skew_steps.tcl
   }
+  latency {
+    read_spef $spef
+    eco_constraints
+    eco_figures "before this phase"
+    source $::env(RQD_ROOT)/flow/rqd_top/eco_latency_steps.tcl
+  }
   hold - recheck - typical {
     read_spef $spef
     eco_constraints
@@ -263,6 +273,7 @@ switch $phase {
     eco_figures "result"
     report_checks -path_delay max -group_path_count 10 -format end -slack_max $setup_margin
     report_tns
+    source $::env(RQD_ROOT)/flow/rqd_top/eco_latency_steps.tcl
   }
 }
 

@@ -155,13 +155,32 @@ proc step1 {names} {
 # port skew limit. A swap stands if the endpoint gains and the
 # worst hold slack does not drop; registers below that fall short are
 # repaired by step 1 in the next round, and a round that ends with more
-# endpoints under 0 ps or a worse worst slack is undone.
+# endpoints under 0 ps or a worse worst slack is undone. A clock buffer's
+# swap also stands only if no register below it then clocks earlier than
+# the top's earliest register did when the phase began, so that the span
+# that the latency phase drew at SS does not widen at its early end.
 proc global_hold {} {
   list [sta::endpoint_violation_count min] [sta::worst_slack_cmd min]
 }
 
+proc clock_arrival {register} {
+  set arrival [get_property [get_pins "[get_full_name $register]/CLK"] arrival_max_rise]
+  if {$arrival eq "" || ![string is double -strict $arrival]} {
+    error "ECO: no clock arrival at [get_full_name $register]/CLK"
+  }
+  return $arrival
+}
+set floor 1e30
+foreach pin [all_registers -clock_pins] {
+  if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    set floor [expr {min($floor, [clock_arrival [$pin instance]])}]
+  }
+}
+puts [format "ECO: the top's earliest register clocks at %.1f ps at this corner" $floor]
+
 set undo {}
-proc try_step2 {end_pin inst cell guarded} {
+set below_floor 0
+proc try_step2 {end_pin inst cell guarded {registers {}}} {
   if {[dict exists $::tried [get_full_name $inst]]} {
     return 0
   }
@@ -173,7 +192,19 @@ proc try_step2 {end_pin inst cell guarded} {
   }
   lassign [global_hold] new_count new_worst
   set gain [expr {[slack_of $end_pin min] - $slack}]
-  if {$gain <= 0 || $new_worst < $worst - 1e-15} {
+  set early 0
+  foreach register $registers {
+    # clock gates below the buffer are not registers
+    if {[string match ICG* [get_name [get_lib_cells -of_objects $register]]]} {
+      continue
+    }
+    if {[clock_arrival $register] < $::floor} {
+      set early 1
+      incr ::below_floor
+      break
+    }
+  }
+  if {$gain <= 0 || $new_worst < $worst - 1e-15 || $early} {
     replace_cell $inst $old
     journal_add $inst $cell $old
     return 0
@@ -208,10 +239,11 @@ proc step2 {names} {
         break
       }
       set guarded {}
-      foreach register [clock_registers $driver] {
+      set registers [clock_registers $driver]
+      foreach register $registers {
         lappend guarded {*}[pins_of $register input]
       }
-      try_step2 $end_pin $buffer $cell $guarded
+      try_step2 $end_pin $buffer $cell $guarded $registers
       set pin [get_pins -quiet "[get_full_name $buffer]/A"]
     }
   }
@@ -251,3 +283,4 @@ foreach name [under_margin] {
   }
 }
 puts "ECO: $swaps swaps in this phase; $count endpoints left under $margin ps with port margins"
+puts "ECO: $below_floor clock buffer swaps undone for clocking a register before [format %.1f $floor] ps"

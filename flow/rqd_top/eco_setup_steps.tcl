@@ -10,12 +10,12 @@
 # swapped registers' clock pins move. Every change is written to the journal
 # as this phase's, so that the recheck phase leaves the cell alone.
 
-# the hold phase's swaps that still stand, by instance (the skew phase's
-# swaps are left alone)
+# the hold phase's swaps that still stand, by instance (the skew and latency
+# phases' swaps are left alone)
 set standing [dict create]
 foreach entry [journal_read] {
   lassign $entry name old new entry_phase
-  if {$entry_phase eq "skew"} {
+  if {$entry_phase in {skew latency}} {
     continue
   }
   if {![dict exists $standing $name]} {
