@@ -134,7 +134,7 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 # phases, each in a session of one corner. Its database stands for the flow's 5_route.odb.
 STAMP_INPUTS_top_eco = flow/rqd_top/eco_hold.tcl flow/rqd_top/eco_hold_steps.tcl \
   flow/rqd_top/eco_setup_steps.tcl flow/rqd_top/eco_skew_steps.tcl flow/rqd_top/eco_latency_steps.tcl \
-  constraints/rqd_top.sdc
+  flow/rqd_top/eco.mk constraints/rqd_top.sdc
 ECO_PHASES := map:slow skew:fast latency:slow hold:fast setup:slow recheck:fast typical:typical report:slow
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(call stamp,top_eco)
 	$(foreach step,$(ECO_PHASES),$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' run \
