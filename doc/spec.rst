@@ -1244,14 +1244,10 @@ project's own scripts check:
   facing its partner) and the orientation of every tile (R0),
 * utilization (58% in the tile), the SLVT share and the hold-buffer area.
 
-So far the pin alignment script passes on the placed top (top-3), and the
-floorplan and scan check passes on the tile (tile-5, with the chains of
-tile-6). The four-state reset simulation passes on the RTL of commit
-edc14e5. Neither placed level uses SLVT yet. The early sign-off run
-(``signoff run --early``) passes its constraint and tap checks on tile-5's
-placed database. The scan shift simulation, flat timing, flat skew and the
-hold-buffer area have not been run, and neither level has been routed or
-signed off.
+``make signoff`` runs every one of these checks on the final databases
+beside the top's sign-off run (``make own-checks``); the README's targets
+table gives the figures of the latest runs, and the "Runs" records give
+each run's own.
 
 The design review's findings and the runs that cover them are listed in the
 "Design review" document.
