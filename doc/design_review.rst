@@ -522,7 +522,12 @@ the corrected views.
        clock swaps (runs/clean-7.rst). Trial top-24e (commit fc306cc, the
        ECO's clock swaps bounded and the row port given its port margin)
        passes port skew and flat hold (+0.5 ps) and reads flat block skew
-       at 103.8 ps. Open.
+       at 103.8 ps. Trial top-24l (commit 351daa9, whose ECO draws the
+       top's registers within 90 ps of clock arrival at SS) passes sign-off
+       at both levels and every own check at commit d5f5106: flat block
+       skew 90.0 ps at SS, flat hold at FF +0.5 ps, port skew 39.7 ps
+       (runs/clean-8.rst). Met in that trial, which reran only the ECO and
+       what follows it on clean-7's routed top.
    * - C14
      - The only test of the tiles' orientation looped over tile instances
        in the tile's own database, which holds none, and pin alignment

@@ -8,18 +8,15 @@ The chip sees only the top's ports, its supply pins on M8 and M9 and its
 timing views. Behaviour at the ports is given in the "Interface" document,
 and the design in the "Specification" document.
 
-Status: the block is not signed off at the current commit. Run clean-7
-(tile run tile-14, top run top-24) built the top on the tile views that
-carry the OCV on their check arcs. Its tile passed sign-off, and its top
-failed sign-off on port skew at SS (50.5 ps against 44.45), with flat block
-skew at SS (112.6 ps against 100) and flat hold at FF (-1.1 ps on the row
-port) missed as well (see the "Runs" record of clean-7). Trial top-24e,
-the ECO of commit fc306cc on clean-7's routed top, passes port skew and
-flat hold and still misses flat block skew at SS (103.8 ps). Release 1.0
-(run clean-6, commit 2b64387; tile run tile-13, top run top-23) passed
-sign-off at both levels and every own check, but its views were written
-without the OCV on their check arcs. Every figure below is clean-6's unless it names
-another run.
+Status: trial top-24l signed off both levels with the ECO of commit 351daa9
+on the routed top of run clean-7 (tile run tile-14, top run top-24 up to
+the filler step), on the tile views that carry the OCV on their check arcs,
+and passed every project check at commit d5f5106 (see the "Runs" record of
+trial top-24l and clean-8). No run from an empty build has carried that ECO
+yet. Release 1.0 (run clean-6, commit 2b64387; tile run tile-13, top run
+top-23) passed sign-off at both levels and every own check, but its views
+were written without the OCV on their check arcs. Every figure below is
+clean-6's unless it names another run.
 
 Delivered files
 ---------------
@@ -27,12 +24,12 @@ Delivered files
 ``make handoff`` writes the views below to build/handoff from the final
 databases of both levels, and ``MANIFEST`` there lists every file with its
 size, SHA-256 and the commit of the checkout that wrote it. The files below
-in build/handoff now come from trial top-24e, on the tile of run clean-7,
+in build/handoff now come from trial top-24l, on the tile of run clean-7,
 and the tile's are the ones that the top's flow and its sign-off run read.
-Top-24e wrote them at 23:38 UTC on 2026-12-26; its MANIFEST names
-the commit as ``fc306cc+changes``, the change being runs/signoff.csv, which
-the run's own sign-off runs rewrite (``--record``). They are the views of
-a layout that is not signed off. Besides the files
+Top-24l wrote them from 02:24 to 02:43 UTC on 2026-12-27; its MANIFEST
+names the commit as ``351daa9+changes``, the change being runs/signoff.csv,
+which the run's own sign-off runs rewrite (``--record``). They are the
+views of the layout that top-24l signed off. Besides the files
 below, the top's three ``rqd_top_*_view.sdc`` files are the constraints
 from which its Liberty views were written.
 
@@ -146,23 +143,24 @@ below are the sign-off run's mean clock arrival at the block's registers.
      - SS
      - TT
      - FF
-   * - Mean clock arrival at the top's registers (sign-off run of top-23,
-       run clean-6)
-     - 579.8 ps
-     - 445.2 ps
-     - 367.3 ps
+   * - Mean clock arrival at the top's registers (sign-off run of trial
+       top-24l)
+     - 575.7 ps
+     - 441.4 ps
+     - 363.7 ps
    * - Mean clock arrival at a tile's registers from its clock pin
        (tile-13, run clean-6)
      - 206.9 ps
      - 151.7 ps
      - 120.3 ps
 
-In flat timing of run clean-6 (top-23; extracted, 5% derate), the
-registers of the whole block see ``clk`` 574.4 to 662.5 ps after the port
-at SS: a block skew of 88.1 ps at SS (limit 100) and 65.5 ps at FF. The 16
-tile clock pins lie from 254.2 to 271.7 ps at FF and from 397.7 to
-419.0 ps at SS; adjacent tiles differ by up to 15.6 ps at FF (tiles (0,1)
-and (0,2); limit 20) and 17.2 ps at SS.
+In flat timing of trial top-24l (extracted, 5% derate), the registers of
+the whole block see ``clk`` 570.1 to 660.1 ps after the port at SS: a block
+skew of 90.0 ps at SS (limit 100) and 70.5 ps at FF. Both ends are the top's
+own registers (the output buffer's status and data entries), which the ECO's
+latency phase draws within 90 ps; the tiles' registers lie from 600.9 to
+636.2 ps. Adjacent tiles differ by up to 2.2 ps at FF (limit 20) and
+16.9 ps at SS.
 
 The chip's tree must balance ``clk`` against the clocks of the row sender,
 the output consumer and the two passing-bus neighbours, so that their
@@ -364,9 +362,10 @@ Run clean-7's ``hold_margins.txt`` (ps):
      - 19.9
      - 15.4
 
-Trial top-24e rewrote the top's views on its own layout. Its hold margins
-equal clean-7's but for 16.6 ps at TT on ``row_credit`` and ``out_*``, and
-its ``row_data[29]`` hold arc received 21.8 ps at FF (clean-7: 21.4).
+Trials top-24e and top-24l rewrote the top's views on their own layouts.
+Their hold margins equal clean-7's but for 16.6 ps at TT on ``row_credit``
+and ``out_*``, and their ``row_data[29]`` hold arc received 21.5 ps (rise)
+and 21.8 ps (fall) at FF.
 
 The tile's own outputs need 5.8 to 7.9 ps at FF and 12.2 to 16.2 ps at SS
 (``chain_out``, ``bus_out``, ``scan_out``), which the flat timing check

@@ -547,5 +547,17 @@ count, and a dash means the run stopped before routing.
      - 4,838
      - \-
      - clean-7.rst
+   * - trial top-24l
+     - rqd_top
+     - 351daa9
+     - the ECO with its new latency phase on clean-7's routed top (``make signoff`` of 351daa9 on a copy of clean-7's build, 00:59:12 to 02:43:41 UTC on 2026-12-27): latency phase 35 swaps (top registers 570.1 to 660.1 ps at SS), hold phase 360. SIGNOFF PASS rqd_tile and rqd_top; every own check passes but flat timing, which passed and failed only on the pending row that still listed it (``make own-flat_timing`` of d5f5106, with the row gone: pass). Flat block skew 90.0 ps at SS, 70.5 ps at FF; flat hold at FF +0.5 ps, setup at SS +6.5 ps; port skew 39.7 ps
+     - +11.5 (sign-off, SS)
+     - 0
+     - +0.5 (sign-off, FF)
+     - \-
+     - 0 (router); 0 (sign-off)
+     - 4,838
+     - \-
+     - clean-8.rst
 
 Bench and mutant runs are recorded in bench.rst.

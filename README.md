@@ -1,23 +1,16 @@
 # Duxbury-RQD decoder partition
 
-**Not signed off at this commit.** The Liberty views now carry the 5% OCV
-on their setup and hold arcs, and run clean-7 built the top on the tile's
-new views (`make signoff` of commit d9427ee, on a tile built from
-e114f2a, whose tile inputs are the same). It gave SIGNOFF PASS for
-rqd_tile and SIGNOFF FAIL for rqd_top on one check, port skew at SS
-(50.5 ps against 44.45). The project's flat timing check misses block
-skew at SS (112.6 ps against 100) and hold at FF (-1.1 ps on eight
-`row_data` bits). Every other own check passed. The cause was an ECO
-clock swap in the output buffer. Commit fc306cc bounds those swaps and
-gives the row port the ECO's port margin, and trial top-24e ran it on
-clean-7's routed top: port skew and flat hold then pass (+0.5 ps at FF),
-and the top's sign-off run failed only on the pending row that still
-listed port skew (setup at SS +14.4 ps, hold at FF +0.5 ps, port skew
-40.8 ps). Flat block skew at SS still misses, at 103.8 ps, and
-signoff/pending lists it. runs/clean-7.rst gives the detail and what is
-left to do. Release 1.0 (tag `v1.0`, run clean-6, commit 2b64387) is the
-last build that was signed off at both levels with every own check; its
-Liberty views lack the OCV on their check arcs.
+**Signed off in trial top-24l; not yet rebuilt from an empty build/.**
+The Liberty views carry the 5% OCV on their setup and hold arcs, and the
+top is built on the tile's new views. Trial top-24l ran the ECO of commit
+351daa9, which gained a latency phase, on the routed top of run clean-7
+(clean-7's database up to the filler step, whose inputs are unchanged),
+and everything after it: SIGNOFF PASS for rqd_tile and rqd_top, and every
+own check passes at commit d5f5106, flat block skew at SS now 90.0 ps
+(limit 100; 103.8 ps in trial top-24e, 112.6 ps in run clean-7).
+signoff/pending is empty. runs/clean-8.rst gives the detail. Release 1.0
+(tag `v1.0`, run clean-6, commit 2b64387) is the last build signed off
+from an empty build/; its Liberty views lack the OCV on their check arcs.
 
 Duxbury-RQD is a streaming Gauss-Jordan decoder for RaptorQ (RFC 6330) source
 blocks over GF(256), hardened on ASAP7 for 1.125 GHz (889 ps). Rows arrive on a
@@ -32,43 +25,48 @@ array, and the top control, `rqd_top`.
 The routed top of run clean-7 (top-24), reduced (423.792 x 444.960 um;
 full size in runs/rqd_top_routed.png): the 16 tiles, the north strip with
 the row input, the south strip with the output buffer, and the channels.
+Trial top-24l changed only cells' threshold voltages in place, so its
+layout is this one.
 
 ## Targets and results
 
 The first result column comes from run clean-6 (release 1.0, one `make
 signoff` of commit 2b64387 from an empty build/; tile run tile-13, top run
-top-23), the second from run clean-7 (this commit's flow; tile run tile-14,
-top run top-24). Sign-off figures come from the sign-off command's runs,
-flat figures from the project's flat timing check, cell counts and shares
-from the project's cell-share check and the sign-off command, bench figures
-from the testbench's workload run. runs/runs.rst lists every run.
+top-23), the second from trial top-24l (the tile of run clean-7, tile-14,
+which equals tile-13; the top of clean-7, top-24, up to the filler step,
+and the ECO and all after it from commit 351daa9, with the own checks' flat
+timing again at d5f5106). Sign-off figures come from the sign-off
+command's runs, flat figures from the project's flat timing check, cell
+counts and shares from the project's cell-share check and the sign-off
+command, bench figures from the testbench's workload run. runs/runs.rst
+lists every run, clean-7 and trial top-24e included.
 
-| Target | Limit | Result (run clean-6, release 1.0) | Result (run clean-7) |
+| Target | Limit | Result (run clean-6, release 1.0) | Result (trial top-24l) |
 |---|---|---|---|
 | Tile setup, both modes, every corner | 0 ps | +64.0 ps (function mode, SS); shift +2,319.8 ps | the same tile as clean-6 (tile-14), sign-off passed |
 | Tile hold, both modes, every corner | 0 ps | +1.85 ps (FF); +7.2 ps TT, +16.6 ps SS | the same tile as clean-6 |
-| Top setup, both modes, every corner | 0 ps | +15.4 ps (function mode, SS); shift +293.6 ps | +14.6 ps (function mode, SS); shift +293.5 ps; trial top-24e +14.4 ps |
-| Top hold, both modes, every corner | 0 ps | +3.0 ps (FF); +6.6 ps TT, +12.9 ps SS | +3.0 ps (FF); +6.9 ps TT, +14.0 ps SS; trial top-24e +0.5 ps (FF) |
-| Routing and DRC, both levels | clean | clean: 0 router violations, routing and DRC checks pass at both levels | clean: 0 router violations, routing and DRC checks pass at both levels |
-| Clock slew at TT | 60 ps | top 27.8 ps, tile 27.9 ps | passes (clocks check) |
-| Port skew (registers of the port budgets) | 5% of the period, 44.45 ps | 37.6 ps at SS | **50.5 ps at SS, missed** (`u_output_buffer/g_status[1].entry[52]`); trial top-24e passes |
-| Block clock skew, flat | 100 ps | 88.1 ps at SS, 65.5 ps at FF | **112.6 ps at SS, missed**; 78.0 ps at FF; trial top-24e **103.8 ps at SS, missed**, 77.3 ps at FF |
+| Top setup, both modes, every corner | 0 ps | +15.4 ps (function mode, SS); shift +293.6 ps | +11.5 ps (function mode, SS); shift +293.5 ps |
+| Top hold, both modes, every corner | 0 ps | +3.0 ps (FF); +6.6 ps TT, +12.9 ps SS | +0.5 ps (FF); +6.4 ps TT, +13.7 ps SS |
+| Routing and DRC, both levels | clean | clean: 0 router violations, routing and DRC checks pass at both levels | clean: 0 router violations (clean-7's routing; the ECO swaps cells of one footprint only), routing and DRC checks pass at both levels |
+| Clock slew at TT | 60 ps | top 27.8 ps, tile 27.9 ps | top 56.1 ps (`u_output_buffer/g_data[62].entry[4]`), sign-off's clocks check |
+| Port skew (registers of the port budgets) | 5% of the period, 44.45 ps | 37.6 ps at SS | 39.7 ps at SS (30.6 TT, 25.0 FF) |
+| Block clock skew, flat | 100 ps | 88.1 ps at SS, 65.5 ps at FF | 90.0 ps at SS, 70.5 ps at FF |
 | Adjacent tiles, flat | 20 ps at FF | 15.6 ps, tiles (0,1) and (0,2) (17.2 ps at SS) | 2.2 ps (16.9 ps at SS) |
 | Flat setup at SS | 0 ps | +5.3 ps worst (scan_in[103] into tile (2,2)) | +6.5 ps worst (out_ready into the output buffer) |
-| Flat hold at FF and SS | 0 ps | +0.8 ps at FF (row_data[53] into the row input), +12.9 ps at SS | **-1.1 ps at FF, missed** (row_data[29] into the row input, 8 endpoints); +14.0 ps at SS; trial top-24e +0.5 ps at FF |
+| Flat hold at FF and SS | 0 ps | +0.8 ps at FF (row_data[53] into the row input), +12.9 ps at SS | +0.5 ps at FF (a scan hop inside the output buffer), +13.7 ps at SS |
 | Port budgets | the specification's | met in the sign-off timing of both levels (port paths timed against the SDC budgets) | met in the sign-off timing of both levels |
 | Row rate | 16 cycles | 16 | 16 |
 | 64-column, 72-row block | 2,300 cycles | 2,269 | 2,269 |
 | Flush to column 0's header | 95 cycles | 91 | 91 |
 | Outline | tile 8,079 um2; top 188,571 um2 | 95.904 x 84.240 um (8,079); 423.792 x 444.960 um (188,571) | the same |
 | Tile starting utilization | 58% | 58.3% (64.2% routed) | the same |
-| SLVT share | at most 32% a level | tile 0.47%, top 0.33% of cells | tile 0.47%, top 0.26% of cells |
+| SLVT share | at most 32% a level | tile 0.47%, top 0.33% of cells | tile 0.47%, top 0.27% of cells |
 | Hold buffers | under 8% of cell area | tile 6.15%, top 5.42% | tile 6.15%, top 5.98% |
-| Static IR drop | 1% tile, 2% top | tile 0.36% (2.5 mV); top 1.73% VDD, 1.31% VSS (12.1 and 9.1 mV) at 0.7 V | tile 0.36%; top 1.73% VDD |
+| Static IR drop | 1% tile, 2% top | tile 0.36% (2.5 mV); top 1.73% VDD, 1.31% VSS (12.1 and 9.1 mV) at 0.7 V | tile 0.36%; top 1.73% (12.1 mV) |
 | Scan chains | at most 600 flops | 173 chains (tile 10 of 527 and 528 flops; top 13 of 507 to 523), 91,078 flops; shift simulation passes on the final netlists | the same chains; shift simulation passes on the final netlists |
 | Facing pins on one track | 0 misaligned | 0 of 3,864 | 0 of 3,864, every tile R0 and every facing pin on its edge |
 | Cells, as placed | about 30,000 tile, about 460,000 for the block | logic cells from synthesis: tile 27,864, top 15,002, block 460,826; placed: tile 34,556, top 27,436, block 580,332 (hold buffers, repair and clock tree included; taps and fill not) | top 27,837 placed; logic cells from synthesis 460,826 for the block |
-| Power, workload activity (TT) | - | 147.0 mW for the block: 137.3 mW in the 16 tiles, 9.8 mW in the top's own cells | 147.0 mW for the block (137.3 mW in the tiles) |
+| Power, workload activity (TT) | - | 147.0 mW for the block: 137.3 mW in the 16 tiles, 9.8 mW in the top's own cells | 147 mW for the block |
 
 ## State
 
@@ -80,20 +78,20 @@ margins of their clock-to-output arcs (doc/integration.rst, section
 
 Open:
 
-- The top built on the new tile views misses flat block skew at SS:
-  112.6 ps in run clean-7, 103.8 ps in trial top-24e with the ECO of
-  commit fc306cc, whose late end is the gated trees of three output buffer
-  data entries. No clean run has carried fc306cc yet (runs/clean-7.rst).
-- The hand-off views were last written by trial top-24e from commit
-  fc306cc (MANIFEST: `fc306cc+changes`, the record file), for a layout
-  that is not signed off; the tile's are those of run clean-7. Release 1.0's layout is signed off, but its views were
-  written without the OCV on their check arcs.
+- No run from an empty build/ has carried the ECO's latency phase yet:
+  trial top-24l reran only the ECO and what follows it on clean-7's
+  routed top.
+- The hand-off views were last written by trial top-24l from commit
+  351daa9 (MANIFEST: `351daa9+changes`, the record file), the tile's by
+  run clean-7; they are the views of the layout that top-24l signed off.
+  Release 1.0's views were written without the OCV on their check arcs.
 - The views' clock-to-output arcs hold the late delay only. The chip must
   add the hold margins in hold_margins.txt, up to 15.4 ps at FF and
   27.5 ps at SS on the top's outputs (clean-7).
-- Thin margins in clean-6, all passing there: flat hold at FF +0.8 ps on
-  the row port, +1.9 ps inside a tile; flat setup at SS +5.3 ps; tile hold
-  at FF +1.85 ps.
+- Thin margins in top-24l, all passing: top and flat hold at FF +0.5 ps;
+  clock slew 56.1 ps at TT against 60 on the output buffer's data
+  entries; port skew 39.7 ps against 44.45; flat setup at SS +6.5 ps;
+  tile hold at FF +1.85 ps.
 - The router's own count can miss a corner-spacing marker at a strap's
   via stack (clean-4; review row C12); clean-6 and clean-7 had none, and
   the flow has no repair step for one.
