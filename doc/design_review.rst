@@ -526,8 +526,9 @@ the corrected views.
        top's registers within 90 ps of clock arrival at SS) passes sign-off
        at both levels and every own check at commit d5f5106: flat block
        skew 90.0 ps at SS, flat hold at FF +0.5 ps, port skew 39.7 ps
-       (runs/clean-8.rst). Met in that trial, which reran only the ECO and
-       what follows it on clean-7's routed top.
+       (runs/clean-8.rst). Run clean-8 repeated it from an empty build
+       (commit d5f5106), with the same layout and figures: both levels
+       signed off and every own check passes. Done.
    * - C14
      - The only test of the tiles' orientation looped over tile instances
        in the tile's own database, which holds none, and pin alignment

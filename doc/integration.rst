@@ -8,15 +8,15 @@ The chip sees only the top's ports, its supply pins on M8 and M9 and its
 timing views. Behaviour at the ports is given in the "Interface" document,
 and the design in the "Specification" document.
 
-Status: trial top-24l signed off both levels with the ECO of commit 351daa9
-on the routed top of run clean-7 (tile run tile-14, top run top-24 up to
-the filler step), on the tile views that carry the OCV on their check arcs,
-and passed every project check at commit d5f5106 (see the "Runs" record of
-trial top-24l and clean-8). No run from an empty build has carried that ECO
-yet. Release 1.0 (run clean-6, commit 2b64387; tile run tile-13, top run
-top-23) passed sign-off at both levels and every own check, but its views
-were written without the OCV on their check arcs. Every figure below is
-clean-6's unless it names another run.
+Status: run clean-8 (tile run tile-15, top run top-25; ``make signoff``
+from an empty build, the top from commit d5f5106) signed off both levels on
+the tile views that carry the OCV on their check arcs, and passed every
+project check (see the "Runs" record of trial top-24l and clean-8). Release
+1.0 (run clean-6, commit 2b64387; tile run tile-13, top run top-23) was
+signed off before it, but its views were written without the OCV on their
+check arcs. Every figure below is clean-6's unless it names another run;
+where it names trial top-24l, run clean-8 gave the same layout and the same
+figure.
 
 Delivered files
 ---------------
@@ -24,12 +24,12 @@ Delivered files
 ``make handoff`` writes the views below to build/handoff from the final
 databases of both levels, and ``MANIFEST`` there lists every file with its
 size, SHA-256 and the commit of the checkout that wrote it. The files below
-in build/handoff now come from trial top-24l, on the tile of run clean-7,
+in build/handoff come from run clean-8, both levels from the same build,
 and the tile's are the ones that the top's flow and its sign-off run read.
-Top-24l wrote them from 02:24 to 02:43 UTC on 2026-12-27; its MANIFEST
-names the commit as ``351daa9+changes``, the change being runs/signoff.csv,
+Clean-8 wrote them from 05:46 to 06:04 UTC on 2026-12-27; its MANIFEST
+names the commit as ``d5f5106+changes``, the change being runs/signoff.csv,
 which the run's own sign-off runs rewrite (``--record``). They are the
-views of the layout that top-24l signed off. Besides the files
+views of the signed-off layout. Besides the files
 below, the top's three ``rqd_top_*_view.sdc`` files are the constraints
 from which its Liberty views were written.
 

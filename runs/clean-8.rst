@@ -117,3 +117,63 @@ build is recorded below.
 
 Stage times of this trial are in clean-8-trial-stage-times.txt (the lines
 of 2026-12-27; "explore" lines are the sessions that read the latencies).
+
+Run clean-8: the same from an empty build/
+------------------------------------------
+
+Run clean-8 rebuilt both levels on this machine from an empty build/. The
+tile came from ``make signoff`` of commit 351daa9 (tile flow 01:00 to
+02:19:48 UTC, beside the trial above; its views by 02:24:49, the top's
+synthesis by 02:25:41). That make was then stopped by hand in the top's
+floorplan, and ``make signoff`` of commit d5f5106, whose only changes are
+signoff/pending and the specification, ran on the same build from 02:26:38
+UTC: the top from its floorplan on, both sign-off runs, the own checks and
+the hand-off views. The tile is run tile-15 and the top run top-25. CI of
+d5f5106 ran beside the top's global routing.
+
+Result
+~~~~~~
+
+::
+
+  SIGNOFF PASS rqd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS rqd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  OWN CHECK tile_shares: pass
+  OWN CHECK top_shares: pass
+  OWN CHECK reset_x: pass
+  OWN CHECK pin_alignment: pass
+  OWN CHECK tile_targets: pass
+  OWN CHECK tile_scan_shift: pass
+  OWN CHECK top_scan_shift: pass
+  OWN CHECK flat_timing: pass
+
+Both levels are signed off by this run, every own check passes, and
+``make signoff`` ended without an error at 06:04:12 UTC. The tile's
+sign-off run took 16.3 min and the top's 40.7 min.
+
+- Tile (tile-15): its final database and netlist are byte for byte
+  tile-14's (clean-7); the GDS differs only in its date stamps.
+- Top (top-25): every database up to the clock tree is byte for byte
+  clean-7's, and global routing's log equals clean-7's but for run time
+  and paths. Detailed routing took 95.9 min (router log) with the same violation counts
+  at each pass as clean-7 (11,142, 1,227, 523, 5, 1, 1, 0). The ECO gave
+  the same swaps as trial top-24l, and the final netlist, DEF and ECO
+  journal are byte for byte top-24l's, so every figure of trial top-24l
+  above holds for this run; the sign-off and flat timing runs here read
+  them again.
+- Top sign-off: the same figures as top-24l: setup at SS +11.5 ps
+  (shift +293.5), hold at FF +0.5 ps (TT +6.4, SS +13.7), port skew 39.7 ps
+  at SS, clock slew 56.1 ps at TT, IR drop 1.73%, 147 mW; its DRC check
+  ended at 2,443 s.
+- Flat timing: block skew 90.0 ps at SS and 70.5 ps at FF, adjacent tiles
+  2.2 ps at FF (16.9 ps at SS), setup at SS +6.5 ps, hold at FF +0.5 ps and
+  at SS +13.7 ps.
+- Hand-off views: written from 05:46 to 06:04 UTC (MANIFEST
+  ``d5f5106+changes``, the change being runs/signoff.csv, which the sign-off
+  runs rewrite); the top's three Liberty views took 4.8 to 5.6 min each,
+  and their hold margins equal top-24l's.
+
+Stage times are in clean-8-stage-times.txt (tile flow 80 min and the top
+from its floorplan 3 h 38 min, both beside other runs of this machine). The
+sign-off runs rewrote runs/signoff.csv, which now holds this run's figures. The layout pictures of the
+flow's final report are byte for byte clean-7's, which runs/ already holds.

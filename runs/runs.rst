@@ -559,5 +559,17 @@ count, and a dash means the run stopped before routing.
      - 4,838
      - \-
      - clean-8.rst
+   * - tile-15, top-25
+     - both
+     - d5f5106
+     - run clean-8: ``make signoff`` from an empty build/, the tile at 351daa9 (01:00 to 02:19:48 UTC on 2026-12-27, beside trial top-24l), then, stopped by hand in the top's floorplan, at d5f5106 from 02:26:38 UTC (only signoff/pending and the specification differ). Tile-15 equals tile-14 byte for byte (GDS but its date stamps); top-25 repeats clean-7's top to detailed routing (violations 11,142 to 0 in seven passes, 95.9 min) and top-24l's ECO, final netlist and DEF byte for byte. SIGNOFF PASS rqd_tile and rqd_top; every own check passes. Flat block skew 90.0 ps at SS, 70.5 ps at FF; flat hold at FF +0.5 ps; setup at SS +6.5 ps flat; port skew 39.7 ps
+     - +11.5 (sign-off, SS)
+     - 0
+     - +0.5 (sign-off, FF)
+     - 0 (global route)
+     - 0 (router); 0 (sign-off)
+     - 4,838
+     - \-
+     - clean-8.rst
 
 Bench and mutant runs are recorded in bench.rst.

@@ -17,16 +17,16 @@ rqd_tile,wire_length_um,132170
 rqd_top,bench_block_cycles,2269
 rqd_top,bench_latency_cycles,91
 rqd_top,bench_row_cycles,16
-rqd_top,cell_area_um2,4800.32
+rqd_top,cell_area_um2,4838.43
 rqd_top,core_area_um2,187273
 rqd_top,die_area_um2,188570
 rqd_top,excepted_endpoints,8
 rqd_top,exceptions,4
-rqd_top,hold_slack_ns,0.003026
+rqd_top,hold_slack_ns,0.000508
 rqd_top,max_delays_ns,0.3
 rqd_top,period_ns,0.889
-rqd_top,power_mw,147.011
-rqd_top,setup_slack_ns,0.015392
+rqd_top,power_mw,147.003
+rqd_top,setup_slack_ns,0.011483
 rqd_top,synth_cells,16101
 rqd_top,timed_endpoints,36172
-rqd_top,wire_length_um,475048
+rqd_top,wire_length_um,478386

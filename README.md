@@ -1,16 +1,16 @@
 # Duxbury-RQD decoder partition
 
-**Signed off in trial top-24l; not yet rebuilt from an empty build/.**
-The Liberty views carry the 5% OCV on their setup and hold arcs, and the
-top is built on the tile's new views. Trial top-24l ran the ECO of commit
-351daa9, which gained a latency phase, on the routed top of run clean-7
-(clean-7's database up to the filler step, whose inputs are unchanged),
-and everything after it: SIGNOFF PASS for rqd_tile and rqd_top, and every
-own check passes at commit d5f5106, flat block skew at SS now 90.0 ps
-(limit 100; 103.8 ps in trial top-24e, 112.6 ps in run clean-7).
-signoff/pending is empty. runs/clean-8.rst gives the detail. Release 1.0
-(tag `v1.0`, run clean-6, commit 2b64387) is the last build signed off
-from an empty build/; its Liberty views lack the OCV on their check arcs.
+**Signed off at commit d5f5106 by run clean-8, from an empty build/.**
+SIGNOFF PASS for rqd_tile and rqd_top, and every own check passes. The
+Liberty views carry the 5% OCV on their setup and hold arcs, the top is
+built on the tile's new views, and the ECO on the routed top draws the
+top's registers within 90 ps of clock arrival at SS: flat block skew at SS
+90.0 ps against 100 (103.8 ps in trial top-24e, 112.6 ps in run clean-7).
+Trial top-24l had first run that ECO on clean-7's routed top; clean-8
+reproduced it byte for byte from an empty build/. signoff/pending is empty.
+runs/clean-8.rst gives the detail. Release 1.0 (tag `v1.0`, run clean-6,
+commit 2b64387) was the last signed-off build before this; its Liberty
+views lack the OCV on their check arcs.
 
 Duxbury-RQD is a streaming Gauss-Jordan decoder for RaptorQ (RFC 6330) source
 blocks over GF(256), hardened on ASAP7 for 1.125 GHz (889 ps). Rows arrive on a
@@ -20,34 +20,35 @@ port. The partition is 16 copies of one logic-only tile, `rqd_tile` (four
 pivot stages and a 144-bit slice of the neighbour's passing bus), in a 4 x 4
 array, and the top control, `rqd_top`.
 
-![routed top, run clean-7](runs/rqd_top_routed_small.png)
+![routed top, run clean-8](runs/rqd_top_routed_small.png)
 
-The routed top of run clean-7 (top-24), reduced (423.792 x 444.960 um;
+The routed top of run clean-8 (top-25), reduced (423.792 x 444.960 um;
 full size in runs/rqd_top_routed.png): the 16 tiles, the north strip with
 the row input, the south strip with the output buffer, and the channels.
-Trial top-24l changed only cells' threshold voltages in place, so its
-layout is this one.
+The flow's final pictures of clean-8 are byte for byte those of run
+clean-7, whose routing and placement it repeats; the ECO changes only
+cells' threshold voltages in place.
 
 ## Targets and results
 
 The first result column comes from run clean-6 (release 1.0, one `make
 signoff` of commit 2b64387 from an empty build/; tile run tile-13, top run
-top-23), the second from trial top-24l (the tile of run clean-7, tile-14,
-which equals tile-13; the top of clean-7, top-24, up to the filler step,
-and the ECO and all after it from commit 351daa9, with the own checks' flat
-timing again at d5f5106). Sign-off figures come from the sign-off
-command's runs, flat figures from the project's flat timing check, cell
-counts and shares from the project's cell-share check and the sign-off
-command, bench figures from the testbench's workload run. runs/runs.rst
-lists every run, clean-7 and trial top-24e included.
+top-23), the second from run clean-8 (`make signoff` from an empty build/,
+the tile from commit 351daa9 and the top from d5f5106, whose flow inputs
+are the same; tile run tile-15, top run top-25, whose databases equal trial
+top-24l's). Sign-off figures come from the sign-off command's runs, flat
+figures from the project's flat timing check, cell counts and shares from
+the project's cell-share check and the sign-off command, bench figures from
+the testbench's workload run. runs/runs.rst lists every run, clean-7 and
+trials top-24e and top-24l included.
 
-| Target | Limit | Result (run clean-6, release 1.0) | Result (trial top-24l) |
+| Target | Limit | Result (run clean-6, release 1.0) | Result (run clean-8) |
 |---|---|---|---|
-| Tile setup, both modes, every corner | 0 ps | +64.0 ps (function mode, SS); shift +2,319.8 ps | the same tile as clean-6 (tile-14), sign-off passed |
+| Tile setup, both modes, every corner | 0 ps | +64.0 ps (function mode, SS); shift +2,319.8 ps | the same tile as clean-6 (tile-15), sign-off passed |
 | Tile hold, both modes, every corner | 0 ps | +1.85 ps (FF); +7.2 ps TT, +16.6 ps SS | the same tile as clean-6 |
 | Top setup, both modes, every corner | 0 ps | +15.4 ps (function mode, SS); shift +293.6 ps | +11.5 ps (function mode, SS); shift +293.5 ps |
 | Top hold, both modes, every corner | 0 ps | +3.0 ps (FF); +6.6 ps TT, +12.9 ps SS | +0.5 ps (FF); +6.4 ps TT, +13.7 ps SS |
-| Routing and DRC, both levels | clean | clean: 0 router violations, routing and DRC checks pass at both levels | clean: 0 router violations (clean-7's routing; the ECO swaps cells of one footprint only), routing and DRC checks pass at both levels |
+| Routing and DRC, both levels | clean | clean: 0 router violations, routing and DRC checks pass at both levels | clean: 0 router violations, routing and DRC checks pass at both levels |
 | Clock slew at TT | 60 ps | top 27.8 ps, tile 27.9 ps | top 56.1 ps (`u_output_buffer/g_data[62].entry[4]`), sign-off's clocks check |
 | Port skew (registers of the port budgets) | 5% of the period, 44.45 ps | 37.6 ps at SS | 39.7 ps at SS (30.6 TT, 25.0 FF) |
 | Block clock skew, flat | 100 ps | 88.1 ps at SS, 65.5 ps at FF | 90.0 ps at SS, 70.5 ps at FF |
@@ -78,23 +79,21 @@ margins of their clock-to-output arcs (doc/integration.rst, section
 
 Open:
 
-- No run from an empty build/ has carried the ECO's latency phase yet:
-  trial top-24l reran only the ECO and what follows it on clean-7's
-  routed top.
-- The hand-off views were last written by trial top-24l from commit
-  351daa9 (MANIFEST: `351daa9+changes`, the record file), the tile's by
-  run clean-7; they are the views of the layout that top-24l signed off.
-  Release 1.0's views were written without the OCV on their check arcs.
+- The hand-off views in build/handoff are written by `make signoff`; those
+  of run clean-8 name commit `d5f5106+changes` in their MANIFEST (the
+  change is runs/signoff.csv, which the sign-off runs rewrite). No release
+  tag stands at this build: the release bars (`make release-runs`) have not
+  been run on it.
 - The views' clock-to-output arcs hold the late delay only. The chip must
   add the hold margins in hold_margins.txt, up to 15.4 ps at FF and
-  27.5 ps at SS on the top's outputs (clean-7).
-- Thin margins in top-24l, all passing: top and flat hold at FF +0.5 ps;
+  27.5 ps at SS on the top's outputs.
+- Thin margins in clean-8, all passing: top and flat hold at FF +0.5 ps;
   clock slew 56.1 ps at TT against 60 on the output buffer's data
   entries; port skew 39.7 ps against 44.45; flat setup at SS +6.5 ps;
   tile hold at FF +1.85 ps.
 - The router's own count can miss a corner-spacing marker at a strap's
-  via stack (clean-4; review row C12); clean-6 and clean-7 had none, and
-  the flow has no repair step for one.
+  via stack (clean-4; review row C12); clean-6, clean-7 and clean-8 had
+  none, and the flow has no repair step for one.
 
 ## Using it
 
@@ -106,7 +105,7 @@ which judges every level), OpenROAD-flow-scripts with OpenROAD, OpenSTA
 |---|---|
 | `make ci` | the project's test command, which CI runs through `.ci/run`: the lock, bench, coverage and mutants, the reference model's cases, the four-state reset check, the views' OCV on a small block, both levels through placement with their checks (pin alignment also on a copy with every tile mirrored, which must fail) and early sign-off runs; passed on a fresh clone of commit d5f5106 with an empty HOME in 17.5 minutes at the lowest priority beside the top's global routing (15.4 minutes at commit 64f0b22 on the otherwise idle 15-core machine) |
 | `make bench` | the testbench on the RTL at both levels |
-| `make signoff` | both levels from RTL to GDS, the tile's sign-off run beside the top's flow, the top's with the project's own checks beside it, the hand-off views and a table of every stage's wall time; 4 h 11 min from an empty build/ in run clean-6 (3 h 26 min in clean-4); in clean-7 the tile took 49 min and the rest 3 h 15 min |
+| `make signoff` | both levels from RTL to GDS, the tile's sign-off run beside the top's flow, the top's with the project's own checks beside it, the hand-off views and a table of every stage's wall time; 4 h 11 min from an empty build/ in run clean-6 (3 h 26 min in clean-4); in clean-7 the tile took 49 min and the rest 3 h 15 min; in clean-8, beside other runs, the tile 80 min and the top from its floorplan 3 h 38 min |
 | `make release` | `make signoff`, then `make release-runs`: the sign-off command at both levels with its release bars (`--release`), which compare with the figures that the sign-off runs recorded |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC (func, shift) of both levels in build/handoff, the hold margins of the views' clock-to-output arcs (hold_margins.txt), with a MANIFEST |
 | `make own-checks` | the project's own checks on the final databases |
