@@ -75,7 +75,9 @@ Closed: the specification, interface and review table; the reference model
 and its cases; the RTL of both levels; the testbench and the mutant bars;
 the Liberty views with the 5% OCV on their check arcs and the hold
 margins of their clock-to-output arcs (doc/integration.rst, section
-"Timing views"); the tiles' orientation check in CI and in the own checks.
+"Timing views"); the tiles' orientation check in CI and in the own checks;
+the top built and signed off on the tile's views with the OCV, within the
+block skew limit (run clean-8).
 
 Open:
 
