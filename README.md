@@ -105,7 +105,7 @@ which judges every level), OpenROAD-flow-scripts with OpenROAD, OpenSTA
 
 | Command | What it does |
 |---|---|
-| `make ci` | the project's test command, which CI runs through `.ci/run`: the lock, bench, coverage and mutants, the reference model's cases, the four-state reset check, the views' OCV on a small block, both levels through placement with their checks (pin alignment also on a copy with every tile mirrored, which must fail) and early sign-off runs; passed on a fresh clone of commit 25cb5fa with an empty HOME in 16.2 minutes on the otherwise idle 15-core machine (17.5 minutes at commit d5f5106 at the lowest priority beside the top's global routing) |
+| `make ci` | the project's test command, which CI runs through `.ci/run`: the lock, bench, coverage and mutants, the reference model's cases, the four-state reset check, the views' OCV on a small block, both levels through placement with their checks (pin alignment also on a copy with every tile mirrored, which must fail) and early sign-off runs; passed on a fresh clone of commit 4e604a4 with an empty HOME in 16.2 minutes on the otherwise idle 15-core machine (17.5 minutes at commit d5f5106 at the lowest priority beside the top's global routing) |
 | `make bench` | the testbench on the RTL at both levels |
 | `make signoff` | both levels from RTL to GDS, the tile's sign-off run beside the top's flow, the top's with the project's own checks beside it, the hand-off views and a table of every stage's wall time; 4 h 11 min from an empty build/ in run clean-6 (3 h 26 min in clean-4); in clean-7 the tile took 49 min and the rest 3 h 15 min; in clean-8, beside other runs, the tile 80 min and the top from its floorplan 3 h 38 min |
 | `make release` | `make signoff`, then `make release-runs`: the sign-off command at both levels with its release bars (`--release`), which compare with the figures that the sign-off runs recorded |
